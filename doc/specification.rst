@@ -1,0 +1,482 @@
+Sechura-CFA specification
+=========================
+
+Sechura-CFA is the demosaic and chromatic-aberration correction (CAC) partition of the
+camera pipe. It takes white-balanced Bayer pixels from the pixel spine, two per cycle, and
+returns corrected RGB two per cycle, four line slots and L cycles later. The level and top
+module is ``sechura_cfa``. It is one flat block on ASAP7 at 1.0 GHz with seven
+fakeram7_64x256 SRAMs, and the ISP holds three copies of it.
+
+This document is the reference for the RTL, the Python model in ``model/`` and the
+testbench. Where the RTL and this document disagree, the RTL is wrong.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Notes
+   * - ``clk_pix``
+     - clock, 1.0 ns
+     - pixel pipeline, SRAMs, pending settings, status flags
+   * - ``clk_fab``
+     - clock, 2.0 ns
+     - AHB-Lite slave and register file, asynchronous to ``clk_pix``
+   * - ``rst_pix_n``
+     - reset, active low
+     - asserted asynchronously, released through a two-stage synchronizer
+   * - ``rst_fab_n``
+     - reset, active low
+     - synchronous to ``clk_fab``, as AHB resets are released on a ``clk_fab`` edge
+
+Modes are ``func`` and ``shift`` (scan shift, both clocks at 10 ns). In ``shift`` mode
+``scan_en`` is 1 and ``scan_mode`` is 1. ``scan_mode`` bypasses the pixel reset
+synchronizer so that ``rst_pix_n`` drives the reset directly during test. ``scan_en``
+drives the test enable of every clock gate.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``pix_in_data0``, ``pix_in_data1``
+     - 12 each
+     - in
+     - lane 0 is the even column of the stripe, lane 1 the odd one
+   * - ``pix_in_valid``
+     - 1
+     - in
+     - the pair is valid
+   * - ``pix_in_sof``
+     - 1
+     - in
+     - with the first pair of a frame
+   * - ``pix_in_eol``
+     - 1
+     - in
+     - with the last pair of a line
+   * - ``pix_out_data0``, ``pix_out_data1``
+     - 36 each
+     - out
+     - R in [11:0], G in [23:12], B in [35:24]; zero when ``pix_out_valid`` is low
+   * - ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol``
+     - 1 each
+     - out
+     - as the inputs, for the crop window; sof and eol are low when valid is low
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+       ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     -
+     - in
+     - AHB-Lite slave on ``clk_fab``
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     -
+     - out
+     - AHB-Lite slave response
+   * - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``
+     -
+     - in
+     - scan control and chain inputs
+   * - ``scan_out[15:0]``
+     - 16
+     - out
+     - tied low in the RTL, driven by the chains after stitching
+
+Input contract
+--------------
+
+A frame is one stripe of 512 pixels (256 pairs) per line. Line slots are 256 cycles long
+and start at the sof. Within a frame, ``pix_in_valid`` is high on every cycle from the sof
+to the last eol, and ``pix_in_eol`` is high exactly on pair 255 of every line.
+
+A frame ends at the first slot start at which ``pix_in_valid`` is low, or at the next
+sof. The frame's row count F is the number of complete lines received.
+
+The next sof either falls on the line grid (a whole number of slots, at least one, after
+the start of the previous frame's last line) or comes after the previous frame's last
+output row has left. Inputs outside a frame, with no sof, are ignored.
+
+Violations and their outcome:
+
+* An sof that is off the line grid while output rows of the previous frame are still owed
+  drops those rows and sets STATUS.SOF_DROP. The sof starts a new frame normally.
+* A line that breaks the contract (``pix_in_valid`` low on pairs 1 to 255, ``pix_in_eol``
+  on a pair other than 255, or missing on pair 255) sets STATUS.LINE_ERROR, drops every
+  output row still owed by that frame, and the block ignores the input until the next sof.
+* In both cases, old-frame output pairs stop within ``K_ABORT`` = 8 cycles of the cycle in
+  which the violating beat is at the input port. Pairs output before that are exact.
+
+Settings and crop window
+------------------------
+
+The settings of a frame are those of the pending set at its sof (see `Settings transfer`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Meaning
+   * - ``W = HSZ + 1``
+     - window width in pixels, even (HSZ bit 0 reads 1)
+   * - ``H = VSZ + 1``
+     - window height in lines, even (VSZ bit 0 reads 1)
+   * - ``HPS``
+     - first stripe column of the window, even (HPS bit 0 reads 0)
+   * - ``VPS``
+     - first stripe line of the window
+   * - ``COL``
+     - colour of each 2x2 position, counted from the window's first line and pixel
+   * - ``BYPASS_REFINE``, ``BYPASS_CAC``
+     - replace the unit by a delay line of the same length
+
+A frame's settings are valid when ``HPS + W <= 512``, ``W >= 16``, ``H >= 8`` and COL is
+one of the four Bayer arrangements (EE, EO, OE, OO) = (R, Gr, Gb, B), (Gr, R, B, Gb),
+(Gb, B, R, Gr) or (B, Gb, Gr, R). A frame whose settings are invalid produces no output and
+sets STATUS.BAD_SETTINGS. A frame that arrives while the pixel domain holds no valid
+settings (after ``rst_pix_n``) produces no output and sets STATUS.NOT_READY.
+
+The window's last stripe line is ``Y1 = VPS + H - 1``. If the frame ends first (``F - 1 <
+Y1``), the frame is closed at its last received line as if the window ended there: the
+effective height is ``H' = F - VPS`` and STATUS.SHORT_FRAME is set. A frame with
+``H' < 3`` produces no output (and also sets SHORT_FRAME).
+
+Timing at the ports
+-------------------
+
+Let ``t0`` be the cycle of the frame's sof. Input pair p (0 to 255) of stripe line r is at
+cycle ``t0 + 256 r + p``. Output pair j (0 to W/2 - 1) of window row i (0 to H' - 1) is at
+cycle::
+
+    t0 + 256 (VPS + i) + HPS/2 + j + 1024 + L
+
+``L`` is a constant of the design, at most 29, equal for every setting, row and frame. The
+testbench measures it and reports ``FIGURE latency_extra_cycles``. ``pix_out_sof`` is high
+with pair 0 of row 0 and ``pix_out_eol`` with pair W/2 - 1 of every row. In every other
+cycle ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol`` and both data buses are 0.
+
+The last rows of a frame leave in the four slots after its last line. When the next frame
+follows on the line grid, those slots are its first lines, which produce no output of
+their own, so two pixels per cycle are kept across back-to-back stripes. When no sof
+follows, the block times the slots itself.
+
+Processing
+----------
+
+All processing works on the window image. ``P(y, x)``, for ``0 <= y < H'`` and ``0 <= x <
+W``, is the raw pixel of stripe line ``VPS + y`` and column ``HPS + x``. Every image of
+the pipeline (raw, interpolated, refined) is read with mirrored neighbours at the window's
+edges: index ``-1`` reads ``1``, ``-2`` reads ``2``, and ``n`` past the last index ``e``
+reads ``2 e - n``. Mirroring by two keeps the Bayer phase.
+
+The colour of (y, x) is ``c(y, x) = COL[2 (y mod 2) + (x mod 2)]`` with fields EE, EO, OE
+and OO (0 = R, 1 = Gr, 2 = Gb, 3 = B), as the OMAP44xx ISS IPIPE register map defines
+IPIPE_SRC_COL. Gr and Gb are both green.
+
+Arithmetic conventions
+~~~~~~~~~~~~~~~~~~~~~~
+
+Pixels are unsigned 12-bit. Differences are signed and carried at full width.
+``rnd(a, n)`` is ``floor((a + 2^(n-1)) / 2^n)``, an arithmetic shift after adding half,
+which rounds half up for negative values too. ``sat(a)`` clamps to [0, 4095]. ``|a|`` is
+the absolute value.
+
+Gradient unit
+~~~~~~~~~~~~~
+
+For every pixel, over its 5x5 window::
+
+    gh = |P(y,x-1) - P(y,x+1)|     + |2P(y,x) - P(y,x-2) - P(y,x+2)|
+    gv = |P(y-1,x) - P(y+1,x)|     + |2P(y,x) - P(y-2,x) - P(y+2,x)|
+    gd = |P(y-1,x-1) - P(y+1,x+1)| + |2P(y,x) - P(y-2,x-2) - P(y+2,x+2)|
+    ga = |P(y-1,x+1) - P(y+1,x-1)| + |2P(y,x) - P(y-2,x+2) - P(y+2,x-2)|
+
+The direction class k is the index of the smallest of (gh, gv, gd, ga), the earlier one on
+a tie: 0 = horizontal, 1 = vertical, 2 = diagonal down-right, 3 = diagonal down-left. The
+class names the direction along which the image is smoothest. ``gopp`` is the gradient
+across it: gv for class 0, gh for 1, ga for 2 and gd for 3. The strength is::
+
+    s = min(63, (gopp - gmin) >> 5)
+
+Direction and strength are kept as one byte, ``{k[1:0], s[5:0]}``.
+
+Interpolator
+~~~~~~~~~~~~
+
+Green at a green site is ``P(y, x)``. At a red or blue site::
+
+    Gh = sat(rnd(2P(y,x-1) + 2P(y,x+1) + 2P(y,x) - P(y,x-2) - P(y,x+2), 2))
+    Gv = sat(rnd(2P(y-1,x) + 2P(y+1,x) + 2P(y,x) - P(y-2,x) - P(y+2,x), 2))
+    Gm = rnd(Gh + Gv, 1)
+    Gd = Gh for class 0, Gv for class 1, Gm for classes 2 and 3
+    w  = (s + 1) >> 2                       (0 to 16)
+    G  = rnd(w Gd + (16 - w) Gm, 4)
+
+Red and blue come from colour differences. For a row r of the window and a colour C that
+is not green, ``E_C(r)`` is four times the difference C - G at column x, estimated inside
+columns x - 2 to x + 2 of row r with a horizontal-only Laplacian::
+
+    if c(r, x) is C:   E = 2P(r,x) + P(r,x-2) + P(r,x+2) - 2P(r,x-1) - 2P(r,x+1)
+    otherwise:         E = 2P(r,x-1) + 2P(r,x+1) - P(r,x-2) - 2P(r,x) - P(r,x+2)
+
+Row y holds green and one other colour, Y. Rows y - 1 and y + 1 hold green and the
+remaining colour, X. With G the centre's green from above::
+
+    Y = P(y, x)                                    when (y, x) is a Y site
+    Y = sat(rnd(4G + E_Y(y), 2))                   when (y, x) is green
+    X = sat(rnd(8G + E_X(y-1) + E_X(y+1), 3))
+
+The output of the interpolator is (R, G, B), each 12-bit.
+
+Refinement
+~~~~~~~~~~
+
+Two passes run one after the other on a window row. Each pass reads the row from the unit
+before it and re-estimates the colour difference of every colour that is not native at a
+pixel (both R and B at green sites, B at R sites, R at B sites) from its residual against
+the neighbours on the same row::
+
+    d(x)  = C(x) - G(x)                       (from the pass's input row)
+    C'(x) = sat(G(x) + rnd(2 d(x) + d(x-1) + d(x+1), 2))
+
+The native colour and green pass unchanged. ``d(-1)`` reads ``d(1)`` and so on, as the
+mirroring rule says. With BYPASS_REFINE set, both passes are replaced by their delay line
+and the interpolator's output passes unchanged.
+
+CAC estimator
+~~~~~~~~~~~~~
+
+The CAC works on a 5x5 window of the refinement's output ``Q`` centred on (y, x), with the
+class k and strength s of the centre pixel. It searches across the smooth direction::
+
+    class 0: u = (1, 0)    class 1: u = (0, 1)
+    class 2: u = (1, -1)   class 3: u = (1, 1)        (step in y, step in x)
+
+The taps are ``T_C(t) = Q_C(y + t u_y, x + t u_x)`` for t = -2 to 2 and C in R, G, B.
+With ``N = CAC_CANDIDATES`` (5, 9 or 17), ``M = (N - 1) / 2`` and ``m = log2(M)``, the
+candidate offsets are ``o / M`` of a pixel for o = -M to M. The sample of C at offset o
+and tap t is a linear interpolation::
+
+    S_C(o, t) = rnd((M - |o|) T_C(t) + |o| T_C(t + sign(o)), m)
+
+For R and B separately, with ``D_C = T_C(0) - T_G(0)``::
+
+    cost_C(o) = |S_C(o,-1) - T_G(-1) - D_C| + |S_C(o,0) - T_G(0) - D_C| + |S_C(o,1) - T_G(1) - D_C|
+
+The winning offset ``o*_C`` has the smallest cost. On equal costs the smaller ``|o|``
+wins, and of ``-|o|`` and ``+|o|`` the negative one.
+
+Resampler
+~~~~~~~~~
+
+The crossbar selects ``T_C(sign(o*_C))`` for each colour, and the corrected value is the
+interpolation at the centre::
+
+    C' = S_C(o*_C, 0)
+
+Where the centre's strength marks a transition (``s >= 32``), R' and B' are clamped to the
+range of ``T_G(-1)``, ``T_G(0)`` and ``T_G(1)``. The output is (R', T_G(0), B'). With
+BYPASS_CAC set, the output is ``Q(y, x)`` after a delay line of the same length.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Cycles (budget)
+   * - Port registers
+     - ``cfa_top``
+     - 2
+   * - Raw line buffer and window
+     - ``cfa_raw_buffer``
+     - window only
+   * - Gradient
+     - ``cfa_gradient``
+     - 3
+   * - Interpolator
+     - ``cfa_interpolate``
+     - 4, overlapped with the gradient by 1
+   * - Refinement
+     - ``cfa_refine``
+     - 4
+   * - RGB line buffer and window
+     - ``cfa_rgb_buffer``
+     - window only
+   * - CAC estimator
+     - ``cfa_cac_estimate``
+     - 5
+   * - Resampler
+     - ``cfa_resample``
+     - 3
+
+Every pipeline register carries its stage number in its name (``_s<NN>``). The direction
+class and the winning offsets are duplicated so that no copy drives more than 24 sinks.
+The stage table with the frozen figure of L is kept in the section `Frozen figures`_.
+
+Memories
+--------
+
+Every SRAM is a fakeram7_64x256 (64 words of 256 bits, single port, no write mask) behind
+``cfa_sram_64x256``. A word holds one column group of 8 pixels, so address a covers stripe
+columns 8a to 8a + 7. A column group passes every 4 cycles. Each SRAM gets one read and one
+write per column group, and rows move up one slot per line by a read-modify-write of the
+whole word.
+
+* ``u_raw_mem0``, ``u_raw_mem1``: 32 bits per pixel, two raw rows (24 bits) and one row of
+  direction and strength (8 bits). Together: four raw rows and two rows of direction and
+  strength.
+* ``u_rgb_mem0`` to ``u_rgb_mem4``: 160 bits per pixel across the five, holding four RGB
+  rows (144 bits); the remaining 16 bits are written as zero.
+
+Reads for a column group are issued ahead of the pixels that need them, so the SRAM read
+time does not add to L.
+
+Control and status registers
+----------------------------
+
+The AHB-Lite slave runs on ``clk_fab`` and takes word accesses. Offsets follow the OMAP44xx
+ISS IPIPE register map, sections IPIPE_SRC_EN, IPIPE_SRC_COL, IPIPE_SRC_VPS,
+IPIPE_SRC_VSZ, IPIPE_SRC_HPS, IPIPE_SRC_HSZ and IPIPE_SRC_STA, where a field comes from
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Fields
+     - Reset
+     - Shadowed
+   * - 0x00
+     - CTRL
+     - [0] HOLD
+     - 0x0000_0000
+     - no
+   * - 0x04
+     - CFG
+     - [0] BYPASS_CAC, [1] BYPASS_REFINE
+     - 0x0000_0000
+     - yes
+   * - 0x0C
+     - COL
+     - [1:0] EE, [3:2] EO, [5:4] OE, [7:6] OO
+     - 0x0000_00E4
+     - yes
+   * - 0x10
+     - VPS
+     - [15:0]
+     - 0x0000_0000
+     - yes
+   * - 0x14
+     - VSZ
+     - [12:0], bit 0 reads 1
+     - 0x0000_003F
+     - yes
+   * - 0x18
+     - HPS
+     - [15:0], bit 0 reads 0
+     - 0x0000_0000
+     - yes
+   * - 0x1C
+     - HSZ
+     - [12:0], bit 0 reads 1
+     - 0x0000_01FF
+     - yes
+   * - 0x24
+     - STATUS
+     - see below
+     - 0x0000_0000
+     - no
+
+STATUS bits 0 to 4 are sticky flags kept in the pixel domain and cleared by writing 1:
+[0] SHORT_FRAME, [1] SOF_DROP, [2] LINE_ERROR, [3] BAD_SETTINGS, [4] NOT_READY. Bit [8]
+SETTINGS_VALID (read-only) is the pixel domain's settings-valid flag, and bit [9] BUSY
+(read-only) is high while a settings change waits or a transfer is in flight. An event
+shows in STATUS within 8 ``clk_fab`` cycles, and a clear takes effect within 8 ``clk_fab``
+cycles of its write; reads in between may return either value.
+
+Responses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Response
+   * - word read or write of a listed offset
+     - OKAY, no wait state; read-only bits and unlisted bits ignore writes and read 0
+       (save the fixed bits above)
+   * - any size other than word (``hsize`` not 2), or ``haddr[1:0]`` not 0
+     - ERROR (two cycles), no effect, read data 0
+   * - an offset not listed
+     - ERROR (two cycles), no effect, read data 0
+   * - IDLE or BUSY transfer, or ``hsel`` low
+     - OKAY, no effect
+
+``ahb_hrdata`` is 0 except in the data phase of an OKAY read. A write takes effect at the
+end of its data phase, so a read in the next transfer returns the new value.
+
+Settings transfer
+-----------------
+
+The fabric side keeps the programmed set (CFG, COL, VPS, VSZ, HPS, HSZ). Any write to one
+of them, even of the same value, marks it changed. When it is changed, HOLD is 0 and no
+transfer is in flight, the programmed set is loaded into a transfer copy and a four-phase
+request/acknowledge handshake moves the copy, held stable, into the pending set in the
+pixel domain. Software sets HOLD around a group of writes so that no frame sees part of
+the group.
+
+Settings travel with the rows. The pending set is taken into the input stage's copy at the
+sof. The front end (gradient to refinement) and the back end (CAC, resampler, output crop
+and their clock gates) take that copy when the frame's first row reaches them, two and
+four line slots later. Rows of an older frame still in flight keep their own settings.
+
+A write of a shadowed register that completes, with HOLD 0, at least ``T_SET`` = 64
+``clk_pix`` cycles before an sof applies to that frame. One that completes within
+``T_SET`` applies to that frame or to the next one; the order is free. A group written
+under HOLD applies as a whole from the first sof that is ``T_SET`` or more after HOLD is
+cleared.
+
+Resets
+------
+
+* ``rst_fab_n`` alone: the register file returns to its reset values, which are then
+  transferred as a change, so the first frame whose sof comes ``T_SET`` or more after the
+  reset ends uses them. The frame in flight is not disturbed, and the STATUS flags, which
+  live in the pixel domain, keep their values. AHB transfers presented during the reset
+  have no effect, and one in the first cycle after it is taken. The transfer copy and the
+  acknowledge synchronizer are not reset. After the reset the handshake waits for the
+  synchronized acknowledge to be low before loading the copy, so a reset during a transfer
+  cannot tear the pending set.
+* ``rst_pix_n`` alone: the pipeline stops, every output goes to 0 at the first ``clk_pix``
+  edge after ``rst_pix_n`` falls, owed rows are lost, the STATUS flags clear and the settings-valid flag is cleared. After the reset the
+  pixel domain asks for a refresh, and the fabric side sends its transfer copy again,
+  whatever HOLD is. An sof is refused (the frame is dropped, and NOT_READY is set once the
+  reset synchronizer has released) until the refresh has arrived. With ``rst_fab_n`` high,
+  an sof that comes ``T_REFRESH`` = 24 or more ``clk_pix`` cycles after ``rst_pix_n``
+  rises is accepted.
+
+Every clock gate's enable includes its domain's reset, since all other resets are
+synchronous and need a clock edge. The output valid, sof and eol registers are on the
+ungated clock.
+
+Clock gating
+------------
+
+Clock gates are ICG cells behind ``cfa_clock_gate``, with ``scan_en`` on the test enable.
+They gate the CAC and resampler while the back end's copy has BYPASS_CAC set, the
+refinement while the front end's copy has BYPASS_REFINE set, the pipeline when no frame is
+in flight, and each register of the file by its write.
+
+Frozen figures
+--------------
+
+Not frozen yet. L is measured by the testbench on every run that passes pixels.
