@@ -1,0 +1,113 @@
+Design review
+=============
+
+The block plan was reviewed once before design work, in three independent reads that had
+only the requirements and the plan: ordinary operation; limits, errors and mode changes;
+and the budgets. Each read worked concrete cases through the plan and reported only the
+faults it could show with a failing case. The plan was then fixed, and the specification
+was written from the fixed plan. The table keeps each finding with the test or run that
+covers it. A row whose test does not exist yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Full-width window, 256-cycle lines, next sof 1,056 cycles after the last line
+       starts. A single active settings set loaded at that sof while about 250 pairs of
+       the last output row were still in the CAC, so a change of BYPASS_CAC or HSZ cut
+       them. The new frame's read-modify-writes also met the flush reads on the
+       single-port SRAMs.
+     - high
+     - Settings travel with the rows in three copies (input stage, front end, back end).
+       The last four rows of a frame are produced in the next frame's first four slots,
+       or in self-timed slots.
+     - bench run with back-to-back stripes that change settings
+   * - DR-2
+     - Lines allowed at any period T of 256 or more. With T = 260 a frame leaves
+       4 x 260 + L cycles later, 16 cycles away from the top's fixed mask delay. With
+       T = 258 the last writes of a line meet the next line's first reads.
+     - high
+     - Lines are back to back within a frame, so latency is 1,024 + L. A line that
+       breaks this sets LINE_ERROR and the block restarts at the next sof.
+     - bench run with a malformed line, and the latency figure in every run
+   * - DR-3
+     - A mandatory flush gap of about four lines between stripes gave 1.907 pixels per
+       cycle on 64-line stripes.
+     - medium
+     - The flush overlaps the next stripe's first four lines, which produce no output of
+       their own.
+     - workload run over back-to-back stripes, ``throughput_ppc``
+   * - DR-4
+     - At a Gr site of an RGGB frame, B comes from B minus green at the sites above and
+       below. A directional green at the lower site needs raw row y + 1 when its class is
+       vertical, and that row has not arrived.
+     - high
+     - The green used for colour differences at the vertical neighbours is estimated
+       inside the centre's 5x5 window with a horizontal-only Laplacian.
+     - model tests, and bench run on all four Bayer phases with vertical edges
+   * - DR-5
+     - Every flop but the reset synchronizer resets synchronously, yet the register file
+       was gated by its writes and the pipeline by frame activity. A fabric reset with no
+       AHB traffic left VPS at its programmed value, and the output valid register kept
+       its random start value after power-up.
+     - high
+     - Every clock gate's enable includes its domain's reset, and the output valid, sof
+       and eol registers are on the ungated clock.
+     - gate simulation from random starts, X check after reset, fabric reset run
+   * - DR-6
+     - HPS is written, the request rises, and ``rst_fab_n`` is asserted just before the
+       pixel side captures. The bus came straight from the resetting register file, so
+       the pending set captured a mix of new and reset bits.
+     - medium
+     - The bus comes from a transfer copy loaded when the request rises. The copy and the
+       acknowledge synchronizer are not reset, and after reset the handshake waits for
+       the acknowledge to be low before loading the copy again.
+     - bench run with fabric resets at several offsets around a transfer
+   * - DR-7
+     - After ``rst_pix_n`` the pixel domain needs its settings again, and their arrival
+       varied with the clock phases. With HOLD set no transfer was ever sent, so every
+       sof was refused.
+     - medium
+     - A settings-valid flag cleared by ``rst_pix_n``. The pixel domain asks for a
+       refresh, which the fabric side answers from its transfer copy whatever HOLD is.
+       An sof is refused until the refresh arrives, within ``T_REFRESH``.
+     - bench run with an sof at the first cycle and at the bound, with and without HOLD,
+       at several clock phases
+   * - DR-8
+     - No port or register gives the stripe's height. A 64-line window on a 40-line
+       stripe outputs 36 rows before the short stripe is known.
+     - medium
+     - Only the horizontal bounds are checked at sof. A frame that ends before the
+       window's last row is closed at its last received row, and SHORT_FRAME is set.
+     - bench run with a stripe shorter than the window
+   * - DR-9
+     - The fabric domain has about 125 to 200 flops and the 15 pixel chains about 440 to
+       670 each, so a 5% balance over all 16 chains fails.
+     - medium
+     - The 15 pixel chains are within 5% of each other, and the fabric chain is as long
+       as its domain.
+     - floorplan and scan check; scan shift simulation (not written yet)
+   * - DR-10
+     - Synthesis gives plain flops and no tree or repair. Scan flops, hold buffers, the
+       tree and repair add about 23%, so an outline sized at 54% from synthesis ends
+       near 59%.
+     - medium
+     - The core is sized on 1.25 times the synthesized cell area and confirmed at the
+       first routed pass.
+     - utilization in the floorplan check; first routed layout (not reached yet)
+   * - DR-11
+     - fakeram7_64x256 has rd_out, wd_in, addr_in, we_in, ce_in and clk only. A wrapper
+       or model with a write mask would not match the LEF.
+     - medium
+     - Whole-word read-modify-write, with no mask in the wrapper or the model.
+     - sign-off macros check (not reached yet)
+
+The SRAM hold was found sound but thin at FF, where a 50 ps early clock shrinks to about
+28 ps. The SRAM clock offset is therefore sized at FF, and the hold check at FF covers it
+once the clock tree is built.
