@@ -1,0 +1,234 @@
+// Sub-pixel offset of red and blue against green across the smooth direction, by least absolute cost.
+module cfa_cac_estimate #(
+  parameter int CAC_CANDIDATES = 9,
+  localparam int OW = $clog2((CAC_CANDIDATES - 1) / 2) + 2
+) (
+  input  logic          clk,
+  input  logic [1079:0] rgb_win_s15,
+  input  logic [7:0]    dirstr0_s15,
+  input  logic [7:0]    dirstr1_s15,
+  output logic [107:0]  taps0_s20,
+  output logic [107:0]  taps1_s20,
+  output logic [OW-1:0] off_r0_s20,
+  output logic [OW-1:0] off_b0_s20,
+  output logic [OW-1:0] off_r1_s20,
+  output logic [OW-1:0] off_b1_s20,
+  output logic          trans0_s20,
+  output logic          trans1_s20
+);
+
+  localparam int N = CAC_CANDIDATES;
+  localparam int M = (N - 1) / 2;
+  localparam int SHIFT = $clog2(M);
+  localparam int LEVELS = $clog2(N);
+  localparam int SPLIT = LEVELS / 2;
+  localparam int CW = 15;  // cost width
+
+  // Entries left at each level of the minimum tree
+  function automatic int count(input int level);
+    count = (N + (1 << level) - 1) >> level;
+  endfunction
+
+  // Candidates in order of precedence on equal cost: 0, -1, +1, -2, +2 and so on
+  function automatic int offset(input int index);
+    if (index == 0)
+      offset = 0;
+    else if (index % 2 == 1)
+      offset = -((index + 1) / 2);
+    else
+      offset = index / 2;
+  endfunction
+
+  function automatic logic [35:0] pixel(input logic [1079:0] win, input int row, input int column);
+    pixel = win[(row * 6 + column) * 36 +: 36];
+  endfunction
+
+  // Pixel t steps across the class direction from centre column x
+  function automatic logic [35:0] tap(input logic [1079:0] win, input int x, input logic [1:0] class_code, input int t);
+    case (class_code)
+      2'd0: tap = pixel(win, 2 + t, x);
+      2'd1: tap = pixel(win, 2, x + t);
+      2'd2: tap = pixel(win, 2 + t, x - t);
+      default: tap = pixel(win, 2 + t, x + t);
+    endcase
+  endfunction
+
+  // S(o, t) - T_G(t) - D for one tap, as rnd(M a + o b, m) with a = T(t) - T_G(t) - D
+  // and b the step from T(t) towards T(t + sign(o)).
+  function automatic logic signed [13:0] term(input logic signed [13:0] a, input logic signed [12:0] step, input int weight);
+    logic signed [19:0] sum;
+    sum = (20'(a) <<< SHIFT) + 20'(step) * 20'(weight) + 20'(M / 2);
+    term = 14'(sum >>> SHIFT);
+  endfunction
+
+  // The three absolute values share one carry chain: each is its bits inverted by
+  // the sign, with the sign added back at the end.
+  function automatic logic [CW-1:0] abs_sum(input logic signed [13:0] x0, input logic signed [13:0] x1, input logic signed [13:0] x2);
+    abs_sum = CW'(x0 ^ {14{x0[13]}}) + CW'(x1 ^ {14{x1[13]}}) + CW'(x2 ^ {14{x2[13]}}) + CW'(x0[13]) + CW'(x1[13]) + CW'(x2[13]);
+  endfunction
+
+  // The window is held for a cycle beside the class copies, so that the tap
+  // selection is driven from registers of this unit. Synthesis removes the bits
+  // that no tap reads.
+  logic [1079:0] win_s16;
+
+  always_ff @(posedge clk) begin
+    win_s16 <= rgb_win_s15;
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    localparam int X = 2 + lane;
+
+    logic [7:0]   dirstr;
+    logic [35:0]  centre_in;
+    logic [35:0]  centre;
+    logic [35:0]  tap_m2;
+    logic [35:0]  tap_p2;
+    logic [35:0]  tap_m1;
+    logic [35:0]  tap_p1;
+    logic [35:0]  tap_m1_green;
+    logic [35:0]  tap_p1_green;
+
+    (* keep *) logic [1:0] class_dup0_s16;
+    (* keep *) logic [1:0] class_dup1_s16;
+    (* keep *) logic [1:0] class_dup2_s16;
+    (* keep *) logic [1:0] class_dup3_s16;
+    (* keep *) logic [1:0] class_dup4_s16;
+    logic         trans_s16;
+    logic [107:0] taps_s17;
+    logic         trans_s17;
+    logic [107:0] taps_s18;
+    logic         trans_s18;
+    logic [107:0] taps_s19;
+    logic         trans_s19;
+    logic [107:0] taps_s20;
+    logic         trans_s20;
+
+    // CLASS COPIES
+    // Each copy selects 24 bits of taps.
+    assign dirstr = lane == 0 ? dirstr0_s15 : dirstr1_s15;
+    assign centre_in = pixel(rgb_win_s15, 2, X);
+
+    always_ff @(posedge clk) begin
+      class_dup0_s16 <= dirstr[7:6];
+      class_dup1_s16 <= dirstr[7:6];
+      class_dup2_s16 <= dirstr[7:6];
+      class_dup3_s16 <= dirstr[7:6];
+      class_dup4_s16 <= dirstr[7:6];
+      trans_s16 <= dirstr[5];
+    end
+
+    // TAPS
+    assign centre = pixel(win_s16, 2, X);
+    assign tap_m2 = tap(win_s16, X, class_dup0_s16, -2);
+    assign tap_p2 = tap(win_s16, X, class_dup1_s16, 2);
+    assign tap_m1 = tap(win_s16, X, class_dup2_s16, -1);
+    assign tap_p1 = tap(win_s16, X, class_dup3_s16, 1);
+    assign tap_m1_green = tap(win_s16, X, class_dup4_s16, -1);
+    assign tap_p1_green = tap(win_s16, X, class_dup4_s16, 1);
+
+    always_ff @(posedge clk) begin
+      taps_s17 <= {tap_p1[35:24], centre[35:24], tap_m1[35:24], tap_p1_green[23:12], centre[23:12], tap_m1_green[23:12], tap_p1[11:0], centre[11:0], tap_m1[11:0]};
+      trans_s17 <= trans_s16;
+      taps_s18 <= taps_s17;
+      trans_s18 <= trans_s17;
+      taps_s19 <= taps_s18;
+      trans_s19 <= trans_s18;
+      taps_s20 <= taps_s19;
+      trans_s20 <= trans_s19;
+    end
+
+    // Channel 0 is red and channel 1 is blue.
+    for (genvar channel = 0; channel < 2; channel++) begin : g_channel
+      localparam int LSB = channel * 24;
+
+      logic signed [12:0] centre_diff_s16;
+      logic signed [13:0] a_m1_s17;
+      logic signed [13:0] a_p1_s17;
+      logic signed [12:0] step_s17 [4];
+      logic [CW-1:0]      cost_s18 [N];
+
+      logic [CW-1:0]      kept_cost_s19 [count(SPLIT)];
+      logic [OW-1:0]      kept_winner_s19 [count(SPLIT)];
+      logic [OW-1:0]      offset_s20;
+
+      // CENTRE DIFFERENCE
+      always_ff @(posedge clk) begin
+        centre_diff_s16 <= $signed({1'b0, centre_in[LSB +: 12]}) - $signed({1'b0, centre_in[23:12]});
+      end
+
+      // DIFFERENCES ALONG THE TAPS
+      always_ff @(posedge clk) begin
+        a_m1_s17 <= $signed({2'b00, tap_m1[LSB +: 12]}) - $signed({2'b00, tap_m1_green[23:12]}) - 14'(centre_diff_s16);
+        a_p1_s17 <= $signed({2'b00, tap_p1[LSB +: 12]}) - $signed({2'b00, tap_p1_green[23:12]}) - 14'(centre_diff_s16);
+        step_s17[0] <= $signed({1'b0, tap_m1[LSB +: 12]}) - $signed({1'b0, tap_m2[LSB +: 12]});
+        step_s17[1] <= $signed({1'b0, centre[LSB +: 12]}) - $signed({1'b0, tap_m1[LSB +: 12]});
+        step_s17[2] <= $signed({1'b0, tap_p1[LSB +: 12]}) - $signed({1'b0, centre[LSB +: 12]});
+        step_s17[3] <= $signed({1'b0, tap_p2[LSB +: 12]}) - $signed({1'b0, tap_p1[LSB +: 12]});
+      end
+
+      // CANDIDATE COSTS
+      // Tap t of offset o steps along step_s17[t + 1] when o is negative and
+      // step_s17[t + 2] when it is positive.
+      for (genvar index = 0; index < N; index++) begin : g_candidate
+        localparam int O = offset(index);
+
+        always_ff @(posedge clk) begin
+          cost_s18[index] <= abs_sum(term(a_m1_s17, step_s17[O > 0 ? 1 : 0], O), term(14'sd0, step_s17[O > 0 ? 2 : 1], O), term(a_p1_s17, step_s17[O > 0 ? 3 : 2], O));
+        end
+      end
+
+      // MINIMUM TREE
+      // The left entry of a pair comes first in precedence and wins a tie.
+      for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+        logic [CW-1:0] cost [count(level)];
+        logic [OW-1:0] winner [count(level)];
+
+        for (genvar entry = 0; entry < count(level); entry++) begin : g_entry
+          if (level == 0) begin : g_leaf
+            assign cost[entry] = cost_s18[entry];
+            assign winner[entry] = OW'(offset(entry));
+          end else begin : g_node
+            localparam int RIGHT = 2 * entry + 1 < count(level - 1) ? 2 * entry + 1 : 2 * entry;
+
+            logic [CW-1:0] left_cost;
+            logic [CW-1:0] right_cost;
+            logic [OW-1:0] left_winner;
+            logic [OW-1:0] right_winner;
+
+            if (level == SPLIT + 1) begin : g_from_register
+              assign left_cost = kept_cost_s19[2 * entry];
+              assign right_cost = kept_cost_s19[RIGHT];
+              assign left_winner = kept_winner_s19[2 * entry];
+              assign right_winner = kept_winner_s19[RIGHT];
+            end else begin : g_from_level
+              assign left_cost = g_level[level - 1].cost[2 * entry];
+              assign right_cost = g_level[level - 1].cost[RIGHT];
+              assign left_winner = g_level[level - 1].winner[2 * entry];
+              assign right_winner = g_level[level - 1].winner[RIGHT];
+            end
+
+            assign cost[entry] = right_cost < left_cost ? right_cost : left_cost;
+            assign winner[entry] = right_cost < left_cost ? right_winner : left_winner;
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        kept_cost_s19 <= g_level[SPLIT].cost;
+        kept_winner_s19 <= g_level[SPLIT].winner;
+        offset_s20 <= g_level[LEVELS].winner[0];
+      end
+    end
+  end
+
+  assign taps0_s20 = g_lane[0].taps_s20;
+  assign taps1_s20 = g_lane[1].taps_s20;
+  assign off_r0_s20 = g_lane[0].g_channel[0].offset_s20;
+  assign off_b0_s20 = g_lane[0].g_channel[1].offset_s20;
+  assign off_r1_s20 = g_lane[1].g_channel[0].offset_s20;
+  assign off_b1_s20 = g_lane[1].g_channel[1].offset_s20;
+  assign trans0_s20 = g_lane[0].trans_s20;
+  assign trans1_s20 = g_lane[1].trans_s20;
+
+endmodule
