@@ -12,33 +12,75 @@
     "rtl/cfa_resample.sv",
     "rtl/cfa_raw_buffer.sv",
     "rtl/cfa_rgb_buffer.sv",
+    "rtl/cfa_frame_ctrl.sv",
     "rtl/cfa_top.sv",
     "rtl/cfa_ahb_regs.sv",
+    "rtl/cfa_settings_tx.sv",
     "rtl/cfa_settings_rx.sv",
     "rtl/cfa_status.sv",
     "rtl/sechura_cfa.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_pix", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_fab", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk_pix",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_pix_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fab_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_pix_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "sechura_cfa_tb",
-    "files": ["tb/models/fakeram7_64x256.sv", "tb/sechura_cfa_tb.sv"],
+    "files": [
+      "tb/models/fakeram7_64x256.sv",
+      "tb/sechura_cfa_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/cfa_model.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["OMAP44xx ISS IPIPE register map"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "OMAP44xx ISS IPIPE register map"
+    ]
+  }
 }
