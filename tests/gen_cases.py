@@ -960,7 +960,7 @@ def run_short_stripe():
 
     short(window(lines=16, hps=40, width=64), 10, FLUSH + 300, "ten of sixteen lines")
     case.stray(700)
-    case.idle(300)
+    case.idle(300, junk=True)
     short(window(vps=6, lines=16, hps=40, width=64), 8, 300, "two lines left")
     short(window(col=GBRG, vps=5, lines=16, hps=104, width=48), 8, FLUSH + 300, "three lines left")
     next_frame(case, window(vps=2, lines=16, hps=8, width=32), 9, lead=250, note="ended by the next sof")
@@ -1009,15 +1009,15 @@ def run_sof_grid():
 
     # off the grid while the last rows are owed
     next_frame(case, plain, 8, program=False, note="rows owed")
-    case.idle(100)
+    case.idle(100, junk=True)
     sof = case.now
     next_frame(case, plain, 8, program=False, note="off the grid")
     case.check_status(case.fab(sof + 40))
 
     # on the grid with one empty slot, then self-timed slots
-    case.idle(LINE)
+    case.idle(LINE, junk=True)
     next_frame(case, window(col=GRBG, lines=8, hps=64, width=64), 8, lead=200, note="one slot later")
-    case.idle(FLUSH + 300)
+    case.idle(FLUSH + 300, junk=True)
 
     # off the grid once every row has left
     next_frame(case, plain, 8, lead=250, note="after the last row")
@@ -1179,7 +1179,8 @@ def run_fabric_reset():
 
     # a flag that must outlive the fabric reset
     next_frame(case, window(lines=8, hps=500, width=16), 4, lead=250, note="bad settings")
-    next_frame(case, old, 8, lead=500, note="old settings")
+    programmed = Settings(bypass_cac=1, bypass_refine=0, col=GRBG, vps=2, vsz=7, hps=136, hsz=47)
+    next_frame(case, programmed, 10, lead=500, note="programmed settings")
 
     # fabric reset alone, with no traffic, while the frame is in flight
     sof = case.frames[-1][0]
@@ -1188,7 +1189,6 @@ def run_fabric_reset():
     case.read(VPS, first + 4, exact=True)
     for index, offset in enumerate(REGISTERS):
         case.read(offset, first + 5 + index)
-    case.idle_until(sof + 8 * LINE)
     case.frame(case.image(4, settings_of(RESET_VALUES)), settings=settings_of(RESET_VALUES), note="reset values")
 
     # transfers presented during the reset have no effect
