@@ -113,9 +113,22 @@ module cfa_frame_ctrl #(
   logic        rx;            // lines of the current frame are arriving
   logic        rx_ok;
   logic [2:0]  rx_tag;
-  logic [16:0] rx_next;       // line index of the next line
+  logic [16:0] rx_next;       // line index of the next line, held once past the window
   logic        rx_cur_last;   // the line arriving is the window's last
   logic        rx_done;       // the window's last line has been received
+
+  // Window rows of the frame, registered after the capture
+  logic [16:0] row_top1;
+  logic [16:0] row_top2;
+  logic [16:0] row_bottom;
+  logic [16:0] row_bottom1;
+
+  always_ff @(posedge clk) begin
+    row_top1 <= {1'b0, set_vps} + 17'd1;
+    row_top2 <= {1'b0, set_vps} + 17'd2;
+    row_bottom <= win_bottom;
+    row_bottom1 <= win_bottom - 17'd1;
+  end
 
   // Window position of the next line, decoded ahead
   logic nx_win;
@@ -125,15 +138,17 @@ module cfa_frame_ctrl #(
   logic nx_ylast;
   logic nx_ylast1;
   logic nx_odd;
+  logic nx_past;
 
   always_ff @(posedge clk) begin
-    nx_win <= rx_next >= {1'b0, set_vps} && rx_next <= win_bottom;
+    nx_win <= rx_next >= {1'b0, set_vps} && rx_next <= row_bottom;
     nx_y0 <= rx_next == {1'b0, set_vps};
-    nx_y1 <= rx_next == {1'b0, set_vps} + 17'd1;
-    nx_y2 <= rx_next == {1'b0, set_vps} + 17'd2;
-    nx_ylast <= rx_next == win_bottom;
-    nx_ylast1 <= rx_next + 17'd1 == win_bottom;
+    nx_y1 <= rx_next == row_top1;
+    nx_y2 <= rx_next == row_top2;
+    nx_ylast <= rx_next == row_bottom;
+    nx_ylast1 <= rx_next == row_bottom1;
     nx_odd <= rx_next[0] ^ set_vps[0];
+    nx_past <= rx_next > row_bottom;
   end
 
   // CONTRACT CHECKS
@@ -175,7 +190,7 @@ module cfa_frame_ctrl #(
     end else if (line_error || frame_end) begin
       rx <= 1'b0;
     end else if (line_next) begin
-      rx_next <= rx_next == 17'h1FFFF ? rx_next : rx_next + 17'd1;
+      rx_next <= nx_past ? rx_next : rx_next + 17'd1;
       rx_cur_last <= nx_ylast;
       rx_done <= rx_done || rx_cur_last;
     end

@@ -104,7 +104,7 @@ module cfa_raw_buffer (
 
   // WINDOW SELECTS
   // Row selects change with the slot; column selects mark the window's first and last pair.
-  for (genvar o = 0; o < 3; o++) begin : g_row_sel
+  for (genvar o = 0; o < 3; o++) begin : g_row_sel_dup
     (* keep *) logic [5:0] row_sel_s02;
 
     always_ff @(posedge clk_free) begin
@@ -115,7 +115,7 @@ module cfa_raw_buffer (
     end
   end
 
-  for (genvar r = 0; r < 5; r++) begin : g_col_sel
+  for (genvar r = 0; r < 5; r++) begin : g_col_sel_dup
     (* keep *) logic first_s02;
     (* keep *) logic last_s02;
 
@@ -139,7 +139,7 @@ module cfa_raw_buffer (
   for (genvar o = 0; o < 3; o++) begin : g_pick
     logic [5:0] sel_q;
 
-    assign sel_q = g_row_sel[o].row_sel_s02;
+    assign sel_q = g_row_sel_dup[o].row_sel_s02;
     assign pick[0][o] = sel_q[0] ? source[4][o] : sel_q[1] ? source[2][o] : source[0][o];
     assign pick[1][o] = sel_q[2] ? source[3][o] : source[1][o];
     assign pick[2][o] = source[2][o];
@@ -151,8 +151,8 @@ module cfa_raw_buffer (
     logic first_q;
     logic last_q;
 
-    assign first_q = g_col_sel[r].first_s02;
-    assign last_q = g_col_sel[r].last_s02;
+    assign first_q = g_col_sel_dup[r].first_s02;
+    assign last_q = g_col_sel_dup[r].last_s02;
 
     always_ff @(posedge clk) begin
       raw_win_s03[(r * 6 + 0) * 12 +: 12] <= first_q ? pick[r][2][11:0] : pick[r][0][11:0];

@@ -126,7 +126,7 @@ module cfa_rgb_buffer (
   end
 
   // WINDOW SELECTS
-  for (genvar d = 0; d < 9; d++) begin : g_row_sel
+  for (genvar d = 0; d < 9; d++) begin : g_row_sel_dup
     (* keep *) logic [5:0] row_sel_s14;
 
     always_ff @(posedge clk_free) begin
@@ -141,7 +141,7 @@ module cfa_rgb_buffer (
 
   assign pos_s13 = pos_s01 - 8'd12;
 
-  for (genvar d = 0; d < 15; d++) begin : g_col_sel
+  for (genvar d = 0; d < 15; d++) begin : g_col_sel_dup
     (* keep *) logic first_s14;
     (* keep *) logic last_s14;
 
@@ -167,7 +167,7 @@ module cfa_rgb_buffer (
     for (genvar c = 0; c < 3; c++) begin : g_colour
       logic [5:0] sel_q;
 
-      assign sel_q = g_row_sel[o * 3 + c].row_sel_s14;
+      assign sel_q = g_row_sel_dup[o * 3 + c].row_sel_s14;
 
       for (genvar lane = 0; lane < 2; lane++) begin : g_lane
         localparam int B = lane * 36 + c * 12;
@@ -189,8 +189,8 @@ module cfa_rgb_buffer (
       logic first_q;
       logic last_q;
 
-      assign first_q = g_col_sel[r * 3 + c].first_s14;
-      assign last_q = g_col_sel[r * 3 + c].last_s14;
+      assign first_q = g_col_sel_dup[r * 3 + c].first_s14;
+      assign last_q = g_col_sel_dup[r * 3 + c].last_s14;
 
       always_ff @(posedge clk) begin
         rgb_win_s15[(r * 6 + 0) * 36 + L0 +: 12] <= first_q ? pick[r][2][L0 +: 12] : pick[r][0][L0 +: 12];

@@ -192,7 +192,6 @@ module cfa_top #(
   logic       fe_bypass_s10;
   logic       fe_bypass_s11;
   logic       fe_bypass_s12;
-  logic       fe_bypass_s13;
   logic       fe_first_s03;
   logic       fe_first_s04;
   logic       fe_first_s05;
@@ -259,7 +258,6 @@ module cfa_top #(
     fe_bypass_s10 <= fe_bypass_s09;
     fe_bypass_s11 <= fe_bypass_s10;
     fe_bypass_s12 <= fe_bypass_s11;
-    fe_bypass_s13 <= fe_bypass_s12;
     fe_first_s03 <= fe_first_s02;
     fe_first_s04 <= fe_first_s03;
     fe_first_s05 <= fe_first_s04;
@@ -367,9 +365,18 @@ module cfa_top #(
     skip_refine_s13 <= skip_refine_s12;
   end
 
+  // One bypass select per colour, 24 multiplexer bits each
   logic [71:0] live_s13;
 
-  assign live_s13 = fe_bypass_s13 ? skip_refine_s13 : {refine1_s13, refine0_s13};
+  for (genvar c = 0; c < 3; c++) begin : g_refine_mux
+    (* keep *) logic fe_bypass_s13;
+
+    always_ff @(posedge clk_pix)
+      fe_bypass_s13 <= fe_bypass_s12;
+
+    assign live_s13[c * 12 +: 12] = fe_bypass_s13 ? skip_refine_s13[c * 12 +: 12] : refine0_s13[c * 12 +: 12];
+    assign live_s13[36 + c * 12 +: 12] = fe_bypass_s13 ? skip_refine_s13[36 + c * 12 +: 12] : refine1_s13[c * 12 +: 12];
+  end
 
   // BACK-END PAIR FLAGS
   logic [7:0] pos_s13;
@@ -428,7 +435,6 @@ module cfa_top #(
   logic       be_bypass_s20;
   logic       be_bypass_s21;
   logic       be_bypass_s22;
-  logic       be_bypass_s23;
   logic [2:0] be_tag_s15;
   logic [2:0] be_tag_s16;
   logic [2:0] be_tag_s17;
@@ -502,7 +508,6 @@ module cfa_top #(
     be_bypass_s20 <= be_bypass_s19;
     be_bypass_s21 <= be_bypass_s20;
     be_bypass_s22 <= be_bypass_s21;
-    be_bypass_s23 <= be_bypass_s22;
     be_tag_s15 <= be_tag_s14;
     be_tag_s16 <= be_tag_s15;
     be_tag_s17 <= be_tag_s16;
@@ -615,16 +620,33 @@ module cfa_top #(
     pix_out_eol <= out_valid && be_eol_s23;
   end
 
-  always_ff @(posedge clk_pipe) begin
-    if (!out_valid) begin
-      pix_out_data0 <= 36'd0;
-      pix_out_data1 <= 36'd0;
-    end else if (be_bypass_s23) begin
-      pix_out_data0 <= skip_cac_s23[35:0];
-      pix_out_data1 <= skip_cac_s23[71:36];
-    end else begin
-      pix_out_data0 <= cac0_s23;
-      pix_out_data1 <= cac1_s23;
+  // Valid and bypass copies per colour, so that each drives 24 data bits
+  for (genvar c = 0; c < 3; c++) begin : g_out_mux
+    (* keep *) logic valid_s23;
+    (* keep *) logic bypass_s23;
+    logic            enable;
+
+    always_ff @(posedge clk_pix) begin
+      if (!rst_n)
+        valid_s23 <= 1'b0;
+      else
+        valid_s23 <= be_valid_s22 && !kill_hit[22];
+      bypass_s23 <= be_bypass_s22;
+    end
+
+    assign enable = rst_n && valid_s23 && !kill_hit[23];
+
+    always_ff @(posedge clk_pipe) begin
+      if (!enable) begin
+        pix_out_data0[c * 12 +: 12] <= 12'd0;
+        pix_out_data1[c * 12 +: 12] <= 12'd0;
+      end else if (bypass_s23) begin
+        pix_out_data0[c * 12 +: 12] <= skip_cac_s23[c * 12 +: 12];
+        pix_out_data1[c * 12 +: 12] <= skip_cac_s23[36 + c * 12 +: 12];
+      end else begin
+        pix_out_data0[c * 12 +: 12] <= cac0_s23[c * 12 +: 12];
+        pix_out_data1[c * 12 +: 12] <= cac1_s23[c * 12 +: 12];
+      end
     end
   end
 
