@@ -165,8 +165,9 @@ module cfa_frame_ctrl #(
   assign line_next = pstart_s01 && !sof_s01 && rx && valid_s01;
   assign frame_end = rx && (sof_s01 || (pstart_s01 && !valid_s01));
 
-  // An sof starts the frame that the same beat is checked against.
-  assign rx_eff = sof_s01 ? in_valid : rx;
+  // An sof starts the frame that the same beat is checked against. A frame without settings,
+  // or with invalid ones, has no rows but is held to the contract all the same.
+  assign rx_eff = sof_s01 || rx;
   assign line_error = rx_eff && (pstart_s01 ? valid_s01 && eol_s01 : !valid_s01 || eol_s01 != plast_s01);
   assign error_tag = sof_s01 ? rx_tag + 3'd1 : rx_tag;
   assign line_complete = rx_cur_last && !offgrid;
@@ -181,7 +182,7 @@ module cfa_frame_ctrl #(
       rx_cur_last <= 1'b0;
       rx_done <= 1'b0;
     end else if (sof_s01) begin
-      rx <= in_valid && !line_error;
+      rx <= !line_error;
       rx_ok <= set_ok;
       rx_tag <= rx_tag + 3'd1;
       rx_next <= 17'd1;
