@@ -67,13 +67,49 @@ module cfa_cac_estimate #(
     abs_sum = CW'(x0 ^ {14{x0[13]}}) + CW'(x1 ^ {14{x1[13]}}) + CW'(x2 ^ {14{x2[13]}}) + CW'(x0[13]) + CW'(x1[13]) + CW'(x2[13]);
   endfunction
 
-  // The window is held for a cycle beside the class copies, so that the tap
-  // selection is driven from registers of this unit. Synthesis removes the bits
-  // that no tap reads.
+  // Taps a window position can be: 2 for the ring next to either centre (red,
+  // green and blue), 1 for the outer taps (red and blue), 0 for none
+  function automatic int use_of(input int row, input int column);
+    use_of = 0;
+    for (int x = 2; x <= 3; x++) begin
+      if (row >= 1 && row <= 3 && column >= x - 1 && column <= x + 1)
+        use_of = 2;
+      else if (use_of == 0 && row % 2 == 0 && (column == x - 2 || column == x || column == x + 2))
+        use_of = 1;
+    end
+  endfunction
+
+  // WINDOW HELD BESIDE THE CLASS COPIES
+  // The window waits a cycle so that the tap selection is driven from the class
+  // registers of this unit. Only the bits that a tap can read are held.
   logic [1079:0] win_s16;
 
-  always_ff @(posedge clk) begin
-    win_s16 <= rgb_win_s15;
+  for (genvar row = 0; row < 5; row++) begin : g_row
+    for (genvar column = 0; column < 6; column++) begin : g_column
+      localparam int AT = (row * 6 + column) * 36;
+
+      if (use_of(row, column) == 2) begin : g_all
+        logic [35:0] pixel_s16;
+
+        always_ff @(posedge clk) begin
+          pixel_s16 <= rgb_win_s15[AT +: 36];
+        end
+
+        assign win_s16[AT +: 36] = pixel_s16;
+      end else if (use_of(row, column) == 1) begin : g_red_blue
+        logic [11:0] red_s16;
+        logic [11:0] blue_s16;
+
+        always_ff @(posedge clk) begin
+          red_s16 <= rgb_win_s15[AT +: 12];
+          blue_s16 <= rgb_win_s15[AT + 24 +: 12];
+        end
+
+        assign win_s16[AT +: 36] = {blue_s16, 12'd0, red_s16};
+      end else begin : g_none
+        assign win_s16[AT +: 36] = '0;
+      end
+    end
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane

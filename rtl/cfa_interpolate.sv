@@ -38,6 +38,20 @@ module cfa_interpolate (
   assign colour_odd = row_odd_s03 ? col[7:6] : col[3:2];
   assign row_has_red = colour_even == 2'd0 || colour_odd == 2'd0;
 
+  logic y_red_s04;
+  logic y_red_s05;
+  logic y_red_s06;
+  logic y_red_s07;
+  logic y_red_s08;
+
+  always_ff @(posedge clk) begin
+    y_red_s04 <= row_has_red;
+    y_red_s05 <= y_red_s04;
+    y_red_s06 <= y_red_s05;
+    y_red_s07 <= y_red_s06;
+    y_red_s08 <= y_red_s07;
+  end
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     localparam int X = 2 + lane;
 
@@ -55,32 +69,27 @@ module cfa_interpolate (
     logic signed [16:0] ex_sum_s04;
     logic [11:0]        centre_s04;
     logic               green_s04;
-    logic               y_red_s04;
 
     logic [11:0]        gh_s05;
     logic [11:0]        gv_s05;
     logic signed [16:0] ex_sum_s05;
     logic [11:0]        centre_s05;
     logic               green_s05;
-    logic               y_red_s05;
 
     logic [11:0]        gm_s06;
     logic signed [12:0] diff_h_s06;
     logic signed [12:0] diff_v_s06;
     logic [11:0]        y_s06;
     logic signed [16:0] ex_sum_s06;
-    logic               y_red_s06;
 
     logic signed [16:0] product_s07;
     logic [11:0]        gm_s07;
     logic [11:0]        y_s07;
     logic signed [16:0] ex_sum_s07;
-    logic               y_red_s07;
 
     logic [11:0]        g_s08;
     logic [11:0]        y_s08;
     logic signed [16:0] ex_sum_s08;
-    logic               y_red_s08;
 
     logic [11:0]        x_value;
     logic [35:0]        rgb_s09;
@@ -100,7 +109,6 @@ module cfa_interpolate (
       ex_sum_s04 <= ex_above + ex_below;
       centre_s04 <= raw_win_s03[(2 * 6 + X) * 12 +: 12];
       green_s04 <= green;
-      y_red_s04 <= row_has_red;
     end
 
     // DIRECTIONAL GREENS
@@ -110,7 +118,6 @@ module cfa_interpolate (
       ex_sum_s05 <= ex_sum_s04;
       centre_s05 <= centre_s04;
       green_s05 <= green_s04;
-      y_red_s05 <= y_red_s04;
     end
 
     // MEAN GREEN AND DEVIATIONS
@@ -131,7 +138,6 @@ module cfa_interpolate (
         y_s06 <= centre_s05;
       end
       ex_sum_s06 <= ex_sum_s05;
-      y_red_s06 <= y_red_s05;
     end
 
     // WEIGHTED DEVIATION
@@ -146,7 +152,6 @@ module cfa_interpolate (
       gm_s07 <= gm_s06;
       y_s07 <= y_s06;
       ex_sum_s07 <= ex_sum_s06;
-      y_red_s07 <= y_red_s06;
     end
 
     // GREEN
@@ -154,7 +159,6 @@ module cfa_interpolate (
       g_s08 <= 12'($signed({1'b0, gm_s07}) + ((product_s07 + 17'sd8) >>> 4));
       y_s08 <= y_s07;
       ex_sum_s08 <= ex_sum_s07;
-      y_red_s08 <= y_red_s07;
     end
 
     // OTHER COLOUR OF THE ADJACENT ROWS
