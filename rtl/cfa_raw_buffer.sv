@@ -64,12 +64,9 @@ module cfa_raw_buffer (
 
   // PAIR SELECTS
   logic [1:0] dir_lane;
-  logic       hold_load;
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk_free)
     dir_lane <= pos_s01[1:0];
-    hold_load <= pos_s01[1:0] == 2'd3;
-  end
 
   // ROWS
   // Row k of a pair: 0 to 3 are slot rows s-4 to s-1 from the SRAMs, 4 is the live row.
@@ -191,12 +188,18 @@ module cfa_raw_buffer (
   end
 
   // Direction fields of the word just read: row s-2 goes to the back end, row s-1 moves to u_raw_mem0.
+  // Each pixel has its own load strobe, 16 register bits each.
   logic [63:0] dir_hold0;
   logic [63:0] dir_hold1;
 
-  always_ff @(posedge clk) begin
-    if (hold_load) begin
-      for (int i = 0; i < 8; i++) begin
+  for (genvar i = 0; i < 8; i++) begin : g_dir_hold
+    (* keep *) logic hold_load;
+
+    always_ff @(posedge clk_free)
+      hold_load <= pos_s01[1:0] == 2'd3;
+
+    always_ff @(posedge clk) begin
+      if (hold_load) begin
         dir_hold0[i * 8 +: 8] <= mem0_rdata[i * 32 + 24 +: 8];
         dir_hold1[i * 8 +: 8] <= mem1_rdata[i * 32 + 24 +: 8];
       end
