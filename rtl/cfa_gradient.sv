@@ -7,8 +7,8 @@ module cfa_gradient (
 );
 
   // WINDOW ACCESS
-  function automatic logic [11:0] pix(input logic [359:0] win, input int row, input int column);
-    pix = win[(row * 6 + column) * 12 +: 12];
+  function automatic logic [11:0] pixel(input logic [359:0] win, input int row, input int column);
+    pixel = win[(row * 6 + column) * 12 +: 12];
   endfunction
 
   function automatic logic signed [12:0] step(input logic [11:0] near_a, input logic [11:0] near_b);
@@ -19,12 +19,12 @@ module cfa_gradient (
     curve = $signed({2'b00, centre, 1'b0}) - $signed({3'b000, far_a}) - $signed({3'b000, far_b});
   endfunction
 
-  function automatic logic [13:0] grad(input logic signed [12:0] step_value, input logic signed [14:0] curve_value);
+  function automatic logic [13:0] gradient(input logic signed [12:0] step_value, input logic signed [14:0] curve_value);
     logic [12:0] step_abs;
     logic [13:0] curve_abs;
     step_abs = step_value[12] ? 13'(-step_value) : 13'(step_value);
     curve_abs = curve_value[14] ? 14'(-curve_value) : 14'(curve_value);
-    grad = 14'(step_abs) + curve_abs;
+    gradient = 14'(step_abs) + curve_abs;
   endfunction
 
   function automatic logic [5:0] strength(input logic [13:0] high, input logic [13:0] low);
@@ -46,22 +46,22 @@ module cfa_gradient (
 
     // STEPS AND CURVATURES
     always_ff @(posedge clk) begin
-      step_s04[0] <= step(pix(raw_win_s03, 2, X - 1), pix(raw_win_s03, 2, X + 1));
-      step_s04[1] <= step(pix(raw_win_s03, 1, X), pix(raw_win_s03, 3, X));
-      step_s04[2] <= step(pix(raw_win_s03, 1, X - 1), pix(raw_win_s03, 3, X + 1));
-      step_s04[3] <= step(pix(raw_win_s03, 1, X + 1), pix(raw_win_s03, 3, X - 1));
-      curve_s04[0] <= curve(pix(raw_win_s03, 2, X), pix(raw_win_s03, 2, X - 2), pix(raw_win_s03, 2, X + 2));
-      curve_s04[1] <= curve(pix(raw_win_s03, 2, X), pix(raw_win_s03, 0, X), pix(raw_win_s03, 4, X));
-      curve_s04[2] <= curve(pix(raw_win_s03, 2, X), pix(raw_win_s03, 0, X - 2), pix(raw_win_s03, 4, X + 2));
-      curve_s04[3] <= curve(pix(raw_win_s03, 2, X), pix(raw_win_s03, 0, X + 2), pix(raw_win_s03, 4, X - 2));
+      step_s04[0] <= step(pixel(raw_win_s03, 2, X - 1), pixel(raw_win_s03, 2, X + 1));
+      step_s04[1] <= step(pixel(raw_win_s03, 1, X), pixel(raw_win_s03, 3, X));
+      step_s04[2] <= step(pixel(raw_win_s03, 1, X - 1), pixel(raw_win_s03, 3, X + 1));
+      step_s04[3] <= step(pixel(raw_win_s03, 1, X + 1), pixel(raw_win_s03, 3, X - 1));
+      curve_s04[0] <= curve(pixel(raw_win_s03, 2, X), pixel(raw_win_s03, 2, X - 2), pixel(raw_win_s03, 2, X + 2));
+      curve_s04[1] <= curve(pixel(raw_win_s03, 2, X), pixel(raw_win_s03, 0, X), pixel(raw_win_s03, 4, X));
+      curve_s04[2] <= curve(pixel(raw_win_s03, 2, X), pixel(raw_win_s03, 0, X - 2), pixel(raw_win_s03, 4, X + 2));
+      curve_s04[3] <= curve(pixel(raw_win_s03, 2, X), pixel(raw_win_s03, 0, X + 2), pixel(raw_win_s03, 4, X - 2));
     end
 
     // GRADIENTS
     always_ff @(posedge clk) begin
-      gh_s05 <= grad(step_s04[0], curve_s04[0]);
-      gv_s05 <= grad(step_s04[1], curve_s04[1]);
-      gd_s05 <= grad(step_s04[2], curve_s04[2]);
-      ga_s05 <= grad(step_s04[3], curve_s04[3]);
+      gh_s05 <= gradient(step_s04[0], curve_s04[0]);
+      gv_s05 <= gradient(step_s04[1], curve_s04[1]);
+      gd_s05 <= gradient(step_s04[2], curve_s04[2]);
+      ga_s05 <= gradient(step_s04[3], curve_s04[3]);
     end
 
     // CLASS, EARLIER ON A TIE

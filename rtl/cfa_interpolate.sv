@@ -11,13 +11,13 @@ module cfa_interpolate (
 );
 
   // WINDOW ACCESS
-  function automatic logic signed [15:0] pix(input logic [359:0] win, input int row, input int column);
-    pix = $signed({4'b0000, win[(row * 6 + column) * 12 +: 12]});
+  function automatic logic signed [15:0] pixel(input logic [359:0] win, input int row, input int column);
+    pixel = $signed({4'b0000, win[(row * 6 + column) * 12 +: 12]});
   endfunction
 
   // Four times C - G at a C site of row, by the horizontal Laplacian
   function automatic logic signed [15:0] diff_at_site(input logic [359:0] win, input int row, input int column);
-    diff_at_site = 16'sd2 * pix(win, row, column) + pix(win, row, column - 2) + pix(win, row, column + 2) - 16'sd2 * pix(win, row, column - 1) - 16'sd2 * pix(win, row, column + 1);
+    diff_at_site = 16'sd2 * pixel(win, row, column) + pixel(win, row, column - 2) + pixel(win, row, column + 2) - 16'sd2 * pixel(win, row, column - 1) - 16'sd2 * pixel(win, row, column + 1);
   endfunction
 
   function automatic logic [11:0] sat(input logic signed [17:0] value);
@@ -104,8 +104,8 @@ module cfa_interpolate (
 
     // DIRECTIONAL SUMS
     always_ff @(posedge clk) begin
-      gh_sum_s04 <= 16'sd2 * pix(raw_win_s03, 2, X - 1) + 16'sd2 * pix(raw_win_s03, 2, X + 1) + 16'sd2 * pix(raw_win_s03, 2, X) - pix(raw_win_s03, 2, X - 2) - pix(raw_win_s03, 2, X + 2);
-      gv_sum_s04 <= 16'sd2 * pix(raw_win_s03, 1, X) + 16'sd2 * pix(raw_win_s03, 3, X) + 16'sd2 * pix(raw_win_s03, 2, X) - pix(raw_win_s03, 0, X) - pix(raw_win_s03, 4, X);
+      gh_sum_s04 <= 16'sd2 * pixel(raw_win_s03, 2, X - 1) + 16'sd2 * pixel(raw_win_s03, 2, X + 1) + 16'sd2 * pixel(raw_win_s03, 2, X) - pixel(raw_win_s03, 2, X - 2) - pixel(raw_win_s03, 2, X + 2);
+      gv_sum_s04 <= 16'sd2 * pixel(raw_win_s03, 1, X) + 16'sd2 * pixel(raw_win_s03, 3, X) + 16'sd2 * pixel(raw_win_s03, 2, X) - pixel(raw_win_s03, 0, X) - pixel(raw_win_s03, 4, X);
       ex_sum_s04 <= ex_above + ex_below;
       centre_s04 <= raw_win_s03[(2 * 6 + X) * 12 +: 12];
       green_s04 <= green;

@@ -68,6 +68,8 @@ module cfa_refine (
     localparam int LSB = channel * 24;
     localparam logic [1:0] NATIVE = channel == 0 ? 2'd0 : 2'd3;
 
+    // d and e are the differences seen by the first and second pass, p is the
+    // first pass result and c the input colour, each for lane 0 or 1.
     logic               fix0;
     logic               fix1;
     logic signed [12:0] d0;
