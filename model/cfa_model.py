@@ -417,3 +417,204 @@ def process_window(raw, col, bypass_refine=False, bypass_cac=False, cac_candidat
     if not bypass_cac:
         rgb = cac_image(rgb, direction, strength, cac_candidates)
     return rgb
+
+
+# PORTS
+
+IDLE_BEAT = (0, 0, 0, 0, 0)
+
+
+@dataclass
+class Output:
+    in_cycle: int
+    sof: int
+    eol: int
+    data0: int
+    data1: int
+    optional: bool = False
+
+
+@dataclass
+class RunResult:
+    outputs: list[Output]
+    status: list[tuple[int, str]]
+
+
+@dataclass
+class _Frame:
+    start: int
+    settings: Settings | None
+    rows: list
+    complete: int = 0
+    closed: bool = False
+    broken: bool = False
+    cut: int | None = None
+    reset: int | None = None
+
+    @property
+    def accepted(self):
+        return self.settings is not None
+
+    @property
+    def open(self):
+        return not (self.closed or self.broken)
+
+
+def stripe_inputs(image):
+    """Beats of one frame carrying image (F x 512), from its sof to its last eol."""
+    beats = []
+    for line, row in enumerate(np.asarray(image, dtype=np.int64)):
+        for pair in range(LINE_CYCLES):
+            beats.append((1, int(line == 0 and pair == 0), int(pair == LINE_CYCLES - 1),
+                          int(row[2 * pair]), int(row[2 * pair + 1])))
+    return beats
+
+
+class PortModel:
+    def __init__(self, cac_candidates=9, latency=26):
+        _candidate_shift(cac_candidates)
+        self.cac_candidates = cac_candidates
+        self.latency = latency
+
+    def run(self, inputs, settings_for_sof, pixel_resets=()) -> RunResult:
+        spans = sorted((int(first), int(last)) for first, last in pixel_resets)
+        reset_starts = {first for first, _ in spans}
+        status = []
+        frames = []
+        current = None
+        last_sof = None
+
+        for t in range(len(inputs) + LINE_CYCLES):
+            if t in reset_starts:
+                for frame in frames:
+                    if frame.reset is None:
+                        frame.reset = t
+                current = None
+                last_sof = None
+            if any(first <= t <= last for first, last in spans):
+                continue
+            if t >= len(inputs) and (current is None or not current.open):
+                continue
+
+            valid, sof, eol, data0, data1 = inputs[t] if t < len(inputs) else IDLE_BEAT
+
+            # start of frame
+            if valid and sof:
+                ended = None
+                if current is not None and current.open:
+                    self._close(current, t, status)
+                    ended = current
+                off_grid = last_sof is not None and (t - last_sof) % LINE_CYCLES != 0
+                owed = [frame for frame in frames if self._owed(frame, t)]
+                if off_grid and owed:
+                    status.append((t, "SOF_DROP"))
+                    for frame in owed:
+                        frame.cut = t
+                if ended is not None and len(ended.rows) > ended.complete:
+                    # Pairs already out used the partial line, so only those
+                    # before the sof are kept.
+                    ended.cut = t
+
+                settings = settings_for_sof(t)
+                if settings is None:
+                    status.append((t, "NOT_READY"))
+                elif not settings.valid():
+                    status.append((t, "BAD_SETTINGS"))
+                    settings = None
+                current = _Frame(start=t, settings=settings, rows=[])
+                if current.accepted:
+                    frames.append(current)
+                last_sof = t
+
+            if current is None or not current.open:
+                continue
+
+            # line grid
+            pair = (t - current.start) % LINE_CYCLES
+            line = (t - current.start) // LINE_CYCLES
+            if pair == 0:
+                if not valid:
+                    self._close(current, t, status)
+                    continue
+                if current.accepted:
+                    current.rows.append(np.zeros(STRIPE_PIXELS, dtype=np.int64))
+            if current.accepted:
+                current.rows[-1][2 * pair] = int(data0) & PIXEL_MAX
+                current.rows[-1][2 * pair + 1] = int(data1) & PIXEL_MAX
+
+            if not valid or bool(eol) != (pair == LINE_CYCLES - 1):
+                status.append((t, "LINE_ERROR"))
+                current.broken = True
+                if current.accepted:
+                    current.cut = t
+                continue
+            if pair == LINE_CYCLES - 1:
+                current.complete = line + 1
+
+        for frame in frames:
+            later = [first for first, _ in spans if first > frame.start]
+            frame.reset = min(later) if later else None
+
+        outputs = []
+        for frame in frames:
+            outputs += self._frame_outputs(frame)
+        return RunResult(outputs=outputs, status=status)
+
+    # FRAME END
+
+    def _close(self, frame, t, status):
+        frame.closed = True
+        if frame.accepted and frame.complete - 1 < frame.settings.last_line:
+            status.append((t, "SHORT_FRAME"))
+
+    def _height(self, frame):
+        settings = frame.settings
+        return min(settings.height, len(frame.rows) - settings.first_line)
+
+    def _last_due(self, frame):
+        settings = frame.settings
+        height = min(settings.height, frame.complete - settings.first_line)
+        if height < 3:
+            return None
+        last_pair = (settings.first_line + height - 1) * LINE_CYCLES \
+            + (settings.first_column + settings.width) // 2 - 1
+        return frame.start + last_pair + LINE_DELAY + self.latency
+
+    def _owed(self, frame, t):
+        if frame.cut is not None or frame.reset is not None or not frame.closed:
+            return False
+        last_due = self._last_due(frame)
+        return last_due is not None and last_due >= t
+
+    # OUTPUT ROWS
+
+    def _frame_outputs(self, frame):
+        settings = frame.settings
+        height = self._height(frame)
+        if height < 3:
+            return []
+
+        top, left, width = settings.first_line, settings.first_column, settings.width
+        window = np.array(frame.rows[top:top + height])[:, left:left + width]
+        rgb = process_window(window, settings.col, settings.bypass_refine & 1,
+                             settings.bypass_cac & 1, self.cac_candidates)
+        words = (rgb[..., 2] << 24) | (rgb[..., 1] << 12) | rgb[..., 0]
+        even, odd = words[:, 0::2].tolist(), words[:, 1::2].tolist()
+
+        outputs = []
+        pairs = width // 2
+        for i in range(height):
+            row_cycle = frame.start + (top + i) * LINE_CYCLES + left // 2
+            for j in range(pairs):
+                in_cycle = row_cycle + j
+                due = in_cycle + LINE_DELAY + self.latency
+                if frame.reset is not None and due >= frame.reset:
+                    break
+                optional = False
+                if frame.cut is not None and due >= frame.cut:
+                    if due > frame.cut + K_ABORT:
+                        break
+                    optional = True
+                outputs.append(Output(in_cycle, int(i == 0 and j == 0), int(j == pairs - 1),
+                                      even[i][j], odd[i][j], optional))
+        return outputs
