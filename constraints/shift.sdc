@@ -1,0 +1,78 @@
+# CLOCKS
+# The tester shifts both domains at 100 MHz.
+create_clock -name clk_pix -period 10000 [get_ports clk_pix]
+create_clock -name clk_fab -period 10000 [get_ports clk_fab]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has one timing view for every corner, so it gets twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# MODE
+# Scan shift: every flop takes its scan input, every clock gate is open, and
+# rst_pix_n drives the pixel reset directly past its synchronizer.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# PORT ELECTRICALS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+
+# Scan chains 0 to 14 are on clk_pix and chain 15 on clk_fab.
+set pixel_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set pixel_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}[at_mean_arrival clk_pix] -max 2000 $pixel_scan_inputs
+set_input_delay {*}[at_mean_arrival clk_pix] -min 0 $pixel_scan_inputs
+set_output_delay {*}[at_mean_arrival clk_pix] -max 2000 $pixel_scan_outputs
+set_output_delay {*}[at_mean_arrival clk_pix] -min 0 $pixel_scan_outputs
+set_input_delay {*}[at_mean_arrival clk_fab] -max 2000 [get_ports {scan_in[15]}]
+set_input_delay {*}[at_mean_arrival clk_fab] -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}[at_mean_arrival clk_fab] -max 2000 [get_ports {scan_out[15]}]
+set_output_delay {*}[at_mean_arrival clk_fab] -min 0 [get_ports {scan_out[15]}]
+
+# The functional ports keep their functional budgets.
+set pixel_inputs [get_ports {pix_in_data0[*] pix_in_data1[*] pix_in_valid pix_in_sof pix_in_eol}]
+set pixel_outputs [get_ports {pix_out_data0[*] pix_out_data1[*] pix_out_valid pix_out_sof pix_out_eol}]
+set_input_delay {*}[at_mean_arrival clk_pix] -max 400 $pixel_inputs
+set_input_delay {*}[at_mean_arrival clk_pix] -min 0 $pixel_inputs
+set_output_delay {*}[at_mean_arrival clk_pix] -max 450 $pixel_outputs
+set_output_delay {*}[at_mean_arrival clk_pix] -min 0 $pixel_outputs
+
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready rst_fab_n}]
+set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set_input_delay {*}[at_mean_arrival clk_fab] -max 1000 $fabric_inputs
+set_input_delay {*}[at_mean_arrival clk_fab] -min 0 $fabric_inputs
+set_output_delay {*}[at_mean_arrival clk_fab] -max 1000 $fabric_outputs
+set_output_delay {*}[at_mean_arrival clk_fab] -min 0 $fabric_outputs
+
+# CROSSINGS
+# Each crossing keeps its functional bound of one clk_pix period from the
+# launching register, with no hold check, since the two clocks still have no
+# phase relation.
+
+# scan_mode takes rst_pix_n past its synchronizer to the pixel flops. The
+# tester holds it inactive while shifting, so it keeps the functional bound.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_pix_n]
+set_false_path -hold -from [get_ports rst_pix_n]
+
+# Request, acknowledge, settings-valid, status-flag and status-clear levels
+# each enter the first stage of a two-flop synchronizer.
+set sync_inputs [get_pins {*sync_stage1*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to $sync_inputs
+set_false_path -hold -from [get_clocks clk_fab] -to $sync_inputs
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_pix] -to $sync_inputs
+set_false_path -hold -from [get_clocks clk_pix] -to $sync_inputs
+
+# The pending set takes the held transfer copy on the synchronized request edge.
+set pending_set [get_cells {u_settings_rx.pending*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to $pending_set
+set_false_path -hold -from [get_clocks clk_fab] -to $pending_set
