@@ -117,7 +117,7 @@ module cfa_frame_ctrl #(
   logic        rx_cur_last;   // the line arriving is the window's last
   logic        rx_done;       // the window's last line has been received
 
-  // Window rows of the frame, registered after the capture
+  // Window row bounds
   logic [16:0] row_top1;
   logic [16:0] row_top2;
   logic [16:0] row_bottom;
@@ -130,7 +130,7 @@ module cfa_frame_ctrl #(
     row_bottom1 <= win_bottom - 17'd1;
   end
 
-  // Window position of the next line, decoded ahead
+  // Next line against the window
   logic nx_win;
   logic nx_y0;
   logic nx_y1;

@@ -100,7 +100,6 @@ module cfa_raw_buffer (
   end
 
   // WINDOW SELECTS
-  // Row selects change with the slot; column selects mark the window's first and last pair.
   for (genvar o = 0; o < 3; o++) begin : g_row_sel_dup
     (* keep *) logic [5:0] row_sel_s02;
 
@@ -188,7 +187,6 @@ module cfa_raw_buffer (
   end
 
   // Direction fields of the word just read: row s-2 goes to the back end, row s-1 moves to u_raw_mem0.
-  // Each pixel has its own load strobe, 16 register bits each.
   logic [63:0] dir_hold0;
   logic [63:0] dir_hold1;
 

@@ -84,7 +84,7 @@ module cfa_rgb_buffer (
     .rdata (mem_rdata[4])
   );
 
-  // Pixels of the word just read, 160 bits each
+  // Pixels of the word read
   logic [159:0] read_pixel [8];
 
   for (genvar i = 0; i < 8; i++) begin : g_read_pixel

@@ -171,7 +171,7 @@ module cfa_top #(
     fe_bypass_s02 <= fe_bypass;
   end
 
-  // Carried to the interpolator (s03), the refinement (s09) and the bypass select (s13)
+  // Front-end pair flags down to s13
   logic       fe_valid_s03;
   logic       fe_valid_s04;
   logic       fe_valid_s05;
