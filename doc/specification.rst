@@ -103,15 +103,26 @@ The next sof either falls on the line grid (a whole number of slots, at least on
 the start of the previous frame's last line) or comes after the previous frame's last
 output row has left. Inputs outside a frame, with no sof, are ignored.
 
+``pix_in_sof`` and ``pix_in_eol`` count only in cycles in which ``pix_in_valid`` is high.
+An sof is on the line grid when it falls a whole number of slots after the previous sof.
+An sof inside a line is off the grid, and it ends the frame being received like any sof,
+so F counts that frame's complete lines only.
+
 Violations and their outcome:
 
 * An sof that is off the line grid while output rows of the previous frame are still owed
-  drops those rows and sets STATUS.SOF_DROP. The sof starts a new frame normally.
+  drops those rows and sets STATUS.SOF_DROP. The sof starts a new frame normally. Output
+  rows are owed at an sof when a pair of them is due at or after the sof's cycle.
 * A line that breaks the contract (``pix_in_valid`` low on pairs 1 to 255, ``pix_in_eol``
   on a pair other than 255, or missing on pair 255) sets STATUS.LINE_ERROR, drops every
   output row still owed by that frame, and the block ignores the input until the next sof.
-* In both cases, old-frame output pairs stop within ``K_ABORT`` = 8 cycles of the cycle in
-  which the violating beat is at the input port. Pairs output before that are exact.
+  Rows still owed by an earlier frame are not affected. A frame ended by a broken line does
+  not set SHORT_FRAME. The line checks also apply to a frame that is refused for its
+  settings.
+* In both cases, let v be the cycle in which the violating beat is at the input port.
+  Old-frame output pairs due before v are output exactly. Pairs due in cycles v to
+  v + ``K_ABORT`` (``K_ABORT`` = 8) may be output or not, and are exact when output. No
+  later pair of the dropped rows is output.
 
 Settings and crop window
 ------------------------
@@ -145,7 +156,8 @@ settings (after ``rst_pix_n``) produces no output and sets STATUS.NOT_READY.
 The window's last stripe line is ``Y1 = VPS + H - 1``. If the frame ends first (``F - 1 <
 Y1``), the frame is closed at its last received line as if the window ended there: the
 effective height is ``H' = F - VPS`` and STATUS.SHORT_FRAME is set. A frame with
-``H' < 3`` produces no output (and also sets SHORT_FRAME).
+``H' < 3`` produces no output (and also sets SHORT_FRAME). A frame refused at its sof does
+not set SHORT_FRAME.
 
 Timing at the ports
 -------------------
@@ -265,9 +277,15 @@ and tap t is a linear interpolation::
 
     S_C(o, t) = rnd((M - |o|) T_C(t) + |o| T_C(t + sign(o)), m)
 
-For R and B separately, with ``D_C = T_C(0) - T_G(0)``::
+For R and B separately, the cost measures how far the colour difference moves across
+the three taps once C is shifted by the candidate offset. It is anchored at the shifted
+centre, ``D_C(o) = S_C(o,0) - T_G(0)``::
 
-    cost_C(o) = |S_C(o,-1) - T_G(-1) - D_C| + |S_C(o,0) - T_G(0) - D_C| + |S_C(o,1) - T_G(1) - D_C|
+    cost_C(o) = |S_C(o,-1) - T_G(-1) - D_C(o)| + |S_C(o,0) - T_G(0) - D_C(o)| + |S_C(o,1) - T_G(1) - D_C(o)|
+
+The centre term is zero by construction, so only the outer two taps contribute. An anchor
+at the unshifted centre would favour offset 0 on every sloped edge, because every shift
+then moves the outer differences by the same amount.
 
 The winning offset ``o*_C`` has the smallest cost. On equal costs the smaller ``|o|``
 wins, and of ``-|o|`` and ``+|o|`` the negative one.
@@ -402,7 +420,9 @@ STATUS bits 0 to 4 are sticky flags kept in the pixel domain and cleared by writ
 SETTINGS_VALID (read-only) is the pixel domain's settings-valid flag, and bit [9] BUSY
 (read-only) is high while a settings change waits or a transfer is in flight. An event
 shows in STATUS within 8 ``clk_fab`` cycles, and a clear takes effect within 8 ``clk_fab``
-cycles of its write; reads in between may return either value.
+cycles of its write; reads in between may return either value. An event of a flag within
+8 ``clk_fab`` cycles after a write that clears it may be cleared with it. An event after
+that sets the flag again.
 
 Responses:
 
@@ -420,6 +440,10 @@ Responses:
      - ERROR (two cycles), no effect, read data 0
    * - IDLE or BUSY transfer, or ``hsel`` low
      - OKAY, no effect
+   * - ``hready`` low
+     - the address phase is not taken
+   * - any phase while ``rst_fab_n`` is low
+     - OKAY, no effect, ``ahb_hreadyout`` high; an ERROR response in progress ends
 
 ``ahb_hrdata`` is 0 except in the data phase of an OKAY read. A write takes effect at the
 end of its data phase, so a read in the next transfer returns the new value.
@@ -449,7 +473,8 @@ Resets
 ------
 
 * ``rst_fab_n`` alone: the register file returns to its reset values, which are then
-  transferred as a change, so the first frame whose sof comes ``T_SET`` or more after the
+  transferred as a change. They are loaded into the transfer copy whatever HOLD is, so
+  that a refresh never sends a copy that was never loaded. The first frame whose sof comes ``T_SET`` or more after the
   reset ends uses them. The frame in flight is not disturbed, and the STATUS flags, which
   live in the pixel domain, keep their values. AHB transfers presented during the reset
   have no effect, and one in the first cycle after it is taken. The transfer copy and the

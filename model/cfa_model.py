@@ -239,9 +239,9 @@ def _sample(taps, offset, t, half, shift):
 
 def _best_offset(taps, greens, cac_candidates):
     half, shift = _candidate_shift(cac_candidates)
-    centre_difference = taps[2] - greens[2]
     best, best_cost = None, None
     for offset in candidate_order(cac_candidates):
+        centre_difference = _sample(taps, offset, 0, half, shift) - greens[2]
         cost = sum(abs(_sample(taps, offset, t, half, shift) - greens[t + 2] - centre_difference)
                    for t in (-1, 0, 1))
         if best_cost is None or cost < best_cost:
@@ -381,7 +381,6 @@ def cac_image(rgb, direction, strength, cac_candidates=9):
     corrected = []
     for channel in (0, 2):
         values = taps[..., channel]
-        centre_difference = values[2] - greens[2]
 
         def sample(offset, t):
             size = abs(offset)
@@ -390,6 +389,7 @@ def cac_image(rgb, direction, strength, cac_candidates=9):
 
         best_cost = None
         for offset in candidate_order(cac_candidates):
+            centre_difference = sample(offset, 0) - greens[2]
             cost = sum(np.abs(sample(offset, t) - greens[t + 2] - centre_difference) for t in (-1, 0, 1))
             if best_cost is None:
                 best_cost, best_value = cost, sample(offset, 0)

@@ -141,43 +141,56 @@ def test_refine_saturates():
 # CAC
 
 def test_cac_finds_quarter_pixel_red_shift():
-    # red edge a quarter pixel behind green, searched vertically (class 0)
-    green = along([0, 0, 0, 1600, 3200], 0)
-    red = along([0, 0, 0, 1200, 2800], 0)
+    # smooth edge with red a quarter pixel behind green, searched vertically (class 0)
+    # cost(+1) = 179 against cost(0) = 402; S(+1, 0) = rnd(3 * 1499 + 2965, 2) = 1866
+    green = along([286, 704, 2000, 3296, 3714], 0)
+    red = along([152, 435, 1499, 2965, 3561], 0)
     image = rgb_image(red, green, green)
     classes = np.full(green.shape, direction_byte(0, 0))
     assert cac_estimate(image, classes, 2, 8, 9) == (1, 0)
-    assert cac(image, classes, 2, 8, 9) == (300, 0, 0)
+    assert cac(image, classes, 2, 8, 9) == (1866, 2000, 2000)
     assert cac_estimate(image, classes, 2, 8, 17) == (2, 0)
-    assert cac(image, classes, 2, 8, 17) == (300, 0, 0)
+    assert cac(image, classes, 2, 8, 17) == (1866, 2000, 2000)
+
+
+def test_cac_finds_half_pixel_shift_both_ways():
+    # the same edge shifted by half a pixel either way
+    green = along([286, 704, 2000, 3296, 3714], 0)
+    classes = np.full(green.shape, direction_byte(0, 0))
+    ahead = rgb_image(along([318, 1136, 2664, 3482, 3670], 0), green, green)
+    behind = rgb_image(along([130, 318, 1136, 2664, 3482], 0), green, green)
+    assert cac_estimate(ahead, classes, 2, 8, 9) == (-2, 0)
+    assert cac_estimate(behind, classes, 2, 8, 9) == (2, 0)
 
 
 def test_cac_tie_picks_negative_offset():
-    # cost(-1) = cost(+1) = 775 < cost(0) = 800, searched horizontally (class 1)
-    green = along([400, 700, 100, 300, 100], 1)
-    red = along([0, 100, 200, 500, 200], 1)
+    # cost(-1) = cost(+1) = 125 < cost(0) = 200, searched horizontally (class 1)
+    green = along([400, 100, 400, 100, 100], 1)
+    red = along([100, 0, 400, 0, 100], 1)
     image = rgb_image(red, green, green)
     classes = np.full(green.shape, direction_byte(1, 0))
     assert cac_estimate(image, classes, 2, 8, 9) == (-1, 0)
-    assert cac(image, classes, 2, 8, 9) == (175, 100, 100)
+    assert cac(image, classes, 2, 8, 9) == (300, 400, 400)
 
 
 def test_cac_tie_picks_smaller_offset():
-    # offsets +2, +3 and -4 all cost 800
-    green = along([0, 0, 0, 0, 0], 0)
-    red = along([0, 0, 400, 1200, 0], 0)
+    # cost(+1) = cost(+2) = 200, every other candidate 300 or more
+    green = along([400, 400, 400, 400, 200], 1)
+    red = along([400, 100, 100, 400, 0], 1)
     image = rgb_image(red, green, green)
-    classes = np.full(green.shape, direction_byte(0, 0))
-    assert cac_estimate(image, classes, 2, 8, 9) == (2, 0)
-    assert cac(image, classes, 2, 8, 9) == (800, 0, 0)
+    classes = np.full(green.shape, direction_byte(1, 0))
+    assert cac_estimate(image, classes, 2, 8, 9) == (1, 0)
+    assert cac(image, classes, 2, 8, 9) == (175, 400, 400)
 
 
 def test_cac_clamps_only_at_transitions():
-    green = along([0, 0, 0, 0, 0], 0)
-    red = along([0, 0, 400, 1200, 0], 0)
+    # winner +2 gives S(+2, 0) = 450, above the green range 100 to 400 of taps -1 to 1
+    green = along([100, 100, 400, 400, 400], 0)
+    red = along([100, 100, 100, 800, 400], 0)
     image = rgb_image(red, green, green)
-    assert cac(image, np.full(green.shape, direction_byte(0, 31)), 2, 8, 9) == (800, 0, 0)
-    assert cac(image, np.full(green.shape, direction_byte(0, 32)), 2, 8, 9) == (0, 0, 0)
+    assert cac_estimate(image, np.full(green.shape, direction_byte(0, 31)), 2, 8, 9) == (2, 0)
+    assert cac(image, np.full(green.shape, direction_byte(0, 31)), 2, 8, 9) == (450, 400, 400)
+    assert cac(image, np.full(green.shape, direction_byte(0, 32)), 2, 8, 9) == (400, 400, 400)
 
 
 def test_cac_mirrors_taps_at_top_edge():
