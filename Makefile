@@ -1,0 +1,146 @@
+include flow/config.mk
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+TOP         := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+B           := $(BUILD_DIR)
+
+.PHONY: synth place ci-flow equiv early check-floorplan picture congestion power-sources cell-counts clean-flow FORCE
+
+# CONTENT KEYS
+# Each step has a key file that holds the digests of its inputs and the values
+# of its settings. The key is rewritten only when that content changes, and the
+# step reruns only when its key is newer than its done mark. A step whose result
+# has the same content as before leaves the steps after it alone, because they
+# read the digest of that result, not its date.
+define write_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key changed: $@"; fi
+endef
+
+define write_digest
+	@sha256sum < $(1) > $(2).new
+	@if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); fi
+endef
+
+COMMON_KEYS := DESIGN_NAME TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS DONT_USE_CELLS \
+               PNR_THREADS SDC_FILE TRACKS_TCL RC_TCL
+
+# SYNTHESIS
+SYNTH_KEYS := SYNTH_PARAMS SYNTH_THREADS SLOW_LIBS MACRO_LIBS DONT_USE_CELLS
+
+$(B)/synth/synth.key: FORCE
+	$(call write_key,$(RTL_FILES) tools/synth.tcl $(SDC_FILE),$(SYNTH_KEYS))
+
+$(B)/synth/synth.done: $(B)/synth/synth.key
+	rm -rf $(B)/synth/stages
+	SYNTH_OUT=$(B)/synth SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	  SYNTH_SDC=$(SDC_FILE) SYNTH_SDC_DIR=/opt/signoff SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	  $(SYNTHESIZE) > $(B)/synth/synth.log 2>&1 || { tail -30 $(B)/synth/synth.log; exit 1; }
+	$(call write_digest,$(B)/synth/synth.v,$(B)/synth/synth.digest)
+	@touch $@
+
+synth: $(B)/synth/synth.done
+
+# LAYOUT STEPS
+# Each step reads the database of the step before it and saves its own, with a
+# DEF, in build/sechura_cfa/<step>/.
+STAGES := floorplan macros pins pdn scan gpl stitch dpl
+
+previous_floorplan := synth
+previous_macros    := floorplan
+previous_pins      := macros
+previous_pdn       := pins
+previous_scan      := pdn
+previous_gpl       := scan
+previous_stitch    := gpl
+previous_dpl       := stitch
+
+settings_floorplan := FLOORPLAN_%
+settings_macros    := MACRO_%
+settings_pins      := PIN_% PDN_M5_% MACRO_MASTER
+settings_pdn       := PDN_% MACRO_HALO MACRO_ROW_MIN_WIDTH MACRO_MASTER
+settings_scan      :=
+settings_gpl       := GPL_% ROUTING_% CLOCK_ROUTING_LAYERS
+settings_stitch    := SCAN_%
+settings_dpl       := DPL_% ROUTING_LAYERS CLOCK_ROUTING_LAYERS
+
+input_synth        := $(B)/synth/synth.digest
+define stage_rules
+input_$(1) := $(B)/$(1)/$(1).digest
+
+$(B)/$(1)/$(1).key: $(B)/$(previous_$(1))/$(previous_$(1)).done FORCE
+	$$(call write_key,flow/$(1).tcl flow/common.tcl $$(SDC_FILE) $$(input_$(previous_$(1))),$$(COMMON_KEYS) $$(sort $$(filter $(settings_$(1)),$$(.VARIABLES))))
+
+$(B)/$(1)/$(1).done: $(B)/$(1)/$(1).key
+	$$(PNR) flow/$(1).tcl > $(B)/$(1)/$(1).log 2>&1 || { tail -30 $(B)/$(1)/$(1).log; exit 1; }
+	@if grep -E '$$(PNR_UNMATCHED)' $(B)/$(1)/$(1).log; then echo "$(1): a constraint matches nothing"; exit 1; fi
+	$$(call write_digest,$(B)/$(1)/$(1).def,$(B)/$(1)/$(1).digest)
+	@touch $$@
+
+$(1): $(B)/$(1)/$(1).done
+.PHONY: $(1)
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+place: dpl picture
+
+# PICTURE AND CONGESTION
+$(B)/dpl/dpl.png: $(B)/dpl/dpl.done flow/picture.tcl
+	PICTURE_DEF=$(B)/dpl/dpl.def PICTURE_OUT=$@ $(VIEWER) flow/picture.tcl > $(B)/dpl/picture.log 2>&1
+
+picture: $(B)/dpl/dpl.png
+
+congestion: $(B)/dpl/dpl.done
+	$(PNR) flow/congestion.tcl > $(B)/dpl/congestion.log 2>&1 || { tail -30 $(B)/dpl/congestion.log; exit 1; }
+
+# POWER FEED POINTS
+# The [power] sources of the sign-off configuration, from the placed DEF.
+power-sources: $(B)/dpl/dpl.done
+	@python3 scripts/power_sources.py --def $(B)/dpl/dpl.def --pitch $(PDN_TOP_M8_PITCH)
+
+# EQUIVALENCE
+# The stitched netlist is proved against the RTL with scan held off.
+$(B)/equiv/equiv.done: $(B)/stitch/stitch.done
+	$(EQUIV) $(B)/equiv $(TOP) "$(SYNTH_PARAMS)" $(B)/stitch/stitch.v $(B)/synth/stages "$(SLOW_LIBS) $(MACRO_LIBS)" $(RTL_FILES)
+	@touch $@
+
+equiv: $(B)/equiv/equiv.done
+
+# EARLY SIGN-OFF
+early: $(B)/stitch/stitch.done
+	signoff run signoff/$(DESIGN_NAME).toml --early $(B)/stitch/stitch.def
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: $(B)/stitch/stitch.done
+	python3 scripts/check_floorplan.py --def $(B)/stitch/stitch.def --config flow/config.mk \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --toml signoff/$(DESIGN_NAME).toml
+
+# CI
+# The flow through global placement and scan stitching, then the proof, the
+# early sign-off run on the placed DEF and the floorplan check, in that order.
+ci-flow:
+	$(MAKE) stitch
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+# CELL COUNTS
+# One synthesis for each CAC_CANDIDATES value, in folders of their own.
+cell-counts:
+	for candidates in 5 9 17; do \
+	  out=$(B)/counts/cac$$candidates; mkdir -p $$out; \
+	  SYNTH_OUT=$$out SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	    SYNTH_SDC=$(SDC_FILE) SYNTH_SDC_DIR=/opt/signoff SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	    SYNTH_PARAMS=CAC_CANDIDATES=$$candidates $(SYNTHESIZE) > $$out/synth.log 2>&1; \
+	  echo "CAC_CANDIDATES=$$candidates $$(head -3 $$out/synth_results.rpt | tr '\n' ' ')"; \
+	done
+
+clean-flow:
+	rm -rf $(B)
+
+FORCE:

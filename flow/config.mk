@@ -1,0 +1,90 @@
+export DESIGN_NAME     := sechura_cfa
+export BUILD_DIR       := build/$(DESIGN_NAME)
+export PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
+
+# KIT VIEWS
+LIB_DIR                := $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS       := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS      := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export MACRO_LIBS      := $(LIB_DIR)/fakeram7_64x256.lib
+export TRACKS_TCL      := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export RC_TCL          := $(PLATFORM_DIR)/setRC.tcl
+export SDC_FILE        := constraints/func.sdc
+
+# Cell libraries at one corner, LVT ahead of SLVT; the SRAM view is added last.
+vt_libs = $(foreach vt,$(2),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+VT_FLAVOURS            := LVT SLVT
+export SLOW_LIBS       := $(call vt_libs,SS,$(VT_FLAVOURS))
+export FAST_LIBS       := $(call vt_libs,FF,$(VT_FLAVOURS))
+
+# Cells kept out of every step: the platform's congested small cells, scan
+# flops and clock gates (placed by the flow or the RTL only), and flops that
+# have no scan twin.
+export DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+export PNR_THREADS     := 8
+
+# SYNTHESIS
+export SYNTH_PARAMS    := CAC_CANDIDATES=9
+export SYNTH_THREADS   := 4
+
+# FLOORPLAN
+# Core = (growth x synthesized cell area + SRAM area) / utilization, 3:2 die.
+export FLOORPLAN_UTILIZATION := 0.54
+export FLOORPLAN_GROWTH      := 1.25
+export FLOORPLAN_ASPECT      := 1.5
+export FLOORPLAN_MARGIN      := 2.16
+export FLOORPLAN_SITE        := asap7sc7p5t
+
+# MACROS
+export MACRO_MASTER          := fakeram7_64x256
+export MACRO_CHANNEL_MIN     := 20
+export MACRO_HALO            := 2
+export MACRO_ROW_MIN_WIDTH   := 14
+
+# PINS
+export PIN_LAYER             := M5
+export PIN_PITCH_TRACKS      := 8
+export PIN_DEPTH             := 0.5
+
+# POWER GRID
+export PDN_TAP_CELL          := TAPCELL_ASAP7_75t_L
+export PDN_TAP_DISTANCE      := 25
+export PDN_RAIL_WIDTH        := 0.018
+export PDN_M5_WIDTH          := 0.12
+export PDN_M5_SPACING        := 0.072
+export PDN_M5_PITCH          := 5.4
+export PDN_M5_OFFSET         := 0.3
+export PDN_M6_WIDTH          := 0.288
+export PDN_M6_SPACING        := 0.096
+export PDN_M6_PITCH          := 5.4
+export PDN_M6_OFFSET         := 0.513
+export PDN_M7_WIDTH          := 0.544
+export PDN_M7_SPACING        := 0.16
+export PDN_M7_PITCH          := 10.8
+export PDN_M7_OFFSET         := 2.7
+export PDN_M7_CUT_PITCH      := 0.078
+export PDN_TOP_M8_PITCH      := 21.6
+
+# SCAN
+export SCAN_CHAINS_PIX       := 15
+export SCAN_CHAINS_FAB       := 1
+export SCAN_BALANCE          := 0.05
+
+# GLOBAL PLACEMENT
+export GPL_DENSITY           := 0.50
+export GPL_SEED              := 1
+export ROUTING_LAYERS        := M2-M7
+export CLOCK_ROUTING_LAYERS  := M4-M7
+export ROUTING_ADJUSTMENT    := 0.25
+
+# DETAILED PLACEMENT
+export DPL_MAX_DISPLACEMENT  := 20
