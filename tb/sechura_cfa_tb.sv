@@ -18,8 +18,7 @@ module sechura_cfa_tb;
   // AHB EXPECTATION CODES
   localparam logic [3:0] ExpectOkay = 4'd0;
   localparam logic [3:0] ExpectError = 4'd1;
-  localparam logic [3:0] ExpectNone = 4'd2;  // presented during the fabric reset
-  localparam logic [3:0] ExpectIdle = 4'd3;  // IDLE, BUSY or hsel low
+  localparam logic [3:0] ExpectIdle = 4'd3;  // not taken, or taken with no effect
 
   // CLOCKS AND RESETS
   real period_ns;
@@ -47,6 +46,7 @@ module sechura_cfa_tb;
   logic [2:0] ahb_hsize = 3'd2;
   logic [31:0] ahb_hwdata = '0;
   wire ahb_hready;
+  logic hready_low = 1'b0;
   wire ahb_hreadyout;
   wire [31:0] ahb_hrdata;
   wire ahb_hresp;
@@ -55,8 +55,9 @@ module sechura_cfa_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
-  // The block is the only slave, so its own HREADYOUT closes the loop.
-  assign ahb_hready = ahb_hreadyout;
+  // The block is the only slave, so its own HREADYOUT closes the loop. A transfer can pull
+  // HREADY low for one address phase, as another slave's wait state would.
+  assign ahb_hready = ahb_hreadyout & ~hready_low;
 
   sechura_cfa dut (
     .clk_pix(clk_pix),
@@ -267,7 +268,6 @@ module sechura_cfa_tb;
   int seg_start [SegWords];
   int alt_count;
   bit alive [Alts];
-  bit stopped [Alts];
   int next_entry [Alts];
   int end_entry [Alts];
   string last_miss [Alts];
@@ -288,7 +288,6 @@ module sechura_cfa_tb;
     alt_count = int'(word[167:164]);
     for (int a = 0; a < Alts; a++) begin
       alive[a] = a < alt_count;
-      stopped[a] = 1'b0;
       next_entry[a] = int'(word[40 * a + 20 +: 20]);
       end_entry[a] = next_entry[a] + int'(word[40 * a +: 20]);
       last_miss[a] = "";
@@ -384,11 +383,7 @@ module sechura_cfa_tb;
         alive[a] = 1'b0;
       end else if (due == now) begin
         if (pix_out_valid) begin
-          if (word[102] && stopped[a]) begin
-            last_miss[a] = $sformatf("pair came after the optional pairs had stopped: %s",
-                                     pair_text(pix_out_valid, pix_out_sof, pix_out_eol, pix_out_data0, pix_out_data1));
-            alive[a] = 1'b0;
-          end else if (pix_out_sof != word[101] || pix_out_eol != word[100]
+          if (pix_out_sof != word[101] || pix_out_eol != word[100]
                        || pix_out_data0 != word[35:0] || pix_out_data1 != word[71:36]) begin
             last_miss[a] = $sformatf("got %s, expected %s (input cycle %0d)",
                                      pair_text(pix_out_valid, pix_out_sof, pix_out_eol, pix_out_data0, pix_out_data1),
@@ -399,7 +394,6 @@ module sechura_cfa_tb;
             next_entry[a]++;
           end
         end else if (word[102]) begin
-          stopped[a] = 1'b1;
           next_entry[a]++;
           if (!quiet) begin
             last_miss[a] = $sformatf("output not zero while valid is low: %s",
@@ -455,17 +449,20 @@ module sechura_cfa_tb;
     return ahb_words[index];
   endfunction
 
-  function automatic void check_response(int now, bit checked);
+  // Every register of the file saw the reset at the edge that started this cycle when
+  // in_reset is set, so the slave must answer as if idle whatever phase was on the bus.
+  function automatic void check_response(int now, bit in_reset);
     logic [159:0] word;
     logic [3:0] expect_code;
     logic [31:0] expect_data;
     logic [31:0] mask;
     string what;
 
-    if (data_command < 0) begin
-      if (checked && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== '0))
-        fail($sformatf("fabric cycle %0d: idle bus gives hreadyout %0d hresp %0d hrdata %08h",
-                       now, ahb_hreadyout, ahb_hresp, ahb_hrdata));
+    if (data_command < 0 || in_reset) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== '0)
+        fail($sformatf("fabric cycle %0d: %s bus gives hreadyout %0d hresp %0d hrdata %08h", now,
+                       in_reset ? "reset" : "idle", ahb_hreadyout, ahb_hresp, ahb_hrdata));
+      data_command = -1;
       return;
     end
 
@@ -475,11 +472,6 @@ module sechura_cfa_tb;
     mask = word[31:0];
     what = $sformatf("fabric cycle %0d: transfer %0d (%s %03h, size %0d, trans %0d, sel %0d)", now, data_command,
                      word[130] ? "write" : "read", word[123:112], word[126:124], word[129:128], word[131]);
-    if (!checked || expect_code == ExpectNone) begin
-      data_command = -1;
-      return;
-    end
-
     case (expect_code)
       ExpectOkay: begin
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
@@ -521,25 +513,26 @@ module sechura_cfa_tb;
     if (loaded && fab_cycle >= 0 && !finished) begin
       now = fab_cycle;
 
-      // fabric reset, applied in the cycle it names
-      rst_before = rst_fab_n;
-      for (int i = 0; i < reset_count; i++) begin
-        reset_word = reset_words[i];
-        if (reset_word[63:60] == 4'd2 && int'(reset_word[55:32]) == now)
-          rst_fab_n = reset_word[56];
-      end
-
-      // data phase
+      // data phase, judged before this cycle's reset level is driven
       if (data_command >= 0) begin
         word = command_word(data_command);
         ahb_hwdata = word[95:64];
       end else begin
         ahb_hwdata = noise;
       end
-      check_response(now, rst_before);
+      rst_before = rst_fab_n;
+      check_response(now, !rst_before);
+
+      // fabric reset, applied in the cycle it names
+      for (int i = 0; i < reset_count; i++) begin
+        reset_word = reset_words[i];
+        if (reset_word[63:60] == 4'd2 && int'(reset_word[55:32]) == now)
+          rst_fab_n = reset_word[56];
+      end
 
       // address phase
       noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
+      hready_low = 1'b0;
       ahb_hsel = noise[3] & noise[7];
       ahb_htrans = 2'b00;
       ahb_hwrite = noise[5];
@@ -559,6 +552,7 @@ module sechura_cfa_tb;
         ahb_htrans = word[129:128];
         ahb_hsize = word[126:124];
         ahb_haddr = word[123:112];
+        hready_low = word[127];
         data_command = command;
         data_stage = 0;
         command++;

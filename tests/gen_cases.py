@@ -49,7 +49,7 @@ OLD_FRAME_FLAGS = ("SOF_DROP", "SHORT_FRAME")
 RGGB, GRBG, GBRG, BGGR = 0xE4, 0xB1, 0x4E, 0x1B
 
 # BUS
-OKAY, ERROR, UNCHECKED, NO_EFFECT = 0, 1, 2, 3
+OKAY, ERROR, NO_EFFECT = 0, 1, 3
 IDLE, BUSY_TRANS, NONSEQ, SEQ = 0, 1, 2, 3
 WORD = 2
 
@@ -249,6 +249,7 @@ class Command:
     haddr: int
     wdata: int
     exact: bool = False
+    ready_low: bool = False
     order: int = 0
     at: int = -1
     code: int = OKAY
@@ -328,8 +329,8 @@ class Case:
     def idle(self, cycles, junk=False):
         for _ in range(cycles):
             if junk:
-                data = self.rng.integers(0, 4096, 2)
-                self.inputs.append((0, 0, 0, int(data[0]), int(data[1])))
+                data = self.rng.integers(0, 4096, 4)
+                self.inputs.append((0, int(data[2] & 1), int(data[3] & 1), int(data[0]), int(data[1])))
             else:
                 self.inputs.append((0, 0, 0, 0, 0))
 
@@ -343,7 +344,8 @@ class Case:
             data = self.rng.integers(0, 4096, 2)
             self.inputs.append((1, 0, int(index % LINE == LINE - 1), int(data[0]), int(data[1])))
 
-    def frame(self, raw, faults=(), settings=None, note=""):
+    def frame(self, raw, faults=(), settings=None, note="", cut=None):
+        """One stripe; cut stops it after that many pairs, where the next sof will come."""
         start = self.now
         lines = raw.shape[0]
         gaps = {(f[1], f[2]) for f in faults if f[0] == "gap"}
@@ -353,6 +355,8 @@ class Case:
             for p in range(LINE):
                 valid = 0 if (r, p) in gaps else 1
                 eol = int((p == LINE - 1 and r not in missing) or (r, p) in early)
+                if cut is not None and r * LINE + p >= cut:
+                    break
                 self.inputs.append((valid, int(r == 0 and p == 0), eol, int(raw[r, 2 * p]), int(raw[r, 2 * p + 1])))
         self.frames.append((start, lines, settings, note, raw))
         return start
@@ -362,10 +366,11 @@ class Case:
         return render(tiles, lines, settings.col, settings.vps, settings.hps, self.rng)
 
     # bus
-    def transfer(self, at, hsel=1, htrans=NONSEQ, hwrite=0, hsize=WORD, haddr=0, wdata=None, exact=False):
+    def transfer(self, at, hsel=1, htrans=NONSEQ, hwrite=0, hsize=WORD, haddr=0, wdata=None, exact=False,
+                 ready_low=False):
         if wdata is None:
             wdata = int(self.rng.integers(0, 1 << 32))
-        command = Command(at, hsel, htrans, hwrite, hsize, haddr & 0xFFF, wdata & 0xFFFFFFFF, exact,
+        command = Command(at, hsel, htrans, hwrite, hsize, haddr & 0xFFF, wdata & 0xFFFFFFFF, exact, ready_low,
                           len(self.commands))
         self.commands.append(command)
         return command
@@ -414,13 +419,14 @@ class Case:
     def schedule(self):
         free = 0
         for command in sorted(self.commands, key=lambda c: (c.request, c.order)):
-            command.at = max(command.request, free)
+            # HREADY may only be pulled low while no data phase of this slave is on the bus
+            command.at = max(command.request, free + int(command.ready_low))
             if command.exact and command.at != command.request:
                 raise ValueError(f"{self.name}: transfer {command.order} cannot start at fabric cycle {command.request}")
-            active = command.hsel and command.htrans in (NONSEQ, SEQ)
+            active = command.hsel and command.htrans in (NONSEQ, SEQ) and not command.ready_low
             mapped = (command.haddr & 3) == 0 and command.haddr in REGISTERS and command.hsize == WORD
             if self.in_fabric_reset(command.at):
-                command.code = UNCHECKED
+                command.code = NO_EFFECT
             elif not active:
                 command.code = NO_EFFECT
             elif not mapped:
@@ -485,9 +491,7 @@ class Case:
                 history.append((time, end + SETTLE, "fabric_reset"))
             elif kind == "pixel_reset":
                 copy = [c for c in self.candidates(events, item.fall) if c is not None]
-                for event in events:
-                    if item.fall - SETTLE < event.start < item.rise + REFRESH and event.choices != [None]:
-                        raise ValueError(f"{self.name}: a settings transfer meets the pixel reset at {item.fall}")
+                unsettled = [e for e in events if e.settled > item.fall and e.choices != [None]]
                 add_event(Event(item.fall, item.fall, [None]))
                 blocked = [(first, last) for first, last in self.fabric_resets
                            if self.fab_edge(first) <= item.rise + REFRESH and self.fab_edge(last + 1) >= item.fall]
@@ -498,6 +502,9 @@ class Case:
                 else:
                     add_event(Event(item.rise, item.rise + REFRESH, copy))
                     history.append((item.fall, item.rise + REFRESH, "refresh"))
+                # a change not yet in the pixel domain follows the refresh
+                for event in unsettled:
+                    add_event(Event(item.rise + 1, item.rise + SETTLE, list(event.choices)))
                 for bit in range(5):
                     flag_ops[bit].append(Op(item.fall, 0, window=min(SHOWN, item.rise - item.fall - 1)))
             elif kind == "write":
@@ -525,8 +532,11 @@ class Case:
                             history.append((time, None, "waiting"))
                         pending = True
                     else:
-                        add_event(Event(time, time + SETTLE, [settings_of(regs)]))
-                        history.append((time, time + SETTLE, "transfer"))
+                        # a change written while the pixel side is in reset follows its refresh
+                        held = [r for r in self.pixel_resets if r.fall <= time <= r.rise]
+                        start = held[0].rise + 1 if held else time
+                        add_event(Event(start, start + SETTLE, [settings_of(regs)]))
+                        history.append((time, start + SETTLE, "transfer"))
             elif kind == "read":
                 if item.haddr == STATUS:
                     reads.append((item, time, hold, pending))
@@ -716,7 +726,8 @@ class Case:
         ahb = []
         for command in self.commands:
             flags = command.hsel << 3 | command.hwrite << 2 | command.htrans
-            ahb.append(command.at << 136 | command.code << 132 | flags << 128 | command.hsize << 124
+            size = int(command.ready_low) << 3 | command.hsize
+            ahb.append(command.at << 136 | command.code << 132 | flags << 128 | size << 124
                        | command.haddr << 112 | command.wdata << 64 | command.rdata << 32 | command.mask)
 
         resets = []
@@ -932,14 +943,15 @@ def run_windows():
         (window(lines=8, hps=32, width=14), 4, "too narrow"),
         (window(lines=6, hps=32, width=64), 6, "too short"),
         (Settings(col=0x00, vsz=7, hps=32, hsz=63), 4, "COL not Bayer"),
-        (Settings(col=0xD8, vsz=7, hps=32, hsz=63), 4, "COL not Bayer"),
+        (Settings(col=0xD8, vsz=7, hps=32, hsz=63), 4, "COL not Bayer, broken line"),
         (window(lines=8, hps=248, width=16), 8, "valid again"),
         (window(col=GRBG, lines=8, hps=0, width=16, bypass_cac=1), 8, "smallest, bypassed"),
     ]
     case.idle_until(400)
     for index, (settings, lines, note) in enumerate(plan):
         sof = case.now
-        next_frame(case, settings, lines, lead=300, note=note)
+        faults = (("gap", 0, 77),) if "broken" in note else ()
+        next_frame(case, settings, lines, lead=300, faults=faults, note=note)
         if not settings.valid() or index == 0:
             case.check_status(case.fab(sof + 200))
     case.idle(FLUSH + 64)
@@ -1027,8 +1039,20 @@ def run_sof_grid():
     case.check_status(case.fab(sof + 40))
     case.idle(2 * LINE + 77)
     sof = case.now
-    next_frame(case, window(col=BGGR, vps=1, lines=8, hps=0, width=512), 9, lead=60, program=False,
-               note="off the grid, full width owed")
+    full = window(col=BGGR, vps=1, lines=8, hps=0, width=512)
+    next_frame(case, full, 9, lead=300, note="off the grid, full width")
+    case.check_status(case.fab(sof + 40))
+
+    # an sof inside a line ends the frame: after a complete window, then before it
+    case.idle(FLUSH + 200)
+    case.program(plain, case.fab(case.now - 200))
+    case.frame(case.image(10, plain), settings=plain, cut=9 * LINE + 100, note="complete window")
+    sof = case.now
+    case.frame(case.image(8, plain), settings=plain, cut=5 * LINE + 60, note="sof inside line 9")
+    case.check_status(case.fab(sof + 40))
+    sof = case.now
+    case.frame(case.image(8, plain), settings=plain, note="sof inside line 5")
+    case.check_status(case.fab(sof + 40))
     case.idle(FLUSH + 64)
     case.check_status(case.fab(case.now))
     return case
@@ -1082,6 +1106,15 @@ def run_registers():
     at = case.bus_end()
     for offset in REGISTERS:
         case.read(offset, at)
+
+    # an address phase with HREADY low is not taken
+    at = case.bus_end() + 2
+    case.write(VPS, 0x0777, at, ready_low=True)
+    case.read(VPS, at + 1)
+    case.write(HSZ, 0x0555, at + 3, ready_low=True)
+    case.write(CTRL, 1, at + 4, ready_low=True)
+    case.read(HSZ, at + 5)
+    case.read(CTRL, at + 6)
 
     # SEQ transfers, and a write of the same value under HOLD
     at = case.bus_end() + 1
@@ -1251,6 +1284,18 @@ def pixel_reset_run(name, phase, seed, rises):
         next_frame(case, base, 8, program=False, note=f"sof {gap} cycles after the reset")
         case.check_status(case.fab(case.now - LINE))
 
+    # a write while the pixel side is in reset follows the refresh
+    case.idle(LINE)
+    fall = case.now
+    rise = fall + 60
+    case.pixel_reset(fall, 300, rise, rises[5])
+    case.write(HPS, 48, case.fab(fall + 20))
+    case.idle_until(case.bound(rise, rises[5], T_REFRESH))
+    moved = replace_settings(base, hps=48)
+    next_frame(case, moved, 8, program=False, note="write during the pixel reset")
+    next_frame(case, moved, 8, program=False, note="after the write")
+    case.write(HPS, 32, case.fab(case.now - 500))
+
     # under HOLD the refresh sends the last transfer, not the group
     case.idle(FLUSH + 100)
     held = replace_settings(base, hps=96, bypass_cac=1)
@@ -1276,7 +1321,8 @@ def pixel_reset_run(name, phase, seed, rises):
     first = case.fab(fall)
     case.fabric_reset(first, case.fab(rise + 60))
     case.idle_until(case.bound(rise, rises[7], T_REFRESH))
-    sof = next_frame(case, base, 4, program=False, note="refused while the fabric side is in reset")
+    sof = next_frame(case, base, 4, program=False, faults=(("eol", 0, 9),),
+                     note="refused while the fabric side is in reset, broken line")
     case.check_status(case.fab(sof + 200))
     next_frame(case, settings_of(RESET_VALUES), 4, program=False, note="reset values")
     case.idle(FLUSH + 64)
