@@ -55,9 +55,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stripes",
+      "+test=bayer",
+      "+test=windows",
+      "+test=short_stripe",
+      "+test=line_error",
+      "+test=sof_grid",
+      "+test=registers",
+      "+test=settings",
+      "+test=fabric_reset",
+      "+test=pixel_reset",
+      "+test=pixel_reset_phase"
     ],
     "timescale": "1ns/1ps"
   },
