@@ -104,27 +104,28 @@ power-sources: $(B)/dpl/dpl.done
 	@python3 scripts/power_sources.py --def $(B)/dpl/dpl.def --pitch $(PDN_TOP_M8_PITCH)
 
 # EQUIVALENCE
-# The stitched netlist is proved against the RTL with scan held off.
-$(B)/equiv/equiv.done: $(B)/stitch/stitch.done
-	$(EQUIV) $(B)/equiv $(TOP) "$(SYNTH_PARAMS)" $(B)/stitch/stitch.v $(B)/synth/stages "$(SLOW_LIBS) $(MACRO_LIBS)" $(RTL_FILES)
+# The placed netlist, scan chains included, is proved against the RTL with
+# scan held off.
+$(B)/equiv/equiv.done: $(B)/dpl/dpl.done
+	$(EQUIV) $(B)/equiv $(TOP) "$(SYNTH_PARAMS)" $(B)/dpl/dpl.v $(B)/synth/stages "$(SLOW_LIBS) $(MACRO_LIBS)" $(RTL_FILES)
 	@touch $@
 
 equiv: $(B)/equiv/equiv.done
 
 # EARLY SIGN-OFF
-early: $(B)/stitch/stitch.done
-	signoff run signoff/$(DESIGN_NAME).toml --early $(B)/stitch/stitch.def
+early: $(B)/dpl/dpl.done
+	signoff run signoff/$(DESIGN_NAME).toml --early $(B)/dpl/dpl.def
 
 # FLOORPLAN AND SCAN CHECK
-check-floorplan: $(B)/stitch/stitch.done
-	python3 scripts/check_floorplan.py --def $(B)/stitch/stitch.def --config flow/config.mk \
+check-floorplan: $(B)/dpl/dpl.done
+	python3 scripts/check_floorplan.py --def $(B)/dpl/dpl.def --config flow/config.mk \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --toml signoff/$(DESIGN_NAME).toml
 
 # CI
-# The flow through global placement and scan stitching, then the proof, the
-# early sign-off run on the placed DEF and the floorplan check, in that order.
+# The flow through global placement, scan stitching and legalization, then the
+# proof, the early sign-off run on the placed DEF and the floorplan check.
 ci-flow:
-	$(MAKE) stitch
+	$(MAKE) dpl
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
