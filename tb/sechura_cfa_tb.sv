@@ -384,7 +384,7 @@ module sechura_cfa_tb;
       end else if (due == now) begin
         if (pix_out_valid) begin
           if (pix_out_sof != word[101] || pix_out_eol != word[100]
-                       || pix_out_data0 != word[35:0] || pix_out_data1 != word[71:36]) begin
+              || pix_out_data0 != word[35:0] || pix_out_data1 != word[71:36]) begin
             last_miss[a] = $sformatf("got %s, expected %s (input cycle %0d)",
                                      pair_text(pix_out_valid, pix_out_sof, pix_out_eol, pix_out_data0, pix_out_data1),
                                      pair_text(1'b1, word[101], word[100], word[35:0], word[71:36]),

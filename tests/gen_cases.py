@@ -980,6 +980,11 @@ def run_short_stripe():
     case.idle(FLUSH + 137)
     case.check_status(case.fab(case.now - FLUSH))
     short(window(vps=20, lines=8, hps=8, width=32), 8, 300, "window below the stripe")
+
+    # stripes that go on past the window's last line are not short
+    for extra in (1, 2, 3):
+        short(window(vps=extra - 1, lines=8, hps=136, width=32), 8 + 2 * extra - 1, FLUSH + 200,
+              f"{2 * extra - 1} lines past the window")
     case.idle(FLUSH)
     return case
 
@@ -1002,11 +1007,30 @@ def run_line_error():
         ((("eol", 3, 0),), "eol on pair 0 of line 3"),
         ((), "good"),
     ]
+    # a violation while a row of the same frame is leaving, in eight frames in a row
+    plan += [((("gap", 5 + k % 2, 96 + 2 * k),), "valid low while a row leaves") for k in range(8)]
+    plan += [((), "good")]
     for faults, note in plan:
         sof = case.now
         next_frame(case, settings, 8, program=False, faults=faults, note=note)
         fault_at = max([f[1] * LINE + (f[2] if len(f) > 2 else LINE - 1) for f in faults], default=0)
         case.check_status(case.fab(sof + max(7 * LINE, fault_at + 40)))
+
+    # a broken line while the previous frame's rows are owed, then an sof off the grid
+    sof = next_frame(case, settings, 8, program=False, note="rows owed")
+    case.frame(case.image(8, settings), faults=(("gap", 1, 10),), settings=settings, cut=2 * LINE + 50,
+               note="broken line while rows are owed")
+    next_frame(case, settings, 8, program=False, note="off the grid after the broken line")
+    case.check_status(case.fab(sof + 8 * LINE + 2 * LINE + 100))
+
+    # the same just after a slot start, while only the tail of the last row at the right edge is owed
+    right = window(lines=8, hps=400, width=112)
+    case.idle(FLUSH + 100)
+    sof = next_frame(case, right, 8, lead=300, note="rows run past the slot end")
+    case.frame(case.image(8, right), faults=(("gap", 4, 5),), settings=right, cut=4 * LINE + 8,
+               note="broken line after the last row's slot")
+    next_frame(case, right, 8, program=False, note="off the grid while the row's tail is owed")
+    case.check_status(case.fab(sof + 12 * LINE + 100))
     case.idle(FLUSH + 64)
     case.check_status(case.fab(case.now))
     return case
@@ -1272,6 +1296,15 @@ def pixel_reset_run(name, phase, seed, rises):
     next_frame(case, base, 8, program=False, note="sof in the cycle after the reset")
     next_frame(case, base, 8, program=False, note="next frame")
     case.check_status(case.fab(case.now - 2 * LINE))
+
+    # an sof in the cycles just after the synchronizer releases
+    case.idle(FLUSH + 50)
+    fall = case.now
+    rise = fall + 12
+    case.pixel_reset(fall, 300, rise, rises[1])
+    case.idle_until(rise + 3)
+    sof = next_frame(case, base, 8, program=False, note="sof three cycles after the reset")
+    case.check_status(case.fab(sof + 8 * LINE))
 
     # sofs at the T_REFRESH bound and a cycle before it, each reset cutting the last rows
     for index, (gap, fraction) in enumerate(((T_REFRESH, rises[2]), (T_REFRESH - 1, rises[3]),
