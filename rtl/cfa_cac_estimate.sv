@@ -22,7 +22,7 @@ module cfa_cac_estimate #(
   localparam int SHIFT = $clog2(M);
   localparam int LEVELS = $clog2(N);
   localparam int SPLIT = LEVELS / 2;
-  localparam int CW = 15;  // cost width
+  localparam int CW = 14;  // cost width
 
   // Entries left at each level of the minimum tree
   function automatic int count(input int level);
@@ -53,18 +53,25 @@ module cfa_cac_estimate #(
     endcase
   endfunction
 
-  // S(o, t) - T_G(t) - D for one tap, as rnd(M a + o b, m) with a = T(t) - T_G(t) - D
-  // and b the step from T(t) towards T(t + sign(o)).
-  function automatic logic signed [13:0] term(input logic signed [13:0] a, input logic signed [12:0] step, input int weight);
+  // One outer tap of the cost, S(o, t) - T_G(t) - D(o), with a = T(t) - T_G(t) - T(0) + T_G(0).
+  // With s the step of tap t towards t + sign(o), c the step of the centre, and r the low m bits
+  // of o c + M/2, it equals (M a + o (s - c) + r) >> m: the centre's rounding folds into r, so
+  // no rounded centre sample has to be subtracted.
+  function automatic logic signed [13:0] outer_term(input logic signed [13:0] a, input logic signed [13:0] curve, input int weight, input logic [SHIFT-1:0] rest);
     logic signed [19:0] sum;
-    sum = (20'(a) <<< SHIFT) + 20'(step) * 20'(weight) + 20'(M / 2);
-    term = 14'(sum >>> SHIFT);
+    sum = (20'(a) <<< SHIFT) + 20'(curve) * 20'(weight) + 20'(rest);
+    outer_term = 14'(sum >>> SHIFT);
   endfunction
 
-  // The three absolute values share one carry chain: each is its bits inverted by
-  // the sign, with the sign added back at the end.
-  function automatic logic [CW-1:0] abs_sum(input logic signed [13:0] x0, input logic signed [13:0] x1, input logic signed [13:0] x2);
-    abs_sum = CW'(x0 ^ {14{x0[13]}}) + CW'(x1 ^ {14{x1[13]}}) + CW'(x2 ^ {14{x2[13]}}) + CW'(x0[13]) + CW'(x1[13]) + CW'(x2[13]);
+  // Low m bits of o c + M/2, which depend only on the low m bits of c
+  function automatic logic [SHIFT-1:0] centre_rest(input logic [SHIFT-1:0] step_low, input int weight);
+    centre_rest = SHIFT'(step_low * weight + M / 2);
+  endfunction
+
+  // Both absolute values share one carry chain: each is its bits inverted by the
+  // sign, with the sign added back at the end.
+  function automatic logic [CW-1:0] abs_sum(input logic signed [13:0] x0, input logic signed [13:0] x1);
+    abs_sum = CW'(x0 ^ {14{x0[13]}}) + CW'(x1 ^ {14{x1[13]}}) + CW'(x0[13]) + CW'(x1[13]);
   endfunction
 
   // Taps a window position can be: 2 for the ring next to either centre (red,
@@ -181,7 +188,8 @@ module cfa_cac_estimate #(
       logic signed [12:0] centre_diff_s16;
       logic signed [13:0] a_m1_s17;
       logic signed [13:0] a_p1_s17;
-      logic signed [12:0] step_s17 [4];
+      logic signed [13:0] curve_s17 [3];     // second differences along the taps
+      logic [SHIFT-1:0]   step_low_s17 [2];  // low bits of the centre steps
       logic [CW-1:0]      cost_s18 [N];
 
       logic [CW-1:0]      kept_cost_s19 [count(SPLIT)];
@@ -197,20 +205,29 @@ module cfa_cac_estimate #(
       always_ff @(posedge clk) begin
         a_m1_s17 <= $signed({2'b00, tap_m1[LSB +: 12]}) - $signed({2'b00, tap_m1_green[23:12]}) - 14'(centre_diff_s16);
         a_p1_s17 <= $signed({2'b00, tap_p1[LSB +: 12]}) - $signed({2'b00, tap_p1_green[23:12]}) - 14'(centre_diff_s16);
-        step_s17[0] <= $signed({1'b0, tap_m1[LSB +: 12]}) - $signed({1'b0, tap_m2[LSB +: 12]});
-        step_s17[1] <= $signed({1'b0, centre[LSB +: 12]}) - $signed({1'b0, tap_m1[LSB +: 12]});
-        step_s17[2] <= $signed({1'b0, tap_p1[LSB +: 12]}) - $signed({1'b0, centre[LSB +: 12]});
-        step_s17[3] <= $signed({1'b0, tap_p2[LSB +: 12]}) - $signed({1'b0, tap_p1[LSB +: 12]});
+        curve_s17[0] <= $signed({1'b0, tap_m1[LSB +: 12], 1'b0}) - $signed({2'b00, tap_m2[LSB +: 12]}) - $signed({2'b00, centre[LSB +: 12]});
+        curve_s17[1] <= $signed({2'b00, tap_p1[LSB +: 12]}) + $signed({2'b00, tap_m1[LSB +: 12]}) - $signed({1'b0, centre[LSB +: 12], 1'b0});
+        curve_s17[2] <= $signed({2'b00, tap_p2[LSB +: 12]}) - $signed({1'b0, tap_p1[LSB +: 12], 1'b0}) + $signed({2'b00, centre[LSB +: 12]});
+        step_low_s17[0] <= centre[LSB +: SHIFT] - tap_m1[LSB +: SHIFT];
+        step_low_s17[1] <= tap_p1[LSB +: SHIFT] - centre[LSB +: SHIFT];
       end
 
       // CANDIDATE COSTS
-      // Tap t of offset o steps along step_s17[t + 1] when o is negative and
-      // step_s17[t + 2] when it is positive.
+      // A negative offset steps each tap towards -2 and a positive one towards +2. The
+      // centre term is zero and is left out.
       for (genvar index = 0; index < N; index++) begin : g_candidate
         localparam int O = offset(index);
 
+        logic [SHIFT-1:0]   rest;
+        logic signed [13:0] outer_m1;
+        logic signed [13:0] outer_p1;
+
+        assign rest = centre_rest(step_low_s17[O > 0 ? 1 : 0], O);
+        assign outer_m1 = outer_term(a_m1_s17, curve_s17[O > 0 ? 1 : 0], O > 0 ? -O : O, rest);
+        assign outer_p1 = outer_term(a_p1_s17, curve_s17[O > 0 ? 2 : 1], O, rest);
+
         always_ff @(posedge clk) begin
-          cost_s18[index] <= abs_sum(term(a_m1_s17, step_s17[O > 0 ? 1 : 0], O), term(14'sd0, step_s17[O > 0 ? 2 : 1], O), term(a_p1_s17, step_s17[O > 0 ? 3 : 2], O));
+          cost_s18[index] <= abs_sum(outer_m1, outer_p1);
         end
       end
 
