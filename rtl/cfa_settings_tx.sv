@@ -43,20 +43,28 @@ module cfa_settings_tx (
   end
 
   // HANDSHAKE
+  localparam logic [64:0] RESET_SET = {12'h0FF, 15'h0000, 12'h01F, 16'h0000, 8'hE4, 2'b00};  // register file reset values
+
   logic changed;
+  logic fresh;   // copy not loaded since the fabric reset
   logic idle;
   logic load;
   logic start;
 
   // A pixel side without valid settings gets the copy again, whatever HOLD is
   assign idle  = settled & ~settings_req & ~ack_sync;
-  assign load  = idle & changed & ~hold;
+  assign load  = idle & ((changed & ~hold) | fresh);
   assign start = load | (idle & ~valid_sync);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)                changed <= 1'b1;
+    if (!rst_n)                changed <= 1'b0;
     else if (programmed_write) changed <= 1'b1;
-    else if (load)             changed <= 1'b0;
+    else if (load & ~hold)     changed <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)    fresh <= 1'b1;
+    else if (load) fresh <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -64,11 +72,18 @@ module cfa_settings_tx (
     else        settings_req <= start | (settings_req & ~ack_sync);
   end
 
-  // Not reset, so that a fabric reset cannot change the copy under a capture
+  // Not reset, so that a fabric reset cannot change the copy under a capture. The first load
+  // after the reset ignores HOLD. Under HOLD it takes the reset values rather than the
+  // register file, which may already hold a write of the held group.
   always_ff @(posedge clk) begin
-    if (load) transfer_copy <= programmed_set;
+    if (load) transfer_copy <= hold ? RESET_SET : programmed_set;
   end
 
-  assign busy = changed | settings_req | ack_sync;
+  // RESET_SET repeats the register file's reset values, so check them at the first load after a reset
+  always_ff @(posedge clk) begin
+    if (load && fresh && !changed) assert (programmed_set == RESET_SET);
+  end
+
+  assign busy = changed | fresh | settings_req | ack_sync;
 
 endmodule
