@@ -368,9 +368,10 @@ The integrator must program as follows.
 * Finish the write that clears HOLD, or the single write, at least ``T_SET`` before the
   sof of the first frame that must use it. Whether a frame whose sof comes earlier uses
   the old set or the new one is not defined.
-* After ``rst_fab_n``, wait until BUSY reads 0 before setting HOLD. The reset values are
-  then in the transfer copy, which is what a later pixel-side refresh sends while HOLD
-  is 1. At power-up the copy holds nothing until that first transfer.
+* HOLD may be set in any cycle after ``rst_fab_n``. The first load of the transfer copy
+  after the reset takes the register reset values whatever HOLD is, so a pixel-side
+  refresh never sends a copy that was never loaded. A write made under HOLD before that
+  load stays pending until HOLD is cleared.
 * After ``rst_pix_n``, send no sof before ``T_REFRESH`` has passed (specification,
   section *Resets*). An earlier sof can be refused with NOT_READY.
 * Keep the input on the line grid. A frame that must follow another without a gap starts
