@@ -20,7 +20,8 @@ PIN_ORDER = [
              'ahb_hready', 'ahb_hreadyout', 'ahb_hrdata', 'ahb_hresp']),
 ]
 CLOCKS = ('clk_pix', 'clk_fab')
-ALLOWED_MACRO_ORIENTATIONS = {'N': 'R0', 'FN': 'MY'}
+ORIENTATIONS = {'N': 'R0', 'S': 'R180', 'W': 'R90', 'E': 'R270', 'FN': 'MY', 'FS': 'MX', 'FW': 'MXR90', 'FE': 'MYR90'}
+ALLOWED_MACRO_ORIENTATIONS = ('R0', 'MY')
 METALS = ['M1', 'M2', 'M3', 'M4', 'M5', 'M6', 'M7', 'M8', 'M9']
 TOP_SIGNAL_LAYER = 'M7'
 
@@ -193,8 +194,8 @@ def check_macros(design, lefs, core, settings, report):
     row_min = float(settings['MACRO_ROW_MIN_WIDTH'])
     boxes = {name: box(c, lefs) for name, c in macros.items()}
 
-    wrong = [f'{n} {c["orientation"]}' for n, c in macros.items()
-             if c['orientation'] not in ALLOWED_MACRO_ORIENTATIONS]
+    wrong = [f'{n} {ORIENTATIONS[c["orientation"]]}' for n, c in macros.items()
+             if ORIENTATIONS[c['orientation']] not in ALLOWED_MACRO_ORIENTATIONS]
     report.check('macro orientation', not wrong,
                  'all R0 or MY' if not wrong else 'not R0 or MY: ' + ', '.join(sorted(wrong)))
 
