@@ -80,6 +80,17 @@ scheme = "qualified"
 from = ["u_settings_tx.transfer_copy*"]
 reason = "the transfer copy is held while the request is high and the pending set loads it only on the synchronized request edge"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[22]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "no register of the map has a field above bit 15, so the upper half of the read data is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "only htrans[1] tells a transfer from IDLE or BUSY, and no register field lies above bit 15 of the write data"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
