@@ -89,11 +89,18 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
 place: dpl picture
 
-# PICTURE AND CONGESTION
-$(B)/dpl/dpl.png: $(B)/dpl/dpl.done flow/picture.tcl
-	PICTURE_DEF=$(B)/dpl/dpl.def PICTURE_OUT=$@ $(VIEWER) flow/picture.tcl > $(B)/dpl/picture.log 2>&1
+# PICTURES AND CONGESTION
+# The placement, and the same with the estimated routing congestion over it.
+PICTURE_WIDTH := 1600
 
-picture: $(B)/dpl/dpl.png
+$(B)/dpl/dpl.png: $(B)/dpl/dpl.done flow/picture.tcl
+	PICTURE_DEF=$(B)/dpl/dpl.def PICTURE_OUT=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER) flow/picture.tcl > $(B)/dpl/picture.log 2>&1
+
+$(B)/dpl/dpl_congestion.png: $(B)/dpl/dpl.done flow/picture.tcl
+	PICTURE_DEF=$(B)/dpl/dpl.def PICTURE_OUT=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_HEATMAP="Estimated Congestion (RUDY)" \
+	  $(VIEWER) flow/picture.tcl > $(B)/dpl/picture_congestion.log 2>&1
+
+picture: $(B)/dpl/dpl.png $(B)/dpl/dpl_congestion.png
 
 congestion: $(B)/dpl/dpl.done
 	$(PNR) flow/congestion.tcl > $(B)/dpl/congestion.log 2>&1 || { tail -30 $(B)/dpl/congestion.log; exit 1; }

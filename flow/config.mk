@@ -33,7 +33,9 @@ export DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 export PNR_THREADS     := 8
 
 # SYNTHESIS
-export SYNTH_PARAMS    := CAC_CANDIDATES=9
+# Parameters of the top, as NAME=VALUE. Empty keeps the RTL's defaults, which
+# the bench and sign-off elaborate too.
+export SYNTH_PARAMS    :=
 export SYNTH_THREADS   := 4
 
 # FLOORPLAN
