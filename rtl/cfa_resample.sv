@@ -78,7 +78,9 @@ module cfa_resample #(
       logic [11:0]         tap_m1_s21;
       logic [11:0]         tap_0_s21;
       logic [11:0]         tap_p1_s21;
-      logic [11:0]         value_s22;
+      logic [SHIFT+11:0]   centre_term_s22;
+      logic [SHIFT+11:0]   side_term_s22;
+      logic [11:0]         value;
       logic [11:0]         value_s23;
 
       // OFFSET COPIES
@@ -101,18 +103,24 @@ module cfa_resample #(
       assign selected = $signed(offset_dup0_s21) < 0 ? tap_m1_s21 : offset_dup0_s21 == '0 ? tap_0_s21 : tap_p1_s21;
       assign magnitude = $signed(offset_dup1_s21) < 0 ? -$signed({offset_dup1_s21[OW-1], offset_dup1_s21}) : $signed({1'b0, offset_dup1_s21});
 
+      // WEIGHTED TAPS
+      // Register the two products and add them in s23, which otherwise holds only the clamp.
+      // Cutting each to SHIFT + 12 bits leaves the rounded sum unchanged.
       always_ff @(posedge clk) begin
-        value_s22 <= 12'((16'(M - magnitude) * 16'(tap_0_s21) + 16'(magnitude) * 16'(selected) + 16'(M / 2)) >> SHIFT);
+        centre_term_s22 <= (SHIFT + 12)'(16'(M - magnitude) * 16'(tap_0_s21));
+        side_term_s22 <= (SHIFT + 12)'(16'(magnitude) * 16'(selected));
       end
 
-      // CLAMP AT TRANSITIONS
+      // ROUND AND CLAMP AT TRANSITIONS
+      assign value = 12'((16'(centre_term_s22) + 16'(side_term_s22) + 16'(M / 2)) >> SHIFT);
+
       always_ff @(posedge clk) begin
-        if (trans_s22 && value_s22 < green_low_s22)
+        if (trans_s22 && value < green_low_s22)
           value_s23 <= green_low_s22;
-        else if (trans_s22 && value_s22 > green_high_s22)
+        else if (trans_s22 && value > green_high_s22)
           value_s23 <= green_high_s22;
         else
-          value_s23 <= value_s22;
+          value_s23 <= value;
       end
     end
 
