@@ -338,7 +338,34 @@ Pipeline
 
 Every pipeline register carries its stage number in its name (``_s<NN>``). The direction
 class and the winning offsets are duplicated so that no copy drives more than 24 sinks.
-The stage table with the frozen figure of L is kept in the section `Frozen figures`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages
+     - Contents
+   * - s01
+     - input port registers, raw SRAM rows of the same pair
+   * - s02, s03
+     - raw row chains and the mirrored 5x5 window, complete once pair p + 1 is in s01
+   * - s04 to s06
+     - gradient
+   * - s04 to s09
+     - interpolator (takes the class at s06)
+   * - s10 to s13
+     - refinement, or its 4-stage delay line
+   * - s14, s15
+     - RGB row chains and the mirrored 5x5 window, complete once pair p + 1 leaves the
+       refinement
+   * - s16 to s20
+     - CAC estimator
+   * - s21 to s23
+     - resampler, or the 8-stage delay line beside the CAC
+   * - s24
+     - output port registers
+
+The path from input pin to output pin is therefore 24 register stages, and L = 24. Two of
+them (s02 and s14) only wait for the neighbouring pair that the 5x5 windows need.
 
 Memories
 --------
@@ -504,4 +531,5 @@ in flight, and each register of the file by its write.
 Frozen figures
 --------------
 
-Not frozen yet. L is measured by the testbench on every run that passes pixels.
+Not frozen yet. The RTL gives L = 24, which the testbench measures on every run that
+passes pixels. ``CAC_CANDIDATES`` is 9.
