@@ -1,0 +1,122 @@
+Runs
+====
+
+Every run is at the SS corner with the functional constraints, on ideal clocks
+before the clock tree, with OCV derates and uncertainty in. WNS and TNS are for
+``clk_pix`` after legalization (``clk_fab`` has over 590 ps in every run). Hold
+is on ideal clocks and only shows the scan paths that hold repair will pad
+later. Overflow is that of a trial global route of the legalized placement
+(``make congestion``); no run has been routed, so there is no DRC count yet.
+Area is that of cells, taps and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - p01
+     - first placement, density 0.62, seed 1
+     - legalized
+     - 25.1
+     - 0
+     - -9.3
+     - 0
+     - not routed
+     - 17,515
+   * - p02
+     - density 0.62, seed 2
+     - legalized
+     - 42.0
+     - 0
+     - -7.0
+     - not run
+     - not routed
+     - 17,532
+   * - p03
+     - density 0.62, seed 3
+     - legalized
+     - -60.8
+     - -1,018
+     - -6.3
+     - not run
+     - not routed
+     - 17,541
+   * - p04
+     - density 0.50, seed 1
+     - legalized
+     - 53.3
+     - 0
+     - -6.7
+     - not run
+     - not routed
+     - 17,557
+   * - p05
+     - density 0.50, seed 2
+     - legalized
+     - 55.8
+     - 0
+     - -6.1
+     - not run
+     - not routed
+     - 17,560
+   * - p06
+     - density 0.50, seed 3
+     - legalized
+     - 60.8
+     - 0
+     - -6.6
+     - not run
+     - not routed
+     - 17,553
+   * - p07
+     - density 0.70, seed 1
+     - legalized
+     - 43.9
+     - 0
+     - -6.3
+     - not run
+     - not routed
+     - 17,524
+   * - p08
+     - CAC_CANDIDATES = 5, density 0.50
+     - legalized
+     - 4.5
+     - 0
+     - -10.8
+     - 0
+     - not routed
+     - 16,691
+   * - p09
+     - CAC_CANDIDATES = 17, density 0.50
+     - legalized
+     - 22.0
+     - 0
+     - -6.8
+     - 0
+     - not routed
+     - 18,769
+   * - p10
+     - current RTL, CAC_CANDIDATES = 9, density 0.50
+     - legalized
+     - 60.4
+     - 0
+     - -9.3
+     - 0
+     - not routed
+     - 17,340
+
+Records
+-------
+
+- `Cell counts by CAC candidates <cell_counts.rst>`_ (p08, p09, p10)
+- `Placement density <placement_density.rst>`_ (p01 to p07)
+- `First early sign-off run <early_signoff.rst>`_
+- `CI checks on bad inputs <ci_checks.rst>`_
+- `Placement of the current RTL <placement.rst>`_ (p10)
