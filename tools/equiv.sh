@@ -1,7 +1,10 @@
 #!/usr/bin/env bash
-# usage: equiv.sh OUT_DIR TOP "PARAMS" NETLIST STAGES_DIR "LIBS" RTL_FILES...
 set -euo pipefail
 
+if [ $# -lt 7 ]; then
+  echo "usage: equiv.sh OUT_DIR TOP \"PARAMS\" NETLIST STAGES_DIR \"LIBS\" RTL_FILES..." >&2
+  exit 2
+fi
 out=$1 top=$2 params=$3 netlist=$4 stages=$5 libs=$6
 shift 6
 rtl=("$@")
