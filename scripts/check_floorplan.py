@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow's settings to the floorplan and scan targets.
-
-Prints one line per check and exits 1 if any fails. A check that cannot be
-made (a missing section, no chains) fails too.
-"""
 import argparse
 import re
 import sys
@@ -440,7 +435,7 @@ def check_sources(design, toml_path, report):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description='Holds a placed DEF and the flow settings to the floorplan and scan targets.')
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--config', required=True)
     parser.add_argument('--lef', nargs='+', required=True)

@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Print the [power] feed points of the sign-off configuration from a DEF.
-
-The top's M8 straps cross the block's M7 supply pins; each crossing is one
-feed point. VSS straps lie on y = k * pitch and VDD straps half a pitch above,
-in block coordinates.
-"""
 import argparse
 import re
 
@@ -30,6 +24,8 @@ def m7_pins(def_text):
     return pins
 
 
+# One feed point where each of the top's M8 straps crosses an M7 supply pin of
+# its net. VSS straps lie on y = k * pitch and VDD straps half a pitch above.
 def feed_points(pins, pitch):
     points = {}
     for net, boxes in pins.items():
@@ -43,7 +39,7 @@ def feed_points(pins, pitch):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description='Prints the [power] sources of the sign-off configuration.')
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--pitch', type=float, required=True, help='M8 strap pitch of each net, um')
     args = parser.parse_args()
