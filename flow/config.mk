@@ -1,3 +1,4 @@
+FLOW_HOME             ?= /opt/orfs/flow
 export DESIGN_NAME     := sechura_cfa
 export BUILD_DIR       := build/$(DESIGN_NAME)
 export PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
