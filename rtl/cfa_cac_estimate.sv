@@ -1,6 +1,6 @@
 // Sub-pixel offset of red and blue against green across the smooth direction, by least absolute cost.
 module cfa_cac_estimate #(
-  parameter int CAC_CANDIDATES = 9,
+  parameter int CAC_CANDIDATES = 17,
   localparam int OW = $clog2((CAC_CANDIDATES - 1) / 2) + 2
 ) (
   input  logic          clk,

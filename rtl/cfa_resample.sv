@@ -1,6 +1,6 @@
 // Red and blue resampled at their winning offsets, clamped to the green range at transitions.
 module cfa_resample #(
-  parameter int CAC_CANDIDATES = 9,
+  parameter int CAC_CANDIDATES = 17,
   localparam int OW = $clog2((CAC_CANDIDATES - 1) / 2) + 2
 ) (
   input  logic          clk,

@@ -1,6 +1,6 @@
 // Pixel pipeline of the block: port registers, line buffers, datapath units, bypasses and output crop.
 module cfa_top #(
-  parameter int CAC_CANDIDATES = 9
+  parameter int CAC_CANDIDATES = 17
 ) (
   input  logic        clk_pix,
   input  logic        rst_n,

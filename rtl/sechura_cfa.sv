@@ -1,6 +1,6 @@
 // Sechura-CFA demosaic and chromatic-aberration correction block.
 module sechura_cfa #(
-  parameter int CAC_CANDIDATES = 9
+  parameter int CAC_CANDIDATES = 17
 ) (
   input  logic        clk_pix,
   input  logic        rst_pix_n,

@@ -16,7 +16,7 @@ from model.cfa_model import (  # noqa: E402
 
 # FIGURES OF THE DESIGN
 LATENCY = 24
-CAC_CANDIDATES = 9
+CAC_CANDIDATES = 17
 LATENCY_MAX = 29
 LINE = 256
 FLUSH = 4 * LINE
@@ -769,7 +769,8 @@ def coverage(cases):
     classes = np.zeros(4, int)
     weights = np.zeros(17, int)
     transitions = 0
-    offsets = {-4 + k: [0, 0] for k in range(9)}
+    reach = (CAC_CANDIDATES - 1) // 2
+    offsets = {offset: [0, 0] for offset in range(-reach, reach + 1)}
     for case in cases:
         for _, lines, settings, _, raw in case.frames:
             if settings is None or not settings.valid():
