@@ -532,4 +532,4 @@ Frozen figures
 --------------
 
 Not frozen yet. The RTL gives L = 24, which the testbench measures on every run that
-passes pixels. ``CAC_CANDIDATES`` is 9.
+passes pixels. ``CAC_CANDIDATES`` is 17.
