@@ -360,25 +360,50 @@ def check_chains(design, lefs, settings, report):
     for name, pin in design['pins'].items():
         port_nets[name] = pin['net']
 
+    def single_stage(inst):
+        master = lefs[design['components'][inst]['master']]
+        signals = [p for p in master['pins'] if master['pin_use'].get(p, 'SIGNAL') == 'SIGNAL']
+        return sorted(master['pins'][p] for p in signals) == ['INPUT', 'OUTPUT']
+
+    # The next scan input or the chain's end, from a net, through any buffers
+    # and inverters that placement repair put between two flops.
+    def next_hop(net, end_net):
+        frontier = [net]
+        found = []
+        for _ in range(8):
+            following = []
+            for current in frontier:
+                if current == end_net:
+                    found.append(None)
+                found += loads.get(current, [])
+                for inst, pin in design['nets'].get(current, []):
+                    if inst != 'PIN' and inst not in scan_flops and single_stage(inst):
+                        master = lefs[design['components'][inst]['master']]
+                        output = next(p for p, d in master['pins'].items() if d == 'OUTPUT')
+                        if master['pins'].get(pin) == 'INPUT' and (inst, output) in pin_nets:
+                            following.append(pin_nets[(inst, output)])
+            if found or not following:
+                break
+            frontier = following
+        return found
+
     chains = []
     broken = []
     for index in range(int(settings['SCAN_CHAINS_PIX']) + int(settings['SCAN_CHAINS_FAB'])):
         net = port_nets.get(f'scan_in[{index}]')
         end_net = port_nets.get(f'scan_out[{index}]')
         flops = []
-        while net is not None and net != end_net and len(flops) <= len(scan_flops):
-            # A buffer or inverter between two flops is passed through.
-            hops = loads.get(net, [])
-            if len(hops) != 1:
-                through = [inst for inst, pin in design['nets'].get(net, []) if inst != 'PIN'
-                           and inst not in scan_flops and len(lefs[design['components'][inst]['master']]['pins']) <= 4]
-                net = next((pin_nets.get((inst, 'Y')) for inst in through if (inst, 'Y') in pin_nets), None)
-                if len(hops) > 1 or net is None:
-                    break
-                continue
+        complete = False
+        while net is not None and len(flops) <= len(scan_flops):
+            hops = next_hop(net, end_net)
+            if hops == [None]:
+                complete = True
+                break
+            if len(hops) != 1 or hops[0] is None:
+                break
             flops.append(hops[0])
             net = pin_nets.get((hops[0], 'QN'))
-        if net != end_net or not flops:
+        if not complete or not flops:
             broken.append(index)
         chains.append(flops)
     report.check('chain count', not broken,
@@ -415,13 +440,21 @@ def check_chains(design, lefs, settings, report):
                  'no chain ends on a synchronizer first stage' if not ends else f'chains {ends} do')
 
 
-def check_sources(design, toml_path, report):
+def check_sources(design, toml_path, settings, report):
     config = tomllib.load(open(toml_path, 'rb'))
     sources = config.get('power', {}).get('sources', {})
     rectangles = {}
     for pin in design['pins'].values():
         if pin['use'] in ('POWER', 'GROUND'):
             rectangles.setdefault(pin['net'], []).extend(s for s in pin['shapes'] if s[0] == 'M7')
+    # Crossings of the M7 pins with the top's M8 straps: VSS on y = k * pitch,
+    # VDD half a pitch above.
+    pitch = float(settings['PDN_TOP_M8_PITCH'])
+    crossings = 0
+    for net, shapes in rectangles.items():
+        offset = pitch / 2 if net == 'VDD' else 0.0
+        for _, x0, y0, x1, y1 in shapes:
+            crossings += sum(1 for k in range(int(y1 // pitch) + 2) if y0 <= offset + k * pitch <= y1)
     off = []
     count = 0
     for net, points in sources.items():
@@ -430,8 +463,8 @@ def check_sources(design, toml_path, report):
             if layer != 'M7' or not any(s[1] <= x <= s[3] and s[2] <= y <= s[4] for s in rectangles.get(net, [])):
                 off.append(f'{net} ({x}, {y})')
     report.check('power sources', count > 0 and not off,
-                 f'{count} feed points, each on an M7 supply pin of its net' if count and not off
-                 else 'no feed points' if not count else f'{len(off)} off the M7 pins, such as {off[0]}')
+                 f'{count} feed points of {crossings} strap crossings, each on an M7 supply pin of its net'
+                 if count and not off else 'no feed points' if not count else f'{len(off)} off the M7 pins, such as {off[0]}')
 
 
 def main():
@@ -454,7 +487,7 @@ def main():
     check_pins(design, core, macro_boxes, settings, report)
     check_layers(design, settings, report)
     check_chains(design, lefs, settings, report)
-    check_sources(design, args.toml, report)
+    check_sources(design, args.toml, settings, report)
 
     print(f'{report.failed} failed' if report.failed else 'floorplan and scan checks passed')
     sys.exit(1 if report.failed else 0)
