@@ -102,5 +102,5 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 # Feed points where the top's M8 straps, at the pitch of the integration notes,
 # cross the block's M7 supply pins.
 [power]
-sources.VDD = [["M7", 5.564, 10.8], ["M7", 5.564, 32.4], ["M7", 5.564, 54.0], ["M7", 5.564, 75.6], ["M7", 5.564, 97.2], ["M7", 5.564, 118.8], ["M7", 5.564, 140.4], ["M7", 16.364, 10.8], ["M7", 16.364, 32.4], ["M7", 16.364, 54.0], ["M7", 16.364, 75.6], ["M7", 16.364, 97.2], ["M7", 16.364, 118.8], ["M7", 16.364, 140.4], ["M7", 27.164, 10.8], ["M7", 27.164, 32.4], ["M7", 27.164, 54.0], ["M7", 27.164, 75.6], ["M7", 27.164, 97.2], ["M7", 27.164, 118.8], ["M7", 27.164, 140.4], ["M7", 37.964, 10.8], ["M7", 37.964, 32.4], ["M7", 37.964, 54.0], ["M7", 37.964, 75.6], ["M7", 37.964, 97.2], ["M7", 37.964, 118.8], ["M7", 37.964, 140.4], ["M7", 48.764, 10.8], ["M7", 48.764, 32.4], ["M7", 48.764, 54.0], ["M7", 48.764, 75.6], ["M7", 48.764, 97.2], ["M7", 48.764, 118.8], ["M7", 48.764, 140.4], ["M7", 59.564, 10.8], ["M7", 59.564, 32.4], ["M7", 59.564, 54.0], ["M7", 59.564, 75.6], ["M7", 59.564, 97.2], ["M7", 59.564, 118.8], ["M7", 59.564, 140.4], ["M7", 70.364, 10.8], ["M7", 70.364, 32.4], ["M7", 70.364, 54.0], ["M7", 70.364, 75.6], ["M7", 70.364, 97.2], ["M7", 70.364, 118.8], ["M7", 70.364, 140.4], ["M7", 81.164, 10.8], ["M7", 81.164, 32.4], ["M7", 81.164, 54.0], ["M7", 81.164, 75.6], ["M7", 81.164, 97.2], ["M7", 81.164, 118.8], ["M7", 81.164, 140.4], ["M7", 91.964, 10.8], ["M7", 91.964, 32.4], ["M7", 91.964, 54.0], ["M7", 91.964, 75.6], ["M7", 91.964, 97.2], ["M7", 91.964, 118.8], ["M7", 91.964, 140.4], ["M7", 102.764, 10.8], ["M7", 102.764, 32.4], ["M7", 102.764, 54.0], ["M7", 102.764, 75.6], ["M7", 102.764, 97.2], ["M7", 102.764, 118.8], ["M7", 102.764, 140.4], ["M7", 113.564, 10.8], ["M7", 113.564, 32.4], ["M7", 113.564, 54.0], ["M7", 113.564, 75.6], ["M7", 113.564, 97.2], ["M7", 113.564, 118.8], ["M7", 113.564, 140.4], ["M7", 124.364, 10.8], ["M7", 124.364, 32.4], ["M7", 124.364, 54.0], ["M7", 124.364, 75.6], ["M7", 124.364, 97.2], ["M7", 124.364, 118.8], ["M7", 124.364, 140.4], ["M7", 135.164, 10.8], ["M7", 135.164, 32.4], ["M7", 135.164, 54.0], ["M7", 135.164, 75.6], ["M7", 135.164, 97.2], ["M7", 135.164, 118.8], ["M7", 135.164, 140.4], ["M7", 145.964, 10.8], ["M7", 145.964, 32.4], ["M7", 145.964, 54.0], ["M7", 145.964, 75.6], ["M7", 145.964, 97.2], ["M7", 145.964, 118.8], ["M7", 145.964, 140.4], ["M7", 156.764, 10.8], ["M7", 156.764, 32.4], ["M7", 156.764, 54.0], ["M7", 156.764, 75.6], ["M7", 156.764, 97.2], ["M7", 156.764, 118.8], ["M7", 156.764, 140.4], ["M7", 167.564, 10.8], ["M7", 167.564, 32.4], ["M7", 167.564, 54.0], ["M7", 167.564, 75.6], ["M7", 167.564, 97.2], ["M7", 167.564, 118.8], ["M7", 167.564, 140.4], ["M7", 178.364, 10.8], ["M7", 178.364, 32.4], ["M7", 178.364, 54.0], ["M7", 178.364, 75.6], ["M7", 178.364, 97.2], ["M7", 178.364, 118.8], ["M7", 178.364, 140.4], ["M7", 189.164, 10.8], ["M7", 189.164, 32.4], ["M7", 189.164, 54.0], ["M7", 189.164, 75.6], ["M7", 189.164, 97.2], ["M7", 189.164, 118.8], ["M7", 189.164, 140.4], ["M7", 199.964, 10.8], ["M7", 199.964, 32.4], ["M7", 199.964, 54.0], ["M7", 199.964, 75.6], ["M7", 199.964, 97.2], ["M7", 199.964, 118.8], ["M7", 199.964, 140.4], ["M7", 210.764, 10.8], ["M7", 210.764, 32.4], ["M7", 210.764, 54.0], ["M7", 210.764, 75.6], ["M7", 210.764, 97.2], ["M7", 210.764, 118.8], ["M7", 210.764, 140.4], ["M7", 221.564, 10.8], ["M7", 221.564, 32.4], ["M7", 221.564, 54.0], ["M7", 221.564, 75.6], ["M7", 221.564, 97.2], ["M7", 221.564, 118.8], ["M7", 221.564, 140.4]]
-sources.VSS = [["M7", 4.86, 21.6], ["M7", 4.86, 43.2], ["M7", 4.86, 64.8], ["M7", 4.86, 86.4], ["M7", 4.86, 108.0], ["M7", 4.86, 129.6], ["M7", 15.66, 21.6], ["M7", 15.66, 43.2], ["M7", 15.66, 64.8], ["M7", 15.66, 86.4], ["M7", 15.66, 108.0], ["M7", 15.66, 129.6], ["M7", 26.46, 21.6], ["M7", 26.46, 43.2], ["M7", 26.46, 64.8], ["M7", 26.46, 86.4], ["M7", 26.46, 108.0], ["M7", 26.46, 129.6], ["M7", 37.26, 21.6], ["M7", 37.26, 43.2], ["M7", 37.26, 64.8], ["M7", 37.26, 86.4], ["M7", 37.26, 108.0], ["M7", 37.26, 129.6], ["M7", 48.06, 21.6], ["M7", 48.06, 43.2], ["M7", 48.06, 64.8], ["M7", 48.06, 86.4], ["M7", 48.06, 108.0], ["M7", 48.06, 129.6], ["M7", 58.86, 21.6], ["M7", 58.86, 43.2], ["M7", 58.86, 64.8], ["M7", 58.86, 86.4], ["M7", 58.86, 108.0], ["M7", 58.86, 129.6], ["M7", 69.66, 21.6], ["M7", 69.66, 43.2], ["M7", 69.66, 64.8], ["M7", 69.66, 86.4], ["M7", 69.66, 108.0], ["M7", 69.66, 129.6], ["M7", 80.46, 21.6], ["M7", 80.46, 43.2], ["M7", 80.46, 64.8], ["M7", 80.46, 86.4], ["M7", 80.46, 108.0], ["M7", 80.46, 129.6], ["M7", 91.26, 21.6], ["M7", 91.26, 43.2], ["M7", 91.26, 64.8], ["M7", 91.26, 86.4], ["M7", 91.26, 108.0], ["M7", 91.26, 129.6], ["M7", 102.06, 21.6], ["M7", 102.06, 43.2], ["M7", 102.06, 64.8], ["M7", 102.06, 86.4], ["M7", 102.06, 108.0], ["M7", 102.06, 129.6], ["M7", 112.86, 21.6], ["M7", 112.86, 43.2], ["M7", 112.86, 64.8], ["M7", 112.86, 86.4], ["M7", 112.86, 108.0], ["M7", 112.86, 129.6], ["M7", 123.66, 21.6], ["M7", 123.66, 43.2], ["M7", 123.66, 64.8], ["M7", 123.66, 86.4], ["M7", 123.66, 108.0], ["M7", 123.66, 129.6], ["M7", 134.46, 21.6], ["M7", 134.46, 43.2], ["M7", 134.46, 64.8], ["M7", 134.46, 86.4], ["M7", 134.46, 108.0], ["M7", 134.46, 129.6], ["M7", 145.26, 21.6], ["M7", 145.26, 43.2], ["M7", 145.26, 64.8], ["M7", 145.26, 86.4], ["M7", 145.26, 108.0], ["M7", 145.26, 129.6], ["M7", 156.06, 21.6], ["M7", 156.06, 43.2], ["M7", 156.06, 64.8], ["M7", 156.06, 86.4], ["M7", 156.06, 108.0], ["M7", 156.06, 129.6], ["M7", 166.86, 21.6], ["M7", 166.86, 43.2], ["M7", 166.86, 64.8], ["M7", 166.86, 86.4], ["M7", 166.86, 108.0], ["M7", 166.86, 129.6], ["M7", 177.66, 21.6], ["M7", 177.66, 43.2], ["M7", 177.66, 64.8], ["M7", 177.66, 86.4], ["M7", 177.66, 108.0], ["M7", 177.66, 129.6], ["M7", 188.46, 21.6], ["M7", 188.46, 43.2], ["M7", 188.46, 64.8], ["M7", 188.46, 86.4], ["M7", 188.46, 108.0], ["M7", 188.46, 129.6], ["M7", 199.26, 21.6], ["M7", 199.26, 43.2], ["M7", 199.26, 64.8], ["M7", 199.26, 86.4], ["M7", 199.26, 108.0], ["M7", 199.26, 129.6], ["M7", 210.06, 21.6], ["M7", 210.06, 43.2], ["M7", 210.06, 64.8], ["M7", 210.06, 86.4], ["M7", 210.06, 108.0], ["M7", 210.06, 129.6], ["M7", 220.86, 21.6], ["M7", 220.86, 43.2], ["M7", 220.86, 64.8], ["M7", 220.86, 86.4], ["M7", 220.86, 108.0], ["M7", 220.86, 129.6]]
+sources.VDD = [["M7", 5.564, 10.8], ["M7", 5.564, 32.4], ["M7", 5.564, 54.0], ["M7", 5.564, 75.6], ["M7", 5.564, 97.2], ["M7", 5.564, 118.8], ["M7", 5.564, 140.4], ["M7", 16.364, 10.8], ["M7", 16.364, 32.4], ["M7", 16.364, 54.0], ["M7", 16.364, 75.6], ["M7", 16.364, 97.2], ["M7", 16.364, 118.8], ["M7", 16.364, 140.4], ["M7", 27.164, 10.8], ["M7", 27.164, 32.4], ["M7", 27.164, 54.0], ["M7", 27.164, 75.6], ["M7", 27.164, 97.2], ["M7", 27.164, 118.8], ["M7", 27.164, 140.4], ["M7", 37.964, 10.8], ["M7", 37.964, 32.4], ["M7", 37.964, 54.0], ["M7", 37.964, 75.6], ["M7", 37.964, 97.2], ["M7", 37.964, 118.8], ["M7", 37.964, 140.4], ["M7", 48.764, 10.8], ["M7", 48.764, 32.4], ["M7", 48.764, 54.0], ["M7", 48.764, 75.6], ["M7", 48.764, 97.2], ["M7", 48.764, 118.8], ["M7", 48.764, 140.4], ["M7", 59.564, 10.8], ["M7", 59.564, 32.4], ["M7", 59.564, 54.0], ["M7", 59.564, 75.6], ["M7", 59.564, 97.2], ["M7", 59.564, 118.8], ["M7", 59.564, 140.4], ["M7", 70.364, 10.8], ["M7", 70.364, 32.4], ["M7", 70.364, 54.0], ["M7", 70.364, 75.6], ["M7", 70.364, 97.2], ["M7", 70.364, 118.8], ["M7", 70.364, 140.4], ["M7", 81.164, 10.8], ["M7", 81.164, 32.4], ["M7", 81.164, 54.0], ["M7", 81.164, 75.6], ["M7", 81.164, 97.2], ["M7", 81.164, 118.8], ["M7", 81.164, 140.4], ["M7", 91.964, 10.8], ["M7", 91.964, 32.4], ["M7", 91.964, 54.0], ["M7", 91.964, 75.6], ["M7", 91.964, 97.2], ["M7", 91.964, 118.8], ["M7", 91.964, 140.4], ["M7", 102.764, 10.8], ["M7", 102.764, 32.4], ["M7", 102.764, 54.0], ["M7", 102.764, 75.6], ["M7", 102.764, 97.2], ["M7", 102.764, 118.8], ["M7", 102.764, 140.4], ["M7", 113.564, 10.8], ["M7", 113.564, 32.4], ["M7", 113.564, 54.0], ["M7", 113.564, 75.6], ["M7", 113.564, 97.2], ["M7", 113.564, 118.8], ["M7", 113.564, 140.4], ["M7", 124.364, 10.8], ["M7", 124.364, 32.4], ["M7", 124.364, 54.0], ["M7", 124.364, 75.6], ["M7", 124.364, 97.2], ["M7", 124.364, 118.8], ["M7", 124.364, 140.4], ["M7", 135.164, 10.8], ["M7", 135.164, 32.4], ["M7", 135.164, 54.0], ["M7", 135.164, 75.6], ["M7", 135.164, 97.2], ["M7", 135.164, 118.8], ["M7", 135.164, 140.4], ["M7", 145.964, 10.8], ["M7", 145.964, 32.4], ["M7", 145.964, 54.0], ["M7", 145.964, 75.6], ["M7", 145.964, 97.2], ["M7", 145.964, 118.8], ["M7", 145.964, 140.4], ["M7", 156.764, 10.8], ["M7", 156.764, 32.4], ["M7", 156.764, 54.0], ["M7", 156.764, 75.6], ["M7", 156.764, 97.2], ["M7", 156.764, 118.8], ["M7", 156.764, 140.4], ["M7", 167.564, 10.8], ["M7", 167.564, 32.4], ["M7", 167.564, 54.0], ["M7", 167.564, 75.6], ["M7", 167.564, 97.2], ["M7", 167.564, 118.8], ["M7", 167.564, 140.4], ["M7", 178.364, 10.8], ["M7", 178.364, 32.4], ["M7", 178.364, 54.0], ["M7", 178.364, 75.6], ["M7", 178.364, 97.2], ["M7", 178.364, 118.8], ["M7", 178.364, 140.4], ["M7", 189.164, 10.8], ["M7", 189.164, 32.4], ["M7", 189.164, 54.0], ["M7", 189.164, 75.6], ["M7", 189.164, 97.2], ["M7", 189.164, 118.8], ["M7", 189.164, 140.4], ["M7", 199.964, 10.8], ["M7", 199.964, 32.4], ["M7", 199.964, 54.0], ["M7", 199.964, 75.6], ["M7", 199.964, 97.2], ["M7", 199.964, 118.8], ["M7", 199.964, 140.4], ["M7", 210.764, 10.8], ["M7", 210.764, 32.4], ["M7", 210.764, 54.0], ["M7", 210.764, 75.6], ["M7", 210.764, 97.2], ["M7", 210.764, 118.8], ["M7", 210.764, 140.4], ["M7", 221.564, 10.8], ["M7", 221.564, 32.4], ["M7", 221.564, 54.0], ["M7", 221.564, 75.6], ["M7", 221.564, 97.2], ["M7", 221.564, 118.8], ["M7", 221.564, 140.4], ["M7", 232.364, 10.8], ["M7", 232.364, 32.4], ["M7", 232.364, 54.0], ["M7", 232.364, 75.6], ["M7", 232.364, 97.2], ["M7", 232.364, 118.8], ["M7", 232.364, 140.4]]
+sources.VSS = [["M7", 4.86, 21.6], ["M7", 4.86, 43.2], ["M7", 4.86, 64.8], ["M7", 4.86, 86.4], ["M7", 4.86, 108.0], ["M7", 4.86, 129.6], ["M7", 4.86, 151.2], ["M7", 15.66, 21.6], ["M7", 15.66, 43.2], ["M7", 15.66, 64.8], ["M7", 15.66, 86.4], ["M7", 15.66, 108.0], ["M7", 15.66, 129.6], ["M7", 15.66, 151.2], ["M7", 26.46, 21.6], ["M7", 26.46, 43.2], ["M7", 26.46, 64.8], ["M7", 26.46, 86.4], ["M7", 26.46, 108.0], ["M7", 26.46, 129.6], ["M7", 26.46, 151.2], ["M7", 37.26, 21.6], ["M7", 37.26, 43.2], ["M7", 37.26, 64.8], ["M7", 37.26, 86.4], ["M7", 37.26, 108.0], ["M7", 37.26, 129.6], ["M7", 37.26, 151.2], ["M7", 48.06, 21.6], ["M7", 48.06, 43.2], ["M7", 48.06, 64.8], ["M7", 48.06, 86.4], ["M7", 48.06, 108.0], ["M7", 48.06, 129.6], ["M7", 48.06, 151.2], ["M7", 58.86, 21.6], ["M7", 58.86, 43.2], ["M7", 58.86, 64.8], ["M7", 58.86, 86.4], ["M7", 58.86, 108.0], ["M7", 58.86, 129.6], ["M7", 58.86, 151.2], ["M7", 69.66, 21.6], ["M7", 69.66, 43.2], ["M7", 69.66, 64.8], ["M7", 69.66, 86.4], ["M7", 69.66, 108.0], ["M7", 69.66, 129.6], ["M7", 69.66, 151.2], ["M7", 80.46, 21.6], ["M7", 80.46, 43.2], ["M7", 80.46, 64.8], ["M7", 80.46, 86.4], ["M7", 80.46, 108.0], ["M7", 80.46, 129.6], ["M7", 80.46, 151.2], ["M7", 91.26, 21.6], ["M7", 91.26, 43.2], ["M7", 91.26, 64.8], ["M7", 91.26, 86.4], ["M7", 91.26, 108.0], ["M7", 91.26, 129.6], ["M7", 91.26, 151.2], ["M7", 102.06, 21.6], ["M7", 102.06, 43.2], ["M7", 102.06, 64.8], ["M7", 102.06, 86.4], ["M7", 102.06, 108.0], ["M7", 102.06, 129.6], ["M7", 102.06, 151.2], ["M7", 112.86, 21.6], ["M7", 112.86, 43.2], ["M7", 112.86, 64.8], ["M7", 112.86, 86.4], ["M7", 112.86, 108.0], ["M7", 112.86, 129.6], ["M7", 112.86, 151.2], ["M7", 123.66, 21.6], ["M7", 123.66, 43.2], ["M7", 123.66, 64.8], ["M7", 123.66, 86.4], ["M7", 123.66, 108.0], ["M7", 123.66, 129.6], ["M7", 123.66, 151.2], ["M7", 134.46, 21.6], ["M7", 134.46, 43.2], ["M7", 134.46, 64.8], ["M7", 134.46, 86.4], ["M7", 134.46, 108.0], ["M7", 134.46, 129.6], ["M7", 134.46, 151.2], ["M7", 145.26, 21.6], ["M7", 145.26, 43.2], ["M7", 145.26, 64.8], ["M7", 145.26, 86.4], ["M7", 145.26, 108.0], ["M7", 145.26, 129.6], ["M7", 145.26, 151.2], ["M7", 156.06, 21.6], ["M7", 156.06, 43.2], ["M7", 156.06, 64.8], ["M7", 156.06, 86.4], ["M7", 156.06, 108.0], ["M7", 156.06, 129.6], ["M7", 156.06, 151.2], ["M7", 166.86, 21.6], ["M7", 166.86, 43.2], ["M7", 166.86, 64.8], ["M7", 166.86, 86.4], ["M7", 166.86, 108.0], ["M7", 166.86, 129.6], ["M7", 166.86, 151.2], ["M7", 177.66, 21.6], ["M7", 177.66, 43.2], ["M7", 177.66, 64.8], ["M7", 177.66, 86.4], ["M7", 177.66, 108.0], ["M7", 177.66, 129.6], ["M7", 177.66, 151.2], ["M7", 188.46, 21.6], ["M7", 188.46, 43.2], ["M7", 188.46, 64.8], ["M7", 188.46, 86.4], ["M7", 188.46, 108.0], ["M7", 188.46, 129.6], ["M7", 188.46, 151.2], ["M7", 199.26, 21.6], ["M7", 199.26, 43.2], ["M7", 199.26, 64.8], ["M7", 199.26, 86.4], ["M7", 199.26, 108.0], ["M7", 199.26, 129.6], ["M7", 199.26, 151.2], ["M7", 210.06, 21.6], ["M7", 210.06, 43.2], ["M7", 210.06, 64.8], ["M7", 210.06, 86.4], ["M7", 210.06, 108.0], ["M7", 210.06, 129.6], ["M7", 210.06, 151.2], ["M7", 220.86, 21.6], ["M7", 220.86, 43.2], ["M7", 220.86, 64.8], ["M7", 220.86, 86.4], ["M7", 220.86, 108.0], ["M7", 220.86, 129.6], ["M7", 220.86, 151.2], ["M7", 231.66, 21.6], ["M7", 231.66, 43.2], ["M7", 231.66, 64.8], ["M7", 231.66, 86.4], ["M7", 231.66, 108.0], ["M7", 231.66, 129.6], ["M7", 231.66, 151.2]]
