@@ -21,21 +21,20 @@ and the core keeps 2.16 um (eight rows) to the die edge on every side.
 
    * - Quantity
      - Value
-   * - Synthesized cell area (CAC_CANDIDATES = 9)
-     - 5,436 um2
+   * - Synthesized cell area (CAC_CANDIDATES = 17)
+     - 6,788 um2
    * - SRAM area, 7 x 33.25 x 46.8 um
      - 10,893 um2
-   * - Core target, (1.25 x 5,436 + 10,893) / 0.54
-     - 32,756 um2
-   * - Core, 548 rows of 0.27 um by 4,150 sites of 0.054 um
-     - 224.10 x 147.96 um
+   * - Core target, (1.25 x 6,788 + 10,893) / 0.54
+     - 35,883 um2
+   * - Core, 572 rows of 0.27 um by 4,330 sites of 0.054 um
+     - 233.82 x 154.44 um
    * - Die
-     - 228.42 x 152.28 um
+     - 238.14 x 158.76 um
    * - Utilization after placement (cells, taps and SRAMs)
      - 52 %
 
-With CAC_CANDIDATES = 17 the same rule gives a core of 233.82 x 154.44 um and a
-die of 238.14 x 158.76 um.
+With CAC_CANDIDATES = 9 the same rule gave a core of 224.10 x 147.96 um.
 
 The SRAMs fill the north two thirds of the core in four columns, all pins on
 M4 and every pin edge on a channel:
@@ -47,7 +46,7 @@ M4 and every pin edge on a channel:
   west (R0).
 
 The free width is shared among the channels by the pin edges that face them
-(22.8, 45.6 and 22.8 um at this outline). The south band, 54 um high, holds
+(25.2, 50.4 and 25.2 um at this outline). The south band, 61 um high, holds
 the datapath and the port registers.
 
 Pins
@@ -72,18 +71,18 @@ upwards.
    * - Pixel output, centred under the RGB channel
      - ``pix_out_data0[0..35]``, ``pix_out_data1[0..35]``, ``pix_out_valid``,
        ``pix_out_sof``, ``pix_out_eol``
-     - 98.99 to 129.71
+     - 103.88 to 134.36
    * - Scan
      - ``scan_en``, ``scan_mode``, ``scan_in[0..15]``, ``scan_out[0..15]``
-     - 176.36 to 189.85
+     - 185.58 to 199.50
    * - Fabric clock and reset
      - ``clk_fab``, ``rst_fab_n``
-     - 190.24 to 190.62
+     - 199.88 to 200.27
    * - AHB, to the east end
      - ``ahb_hsel``, ``ahb_haddr[0..11]``, ``ahb_htrans[0..1]``, ``ahb_hwrite``,
        ``ahb_hsize[0..2]``, ``ahb_hwdata[0..31]``, ``ahb_hready``,
        ``ahb_hreadyout``, ``ahb_hrdata[0..31]``, ``ahb_hresp``
-     - 191.00 to 226.24
+     - 200.65 to 235.98
 
 Power
 -----
@@ -96,7 +95,7 @@ rails of the rows; the SRAMs' M4 supply bars are joined from the M5 straps.
 The top must cross the block with horizontal M8 straps at a pitch of 21.6 um
 for each net, in block coordinates VSS on y = 21.6 k and VDD on
 y = 10.8 + 21.6 k, and join them to the M7 pins by vias at every crossing. The
-block's drop analysis is fed at exactly those crossings (273 points at this
+block's drop analysis is fed at exactly those crossings (308 points at this
 outline, listed by ``make power-sources``), never along the whole M7 pin, with
 each SRAM counted at 1.5 mW. The top's own drop on M8 and M9 adds to the
 block's.
@@ -148,5 +147,6 @@ Latency
 -------
 
 A pixel pair leaves the block 1,024 + L cycles of ``clk_pix`` after it
-entered, for every setting and row. L is frozen at RTL freeze and will be
-given here then; the top sizes its segmentation-mask delay line to it.
+entered, for every setting and row. The RTL gives L = 24 today; L is frozen at
+RTL freeze and will be confirmed here then, and the top sizes its
+segmentation-mask delay line to it.

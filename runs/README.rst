@@ -111,6 +111,15 @@ Area is that of cells, taps and SRAMs.
      - 0
      - not routed
      - 17,340
+   * - p11
+     - RTL default now CAC_CANDIDATES = 17, density 0.50
+     - legalized
+     - 22.0
+     - 0
+     - -6.8
+     - 0
+     - not routed
+     - 18,769
 
 Records
 -------
@@ -119,4 +128,4 @@ Records
 - `Placement density <placement_density.rst>`_ (p01 to p07)
 - `First early sign-off run <early_signoff.rst>`_
 - `CI checks on bad inputs <ci_checks.rst>`_
-- `Placement of the current RTL <placement.rst>`_ (p10)
+- `Placement of the current RTL <placement.rst>`_ (p11, and p10 before it)

@@ -52,9 +52,8 @@ meets the clock at placement with 22 ps to spare. With 9, the placed design
 is 10,700 cells short. The clock tree and hold buffers will add a few thousand
 cells to every value alike.
 
-The flow synthesizes with the RTL's default (now 9), so that the netlist stays
-on the parameters that the bench and sign-off elaborate. The choice takes
-effect when the default in ``sechura_cfa`` changes; the flow then follows
-without a setting of its own.
+The flow synthesizes with the RTL's default, so that the netlist stays on the
+parameters that the bench and sign-off elaborate. The default has since become
+17, and the flow followed it without a setting of its own (run p11).
 
 Not checked: routing, hold and the clock tree for any of the three.

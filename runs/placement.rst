@@ -1,27 +1,27 @@
 Placement of the current RTL
 ============================
 
-Run p10 places the RTL at CAC_CANDIDATES = 9 with density 0.50 and seed 1:
-35,344 synthesized cells, 37,273 placed cells and 3,649 taps, on a core of
-224.10 x 147.96 um at 52% utilization. Every ``clk_pix`` path meets the clock
-at SS with OCV and uncertainty, on ideal clocks:
+Run p11 places the RTL with its default of CAC_CANDIDATES = 17, at density
+0.50 and seed 1: 46,112 synthesized cells, 48,033 placed cells and 3,902 taps,
+on a core of 233.82 x 154.44 um at 52% utilization, 15.6% of the cells SLVT.
+Every path meets the clock at SS with OCV and uncertainty, on ideal clocks:
 
 ::
 
     group              wns_ps       tns_ps
-    asynchronous        921.5          0.0
-    clk_fab             596.6          0.0
-    clk_pix              60.4          0.0
-    path delay          816.6          0.0
-    hold (ideal)         -9.3
+    asynchronous        918.8          0.0
+    clk_fab             576.2          0.0
+    clk_pix              22.0          0.0
+    path delay          848.5          0.0
+    hold (ideal)         -6.8
+
+The netlist is the one of run p09, so the figures are the same. Run p10 placed
+the same RTL at CAC_CANDIDATES = 9 and met the clock with 60.4 ps.
 
 .. image:: placement.png
 
 Worst paths
 -----------
-
-The ten worst ``clk_pix`` paths all lie in the CAC estimator and the
-resampler:
 
 .. list-table::
    :header-rows: 1
@@ -29,29 +29,33 @@ resampler:
    * - Slack (ps)
      - From
      - To
-   * - 60.4
-     - ``u_cac_estimate.g_lane[1].g_channel[1].cost_s18[1][2]``
-     - ``u_cac_estimate.g_lane[1].g_channel[1].kept_winner_s19[0][0]``
-   * - 64.7
-     - ``u_cac_estimate.g_lane[0].g_channel[0].a_p1_s17[0]``
-     - ``u_cac_estimate.g_lane[0].g_channel[0].cost_s18[4][12]``
-   * - 69.2
+   * - 22.0
+     - ``u_resample.g_lane[1].g_channel[0].offset_dup1_s21[1]``
+     - ``u_resample.g_lane[1].g_channel[0].centre_term_s22[13]``
+   * - 25.7
      - ``u_resample.g_lane[1].g_channel[1].offset_dup1_s21[0]``
-     - ``u_resample.g_lane[1].g_channel[1].centre_term_s22[13]``
-   * - 71.0
-     - ``u_cac_estimate.g_lane[1].g_channel[0].curve_s17[1][2]``
-     - ``u_cac_estimate.g_lane[1].g_channel[0].cost_s18[6][13]``
+     - ``u_resample.g_lane[1].g_channel[1].side_term_s22[14]``
+   * - 59.8
+     - ``u_cac_estimate.g_lane[1].g_channel[1].curve_s17[2][3]``
+     - ``u_cac_estimate.g_lane[1].g_channel[1].cost_s18[6][7]``
+   * - 63.6
+     - ``u_cac_estimate.g_lane[1].g_channel[1].a_p1_s17[1]``
+     - ``u_cac_estimate.g_lane[1].g_channel[1].cost_s18[11][12]``
+   * - 68.0
+     - ``u_gradient.g_lane[1].gv_s05[4]``
+     - ``u_gradient.g_lane[1].dirstr_s06[1]``
 
-The minimum select from ``cost_s18`` to ``kept_winner_s19`` runs through 23
-cells, two of them buffers for fan-outs of 13 and 15. In earlier runs the
-direction class copy ``class_dup1_s16`` feeding ``curve_s17`` led the list at
-56 ps.
+The worst path runs from the winning-offset copy through the tap select into
+a chain of ten full adders whose carries ripple (FAx1 CON to CON) to bit 13 of
+the centre term. At CAC_CANDIDATES = 9 the same stage had 69 ps, and the list
+was led by the minimum select from ``cost_s18`` to ``kept_winner_s19`` (60 ps).
 
 Stage balance
 -------------
 
 Latest arrival at the registers of each stage (``_sNN``), against the 600 ps
-that the balance rule asks for:
+that the balance rule asks for; the arrival includes the launching flop's
+clock-to-output of about 66 ps:
 
 .. list-table::
    :header-rows: 1
@@ -61,71 +65,72 @@ that the balance rule asks for:
      - Stage
      - Arrival (ps)
    * - s00
-     - 332
+     - 344
      - s12
-     - 833
+     - 852
    * - s01
-     - 658
+     - 635
      - s13
-     - 777
+     - 789
    * - s02
-     - 712
+     - 650
      - s14
-     - 634
+     - 666
    * - s03
-     - 467
+     - 472
      - s15
-     - 524
+     - 496
    * - s04
-     - 834
+     - 871
      - s16
-     - 718
+     - 743
    * - s05
-     - 762
+     - 776
      - s17
-     - 857
+     - 860
    * - s06
-     - 836
+     - 856
      - s18
-     - 877
+     - 885
    * - s07
-     - 840
+     - 851
      - s19
-     - 881
+     - 863
    * - s08
-     - 758
+     - 719
      - s20
-     - 595
+     - 860
    * - s09
-     - 818
+     - 743
      - s21
-     - 624
+     - 603
    * - s10
-     - 841
+     - 836
      - s22
-     - 875
+     - 921
    * - s11
-     - 849
-     - s23
      - 830
+     - s23
+     - 801
 
-Stages s03 (467 ps), s15 (524 ps) and s20 (595 ps) are under 60% of the
-period. s00 holds the input port registers, which the rule leaves out. The
-arrival includes the launching flop's clock-to-output (about 66 ps).
+Stages s03 (472 ps) and s15 (496 ps) are under 60% of the period, and s21
+(603 ps) is at the limit. s00 holds the input port registers, which the rule
+leaves out.
 
 Congestion
 ----------
 
-A trial global route on M2 to M7 ends with no overflow, 378 mm of wire and
-13% of the tracks used. The tightest spot, at 96% of what detailed routing can
-fill, is at (38, 63) um, the foot of the raw SRAM column's pin edge. The
-estimated congestion map shows the same at the three pin edges that face the
-RGB and raw channels, and nowhere in the south band.
+A trial global route on M2 to M7 ends with no overflow, 454 mm of wire and
+14% of the tracks used. The tightest spot, at 93% of what detailed routing can
+fill, is at (160, 110) um, over the third RGB column where its two SRAMs meet.
+The estimated congestion map shows demand at the pin edges that face the raw
+and RGB channels and nowhere in the south band, so no SRAM or channel was
+moved.
 
 .. image:: placement_congestion.png
 
-The two nets with the largest fan-outs, 4,936 and 3,255 pins, are the gated
-clocks behind the pipeline and CAC clock gates, which the clock tree will
+The two nets with the largest fan-outs, 4,936 and 3,895 pins, are the
+gated clocks behind the pipeline and CAC clock gates, which the clock tree will
 buffer. Placement repair has already given ``scan_en`` a buffer tree.
 
 Not checked yet: the clock tree, hold at FF, routing and its DRC, the port
