@@ -34,6 +34,10 @@ if {[llength $gates]} {
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Synthesis aims at a late cell derate above the constraints' own, as margin
+# for the wires and repair that placement adds.
+set_timing_derate -late $::env(SYNTH_LATE_DERATE) -cell_delay
+
 # BUILD
 synthesize -stages $out/stages
 
