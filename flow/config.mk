@@ -38,6 +38,8 @@ export PNR_THREADS     := 8
 # the bench and sign-off elaborate too.
 export SYNTH_PARAMS    :=
 export SYNTH_THREADS   := 4
+# Late cell derate that synthesis aims at, 5% over the sign-off derate.
+export SYNTH_LATE_DERATE := 1.10
 
 # FLOORPLAN
 # Core = (growth x synthesized cell area + SRAM area) / utilization, 3:2 die.

@@ -62,13 +62,16 @@ set pitch [expr {$::env(PIN_PITCH_TRACKS) * $track_pitch}]
 set core [[block] getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_x1 [microns [$core xMax]]
-set strap_pair [expr {2 * $::env(PDN_M5_WIDTH) + $::env(PDN_M5_SPACING)}]
+
+# The core grid puts the centre of its first M5 strap PDN_M5_OFFSET in from the
+# core edge, and its pair partner one spacing further east.
+set strap_west [expr {$::env(PDN_M5_WIDTH) / 2.0 + $track_pitch}]
+set strap_east [expr {1.5 * $::env(PDN_M5_WIDTH) + $::env(PDN_M5_SPACING) + $track_pitch}]
 
 proc under_strap {x} {
   set offset [expr {$x - $::core_x0 - $::env(PDN_M5_OFFSET)}]
   set into [expr {$offset - floor($offset / $::env(PDN_M5_PITCH)) * $::env(PDN_M5_PITCH)}]
-  return [expr {$into > -$::track_pitch && $into < $::strap_pair + $::track_pitch \
-    || $into > $::env(PDN_M5_PITCH) - $::track_pitch}]
+  return [expr {$into < $::strap_east || $into > $::env(PDN_M5_PITCH) - $::strap_west}]
 }
 
 # Track positions for count pins from x in steps of the pin pitch, eastwards
