@@ -22,11 +22,11 @@ and the core keeps 2.16 um (eight rows) to the die edge on every side.
    * - Quantity
      - Value
    * - Synthesized cell area (CAC_CANDIDATES = 17)
-     - 6,788 um2
+     - 6,775 um2
    * - SRAM area, 7 x 33.25 x 46.8 um
      - 10,893 um2
-   * - Core target, (1.25 x 6,788 + 10,893) / 0.54
-     - 35,883 um2
+   * - Core target, (1.25 x 6,775 + 10,893) / 0.54
+     - 35,854 um2
    * - Core, 572 rows of 0.27 um by 4,330 sites of 0.054 um
      - 233.82 x 154.44 um
    * - Die
@@ -53,9 +53,9 @@ Pins
 ----
 
 All 226 signal pins are on M5 at the south edge, 0.024 um wide and 0.5 um
-deep, on every eighth M5 track (0.384 um). Where an M5 supply strap of the core
-grid reaches the edge, the next free track is taken, so the spacing is not
-exactly uniform. The order from west to east is binding; buses run from bit 0
+deep, on every eighth M5 track (0.384 um). No pin lies within 120 nm of the
+centre of an M5 supply strap of the core grid; where one would, the next free
+track is taken, so the spacing is not exactly uniform. The order from west to east is binding; buses run from bit 0
 upwards.
 
 .. list-table::
@@ -67,22 +67,22 @@ upwards.
    * - Pixel input, from the west end
      - ``pix_in_data0[0..11]``, ``pix_in_data1[0..11]``, ``pix_in_valid``,
        ``pix_in_sof``, ``pix_in_eol``, ``clk_pix``, ``rst_pix_n``
-     - 2.12 to 14.03
+     - 2.12 to 13.98
    * - Pixel output, centred under the RGB channel
      - ``pix_out_data0[0..35]``, ``pix_out_data1[0..35]``, ``pix_out_valid``,
        ``pix_out_sof``, ``pix_out_eol``
-     - 103.88 to 134.36
+     - 103.74 to 134.32
    * - Scan
      - ``scan_en``, ``scan_mode``, ``scan_in[0..15]``, ``scan_out[0..15]``
-     - 185.58 to 199.50
+     - 185.53 to 199.45
    * - Fabric clock and reset
      - ``clk_fab``, ``rst_fab_n``
-     - 199.88 to 200.27
+     - 199.84 to 200.22
    * - AHB, to the east end
      - ``ahb_hsel``, ``ahb_haddr[0..11]``, ``ahb_htrans[0..1]``, ``ahb_hwrite``,
        ``ahb_hsize[0..2]``, ``ahb_hwdata[0..31]``, ``ahb_hready``,
        ``ahb_hreadyout``, ``ahb_hrdata[0..31]``, ``ahb_hresp``
-     - 200.65 to 235.98
+     - 200.60 to 235.98
 
 Power
 -----

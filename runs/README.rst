@@ -120,6 +120,24 @@ Area is that of cells, taps and SRAMs.
      - 0
      - not routed
      - 18,769
+   * - p12
+     - pins kept a track clear of the M5 straps
+     - legalized
+     - 15.9
+     - 0
+     - -6.7
+     - 0
+     - not routed
+     - 18,766
+   * - p13
+     - synthesis aims at a late cell derate of 1.10
+     - legalized
+     - 47.6
+     - 0
+     - -6.6
+     - 0
+     - not routed
+     - 18,736
 
 Records
 -------
@@ -128,4 +146,4 @@ Records
 - `Placement density <placement_density.rst>`_ (p01 to p07)
 - `First early sign-off run <early_signoff.rst>`_
 - `CI checks on bad inputs <ci_checks.rst>`_
-- `Placement of the current RTL <placement.rst>`_ (p11, and p10 before it)
+- `Placement of the current RTL <placement.rst>`_ (p10 to p13)

@@ -56,4 +56,8 @@ The flow synthesizes with the RTL's default, so that the netlist stays on the
 parameters that the bench and sign-off elaborate. The default has since become
 17, and the flow followed it without a setting of its own (run p11).
 
+These counts come from synthesis aiming at the sign-off derate. With the
+margin it has aimed at since (a late derate of 1.10, run p13), CAC_CANDIDATES
+= 17 gives 45,784 synthesized and 47,615 placed cells.
+
 Not checked: routing, hold and the clock tree for any of the three.
