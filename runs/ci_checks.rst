@@ -52,6 +52,7 @@ them onto rows. CI's flow part therefore runs through legalization (about 10
 seconds more), and the proof, the early run and the floorplan check all read
 the legalized design.
 
-A whole ``make ci-flow`` from an empty build took 3 minutes 9 seconds: about
-15 s of synthesis, 30 s of layout, 30 s of proof and 2.5 minutes of the early
-sign-off run.
+A whole ``make ci-flow`` in a fresh clone, from an empty build, took 3 minutes
+9 seconds at CAC_CANDIDATES = 9 and 3 minutes 57 seconds at 17: about 20 s of
+synthesis, 40 s of layout, 30 s of proof and 2.5 minutes of the early sign-off
+run, with the floorplan check taking 4 s.
