@@ -8,7 +8,7 @@ TOP         := $(shell python3 -c 'import json; print(json.load(open("design.jso
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 B           := $(BUILD_DIR)
 
-.PHONY: synth place ci-flow equiv early check-floorplan picture congestion power-sources cell-counts clean-flow FORCE
+.PHONY: test synth place ci-flow equiv early check-floorplan picture congestion power-sources cell-counts clean-flow FORCE
 
 # CONTENT KEYS
 # Each step has a key file that holds the digests of its inputs and the values
@@ -136,6 +136,16 @@ ci-flow:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# TESTS
+# The project's test command: model tests, the sign-off function checks
+# (lock, design, bench and mutants), then CI's flow part.
+SIGNOFF_CORES ?= 8
+
+test:
+	python3 -m pytest -q model/tests
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(B)/signoff/function
+	$(MAKE) ci-flow
 
 # CELL COUNTS
 # One synthesis for each CAC_CANDIDATES value, in folders of their own.
