@@ -139,12 +139,12 @@ ci-flow:
 
 # TESTS
 # The project's test command: model tests, the sign-off function checks
-# (lock, design, bench and mutants), then CI's flow part.
+# (lock, design, bench, coverage and mutants), then CI's flow part.
 SIGNOFF_CORES ?= 8
 
 test:
 	python3 -m pytest -q model/tests
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(B)/signoff/function
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(B)/signoff/function
 	$(MAKE) ci-flow
 
 # CELL COUNTS
