@@ -27,7 +27,7 @@ covers it. A row whose test does not exist yet says so.
      - Settings travel with the rows in three copies (input stage, front end, back end).
        The last four rows of a frame are produced in the next frame's first four slots,
        or in self-timed slots.
-     - bench run with back-to-back stripes that change settings
+     - bench run ``stripes`` (six back-to-back stripes, settings changed at each)
    * - DR-2
      - Lines allowed at any period T of 256 or more. With T = 260 a frame leaves
        4 x 260 + L cycles later, 16 cycles away from the top's fixed mask delay. With
@@ -35,14 +35,14 @@ covers it. A row whose test does not exist yet says so.
      - high
      - Lines are back to back within a frame, so latency is 1,024 + L. A line that
        breaks this sets LINE_ERROR and the block restarts at the next sof.
-     - bench run with a malformed line, and the latency figure in every run
+     - bench run ``line_error``, and ``latency_extra_cycles`` checked in every run
    * - DR-3
      - A mandatory flush gap of about four lines between stripes gave 1.907 pixels per
        cycle on 64-line stripes.
      - medium
      - The flush overlaps the next stripe's first four lines, which produce no output of
        their own.
-     - workload run over back-to-back stripes, ``throughput_ppc``
+     - bench run ``workload``, ``throughput_ppc`` = 2.0
    * - DR-4
      - At a Gr site of an RGGB frame, B comes from B minus green at the sites above and
        below. A directional green at the lower site needs raw row y + 1 when its class is
@@ -50,7 +50,8 @@ covers it. A row whose test does not exist yet says so.
      - high
      - The green used for colour differences at the vertical neighbours is estimated
        inside the centre's 5x5 window with a horizontal-only Laplacian.
-     - model tests, and bench run on all four Bayer phases with vertical edges
+     - model tests (``model/tests``), and bench run ``bayer`` on all four Bayer phases
+       with vertical colour edges
    * - DR-5
      - Every flop but the reset synchronizer resets synchronously, yet the register file
        was gated by its writes and the pipeline by frame activity. A fabric reset with no
@@ -59,7 +60,9 @@ covers it. A row whose test does not exist yet says so.
      - high
      - Every clock gate's enable includes its domain's reset, and the output valid, sof
        and eol registers are on the ungated clock.
-     - gate simulation from random starts, X check after reset, fabric reset run
+     - sign-off gate simulation of the synthesized netlist from random starts and all
+       ones (the routed netlist not yet), bench run ``fabric_reset``; the four-state
+       check after reset is not written yet
    * - DR-6
      - HPS is written, the request rises, and ``rst_fab_n`` is asserted just before the
        pixel side captures. The bus came straight from the resetting register file, so
@@ -68,7 +71,7 @@ covers it. A row whose test does not exist yet says so.
      - The bus comes from a transfer copy loaded when the request rises. The copy and the
        acknowledge synchronizer are not reset, and after reset the handshake waits for
        the acknowledge to be low before loading the copy again.
-     - bench run with fabric resets at several offsets around a transfer
+     - bench run ``fabric_reset`` (nine resets around a transfer)
    * - DR-7
      - After ``rst_pix_n`` the pixel domain needs its settings again, and their arrival
        varied with the clock phases. With HOLD set no transfer was ever sent, so every
@@ -77,22 +80,22 @@ covers it. A row whose test does not exist yet says so.
      - A settings-valid flag cleared by ``rst_pix_n``. The pixel domain asks for a
        refresh, which the fabric side answers from its transfer copy whatever HOLD is.
        An sof is refused until the refresh arrives, within ``T_REFRESH``.
-     - bench run with an sof at the first cycle and at the bound, with and without HOLD,
-       at several clock phases
+     - bench runs ``pixel_reset`` and ``pixel_reset_phase``
    * - DR-8
      - No port or register gives the stripe's height. A 64-line window on a 40-line
        stripe outputs 36 rows before the short stripe is known.
      - medium
      - Only the horizontal bounds are checked at sof. A frame that ends before the
        window's last row is closed at its last received row, and SHORT_FRAME is set.
-     - bench run with a stripe shorter than the window
+     - bench run ``short_stripe``
    * - DR-9
      - The fabric domain has about 125 to 200 flops and the 15 pixel chains about 440 to
        670 each, so a 5% balance over all 16 chains fails.
      - medium
      - The 15 pixel chains are within 5% of each other, and the fabric chain is as long
        as its domain.
-     - floorplan and scan check; scan shift simulation (not written yet)
+     - floorplan and scan check on the placed design (15 pixel chains of 679 to 680
+       flops, one fabric chain of 166); the scan shift simulation is not written yet
    * - DR-10
      - Synthesis gives plain flops and no tree or repair. Scan flops, hold buffers, the
        tree and repair add about 23%, so an outline sized at 54% from synthesis ends
@@ -100,13 +103,14 @@ covers it. A row whose test does not exist yet says so.
      - medium
      - The core is sized on 1.25 times the synthesized cell area and confirmed at the
        first routed pass.
-     - utilization in the floorplan check; first routed layout (not reached yet)
+     - utilization in the floorplan and scan check (52% after placement); the first
+       routed layout is not reached yet
    * - DR-11
      - fakeram7_64x256 has rd_out, wd_in, addr_in, we_in, ce_in and clk only. A wrapper
        or model with a write mask would not match the LEF.
      - medium
      - Whole-word read-modify-write, with no mask in the wrapper or the model.
-     - sign-off macros check (not reached yet)
+     - the SRAM model has no mask; the sign-off macros check has not run yet
 
 The SRAM hold was found sound but thin at FF, where a 50 ps early clock shrinks to about
 28 ps. The SRAM clock offset is therefore sized at FF, and the hold check at FF covers it
