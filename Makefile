@@ -49,7 +49,7 @@ synth: $(B)/synth/synth.done
 # LAYOUT STEPS
 # Each step reads the database of the step before it and saves its own, with a
 # DEF, in build/sechura_cfa/<step>/.
-STAGES := floorplan macros pins pdn scan gpl stitch dpl
+STAGES := floorplan macros pins pdn scan gpl stitch dpl cts repair
 
 previous_floorplan := synth
 previous_macros    := floorplan
@@ -59,6 +59,8 @@ previous_scan      := pdn
 previous_gpl       := scan
 previous_stitch    := gpl
 previous_dpl       := stitch
+previous_cts       := dpl
+previous_repair    := cts
 
 settings_floorplan := FLOORPLAN_%
 settings_macros    := MACRO_%
@@ -68,6 +70,8 @@ settings_scan      :=
 settings_gpl       := GPL_% ROUTING_% CLOCK_ROUTING_LAYERS
 settings_stitch    := SCAN_%
 settings_dpl       := DPL_% ROUTING_LAYERS CLOCK_ROUTING_LAYERS
+settings_cts       := CTS_% DPL_% MACRO_MASTER MACRO_CLOCK_PIN ROUTING_LAYERS CLOCK_ROUTING_LAYERS
+settings_repair    := REPAIR_% CTS_WIRE_LAYER DPL_% MACRO_CLOCK_PIN FAST_LIBS ROUTING_LAYERS CLOCK_ROUTING_LAYERS
 
 input_synth        := $(B)/synth/synth.digest
 define stage_rules
@@ -157,6 +161,58 @@ cell-counts:
 	    SYNTH_PARAMS=CAC_CANDIDATES=$$candidates $(SYNTHESIZE) > $$out/synth.log 2>&1; \
 	  echo "CAC_CANDIDATES=$$candidates $$(head -3 $$out/synth_results.rpt | tr '\n' ' ')"; \
 	done
+
+# SIMULATION CHECKS
+# The cell models are the kit's RVT models under the names of the L and SL
+# cells that the netlists use, copied into the build folder.
+.PHONY: scan-shift x-check
+
+CHECKS             := build/checks
+CELL_MODEL_DIR     := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODEL_SOURCES := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(CELL_MODEL_DIR)/empty.v
+CELL_MODELS        := $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
+MACRO_MODELS       := tb/models/fakeram7_64x256.sv
+SIM_TIME_LIMIT     := 300
+
+$(CHECKS)/cells/asap7_%.v: $(CELL_MODEL_SOURCES)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+# Scan shift: the chains of the stitched netlist are traced for their lengths
+# and inversions, then every chain shifts a walking one, a walking zero and a
+# pseudo-random run in shift mode, which scan_out must repeat exactly.
+SCAN_NETLIST ?= $(B)/dpl/dpl.v
+
+$(B)/dpl/dpl.v: $(B)/dpl/dpl.done ;
+
+scan-shift: $(SCAN_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/scan_shift
+	python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --pixel-chains $(SCAN_CHAINS_PIX) --fabric-chains $(SCAN_CHAINS_FAB) --balance $(SCAN_BALANCE) \
+	  --out $(CHECKS)/scan_shift/chains.txt > $(CHECKS)/scan_shift/chains.rpt || { cat $(CHECKS)/scan_shift/chains.rpt; exit 1; }
+	timeout $(SIM_TIME_LIMIT) $(call SIMULATE_NETLIST,scan_shift_tb,$(MACRO_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv,$(CELL_MODELS),+chains=$(CHECKS)/scan_shift/chains.txt) \
+	  > $(CHECKS)/scan_shift/sim.log 2>&1 || { tail -30 $(CHECKS)/scan_shift/sim.log; exit 1; }
+	@sed -n '/^chain  clock/,$$p' $(CHECKS)/scan_shift/sim.log
+	@grep -q '^scan shift: passed' $(CHECKS)/scan_shift/sim.log || { echo "scan shift: no pass in the log"; exit 1; }
+
+# X check: the RTL and the synthesized netlist start with every flop unknown
+# and both resets low. No output may be X or Z once its domain's reset has
+# acted, through the release, idle cycles and one register read.
+X_RTL     ?= $(RTL_FILES)
+X_NETLIST ?= $(B)/synth/synth.v
+
+$(B)/synth/synth.v: $(B)/synth/synth.done ;
+
+x-check: $(X_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/x_check
+	timeout $(SIM_TIME_LIMIT) $(call SIMULATE,x_check_tb,$(X_RTL) $(MACRO_MODELS) tb/x_check_tb.sv,$(CELL_MODELS)) \
+	  > $(CHECKS)/x_check/rtl.log 2>&1 || { tail -30 $(CHECKS)/x_check/rtl.log; exit 1; }
+	@grep -q '^x check: passed' $(CHECKS)/x_check/rtl.log || { echo "x check: no pass in the RTL log"; exit 1; }
+	@echo "x check: RTL passed"
+	timeout $(SIM_TIME_LIMIT) $(call SIMULATE_NETLIST,x_check_tb,$(MACRO_MODELS) $(X_NETLIST) tb/x_check_tb.sv,$(CELL_MODELS)) \
+	  > $(CHECKS)/x_check/netlist.log 2>&1 || { tail -30 $(CHECKS)/x_check/netlist.log; exit 1; }
+	@grep -q '^x check: passed' $(CHECKS)/x_check/netlist.log || { echo "x check: no pass in the netlist log"; exit 1; }
+	@echo "x check: netlist passed"
 
 clean-flow:
 	rm -rf $(B)

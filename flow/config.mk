@@ -93,3 +93,19 @@ export ROUTING_ADJUSTMENT    := 0.25
 
 # DETAILED PLACEMENT
 export DPL_MAX_DISPLACEMENT  := 20
+
+# CLOCK TREE
+export MACRO_CLOCK_PIN       := clk
+export CTS_WIRE_LAYER        := M5
+export CTS_ROOT_BUFFER       := BUFx16f_ASAP7_75t_SL
+export CTS_BUFFER            := BUFx12f_ASAP7_75t_SL
+export CTS_MAX_SKEW          := 25
+export CTS_MAX_SLEW          := 60
+# How far ahead of the mean register the SRAMs are clocked at SS.
+export CTS_SRAM_LEAD         := 80
+
+# TIMING REPAIR ON THE TREE
+# Setup and hold at SS and FF; the hold margin leaves room for the routed
+# wires and for the top's own skew.
+export REPAIR_SETUP_MARGIN   := 10
+export REPAIR_HOLD_MARGIN    := 15

@@ -1,0 +1,44 @@
+source flow/common.tcl
+
+load_stage cts both
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CONSTRAINTS ON THE TREE
+# Port budgets count from the mean register arrival, which the SDC takes once
+# the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# scan_en is left free so that shift paths, each a flop straight into the
+# next one's scan input, get their hold repaired with the functional ones.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+
+# LEGALIZATION
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+optimize_mirroring
+check_placement -verbose
+check_supplies -placed
+
+# REPORTS
+estimate_parasitics -placement
+report_scene_slack [stage_dir repair]/repair_scenes.rpt {slow fast}
+report_clock_tree [stage_dir repair]/repair_clocks.rpt {slow fast}
+
+# The functional view, with scan_en held at 0 again as sign-off holds it.
+set_case_analysis 0 [get_ports scan_en]
+check_constraints
+report_timing_summary [stage_dir repair]/repair_timing.rpt
+report_scene_slack [stage_dir repair]/repair_func_scenes.rpt {slow fast}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_dir repair]/repair_electrical.rpt
+report_design_area > [stage_dir repair]/repair_area.rpt
+
+save_stage repair
