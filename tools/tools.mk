@@ -17,6 +17,13 @@ EQUIV         = tools/equiv.sh
 EQUIV_VERSION = eqcheck --version
 
 # SIMULATION
+# Poppy simulates in four states, so every flop starts unknown. Call as
+# $(call SIMULATE,TOP,SOURCES,LIBRARIES,PLUSARGS). A library lends modules and
+# is never a top. SIMULATE_NETLIST turns the cells' timing paths and checks
+# off, so a netlist runs zero-delay on the kit's models.
+SIM_FLAGS     = --timescale 1ns/1ps --threads 4 --build-threads 4
+SIMULATE      = poppy sim $(SIM_FLAGS) --top $(1) $(addprefix -v ,$(3)) $(2) $(4)
+SIMULATE_NETLIST = poppy sim $(SIM_FLAGS) -nospecify --top $(1) $(addprefix -v ,$(3)) $(2) $(4)
 SIM_VERSION   = poppy --version
 
 # PICTURES
