@@ -178,9 +178,9 @@ $(CHECKS)/cells/asap7_%.v: $(CELL_MODEL_SOURCES)
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
 
-# Scan shift: the chains of the stitched netlist are traced for their lengths
-# and inversions, then every chain shifts a walking one, a walking zero and a
-# pseudo-random run in shift mode, which scan_out must repeat exactly.
+# The scan chains of the stitched netlist are traced for their lengths and
+# inversions. In shift mode every chain then shifts a walking one, a walking
+# zero and a pseudo-random run, which scan_out must repeat exactly.
 SCAN_NETLIST ?= $(B)/dpl/dpl.v
 
 $(B)/dpl/dpl.v: $(B)/dpl/dpl.done ;
@@ -195,9 +195,9 @@ scan-shift: $(SCAN_NETLIST) $(CELL_MODELS)
 	@sed -n '/^chain  clock/,$$p' $(CHECKS)/scan_shift/sim.log
 	@grep -q '^scan shift: passed' $(CHECKS)/scan_shift/sim.log || { echo "scan shift: no pass in the log"; exit 1; }
 
-# X check: the RTL and the synthesized netlist start with every flop unknown
-# and both resets low. No output may be X or Z once its domain's reset has
-# acted, through the release, idle cycles and one register read.
+# The RTL and the synthesized netlist start with every flop unknown and both
+# resets low. No output may be X or Z once its domain's reset has acted,
+# through the release, idle cycles and one register read.
 X_RTL     ?= $(RTL_FILES)
 X_NETLIST ?= $(B)/synth/synth.v
 
