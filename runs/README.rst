@@ -147,3 +147,4 @@ Records
 - `First early sign-off run <early_signoff.rst>`_
 - `CI checks on bad inputs <ci_checks.rst>`_
 - `Placement of the current RTL <placement.rst>`_ (p10 to p13)
+- `Scan shift and reset checks <scan_shift.rst>`_
