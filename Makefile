@@ -49,7 +49,7 @@ synth: $(B)/synth/synth.done
 # LAYOUT STEPS
 # Each step reads the database of the step before it and saves its own, with a
 # DEF, in build/sechura_cfa/<step>/.
-STAGES := floorplan macros pins pdn scan gpl stitch dpl cts repair
+STAGES := floorplan macros pins pdn scan gpl stitch dpl cts repair grt drt final
 
 previous_floorplan := synth
 previous_macros    := floorplan
@@ -61,6 +61,9 @@ previous_stitch    := gpl
 previous_dpl       := stitch
 previous_cts       := dpl
 previous_repair    := cts
+previous_grt       := repair
+previous_drt       := grt
+previous_final     := drt
 
 settings_floorplan := FLOORPLAN_%
 settings_macros    := MACRO_%
@@ -72,6 +75,9 @@ settings_stitch    := SCAN_%
 settings_dpl       := DPL_% ROUTING_LAYERS CLOCK_ROUTING_LAYERS
 settings_cts       := CTS_% DPL_% MACRO_MASTER MACRO_CLOCK_PIN ROUTING_LAYERS CLOCK_ROUTING_LAYERS
 settings_repair    := REPAIR_% CTS_WIRE_LAYER DPL_% MACRO_CLOCK_PIN FAST_LIBS ROUTING_LAYERS CLOCK_ROUTING_LAYERS
+settings_grt       := GRT_% ROUTING_% CTS_WIRE_LAYER DPL_% MACRO_CLOCK_PIN FAST_LIBS CLOCK_ROUTING_LAYERS
+settings_drt       := DRT_% CTS_WIRE_LAYER FAST_LIBS ROUTING_LAYERS CLOCK_ROUTING_LAYERS
+settings_final     := FILL_CELLS RCX_RULES CTS_WIRE_LAYER MACRO_CLOCK_PIN FAST_LIBS ROUTING_LAYERS CLOCK_ROUTING_LAYERS
 
 input_synth        := $(B)/synth/synth.digest
 define stage_rules
@@ -143,13 +149,16 @@ ci-flow:
 
 # TESTS
 # The project's test command: model tests, the sign-off function checks
-# (lock, design, bench, coverage and mutants), then CI's flow part.
+# (lock, design, bench, coverage and mutants), CI's flow part, then the scan
+# shift simulation and the four-state check after reset.
 SIGNOFF_CORES ?= 8
 
 test:
 	python3 -m pytest -q model/tests
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(B)/signoff/function
 	$(MAKE) ci-flow
+	$(MAKE) scan-shift
+	$(MAKE) x-check
 
 # CELL COUNTS
 # One synthesis for each CAC_CANDIDATES value, in folders of their own.

@@ -61,8 +61,8 @@ covers it. A row whose test does not exist yet says so.
      - Every clock gate's enable includes its domain's reset, and the output valid, sof
        and eol registers are on the ungated clock.
      - sign-off gate simulation of the synthesized netlist from random starts and all
-       ones (the routed netlist not yet), bench run ``fabric_reset``; the four-state
-       check after reset is not written yet
+       ones (the routed netlist not yet), bench run ``fabric_reset``, and the four-state
+       check after reset on the RTL and the synthesized netlist (``make x-check``)
    * - DR-6
      - HPS is written, the request rises, and ``rst_fab_n`` is asserted just before the
        pixel side captures. The bus came straight from the resetting register file, so
@@ -95,7 +95,8 @@ covers it. A row whose test does not exist yet says so.
      - The 15 pixel chains are within 5% of each other, and the fabric chain is as long
        as its domain.
      - floorplan and scan check on the placed design (15 pixel chains of 679 to 680
-       flops, one fabric chain of 166); the scan shift simulation is not written yet
+       flops, one fabric chain of 166), and the scan shift simulation through every chain
+       (``make scan-shift``)
    * - DR-10
      - Synthesis gives plain flops and no tree or repair. Scan flops, hold buffers, the
        tree and repair add about 23%, so an outline sized at 54% from synthesis ends
