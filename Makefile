@@ -8,7 +8,7 @@ TOP         := $(shell python3 -c 'import json; print(json.load(open("design.jso
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 B           := $(BUILD_DIR)
 
-.PHONY: test synth place ci-flow equiv early check-floorplan picture congestion power-sources cell-counts clean-flow FORCE
+.PHONY: test synth place route gds signoff ci-flow equiv early check-floorplan picture congestion power-sources cell-counts clean-flow FORCE
 
 # CONTENT KEYS
 # Each step has a key file that holds the digests of its inputs and the values
@@ -114,6 +114,40 @@ picture: $(B)/dpl/dpl.png $(B)/dpl/dpl_congestion.png
 
 congestion: $(B)/dpl/dpl.done
 	$(PNR) flow/congestion.tcl > $(B)/dpl/congestion.log 2>&1 || { tail -30 $(B)/dpl/congestion.log; exit 1; }
+
+# ROUTED PICTURE
+# The SRAMs and the M7 wiring, small enough to keep with the run records.
+$(B)/final/final.png: $(B)/final/final.done flow/picture.tcl
+	PICTURE_DEF=$(B)/final/final.def PICTURE_OUT=$@ PICTURE_WIDTH=900 PICTURE_LAYERS=M7 \
+	  $(VIEWER) flow/picture.tcl > $(B)/final/picture.log 2>&1
+
+# GDS
+# KLayout streams the final DEF and puts in the kit's cell layouts. Its
+# technology file is made at run time, since the platform's finds its LEFs
+# relative to the DEF's folder, and a lost via is only a warning there, so any
+# warning but the database unit's fails the step. The kit has no layout of the
+# SRAM, which stays an empty cell and a black box to sign-off.
+GDS_CELLS       := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_EMPTY_CELLS := $(MACRO_MASTER)
+
+$(B)/final/final.gds: $(B)/final/final.done
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(B)/final/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(B)/final
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(B)/final/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd tech_file=$(B)/final/klayout.lyt -rd out_file=$(B)/final/merging.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/final/gds.log 2>&1 || { tail -20 $(B)/final/gds.log; exit 1; }
+	@if grep -iE 'warn|error' $(B)/final/gds.log | grep -v -e '$(GDS_EMPTY_CELLS)' -e 'DEF UNITS does not match reader DBU'; then \
+	  echo "gds: the merge warned"; exit 1; fi
+	mv $(B)/final/merging.gds $@
+
+gds: $(B)/final/final.gds
+route: gds $(B)/final/final.png
+
+# SIGN-OFF
+# The whole flow to GDS, then every sign-off check in both modes at every
+# corner.
+signoff: gds
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/full
 
 # POWER FEED POINTS
 # The [power] sources of the sign-off configuration, from the placed DEF.

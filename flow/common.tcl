@@ -263,3 +263,15 @@ proc report_scene_slack {file scenes} {
   }
   close $out
 }
+
+# A stage behind the tree, at both corners, with propagated clocks and the
+# port budgets taken again from the mean register arrival.
+proc load_clocked_stage {stage} {
+  load_stage $stage both
+  set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+}

@@ -52,6 +52,7 @@ export FLOORPLAN_SITE        := asap7sc7p5t
 # MACROS
 export MACRO_MASTER          := fakeram7_64x256
 export MACRO_CHANNEL_MIN     := 20
+export MACRO_TIER_GAP        := 1.08
 export MACRO_HALO            := 2
 export MACRO_ROW_MIN_WIDTH   := 14
 
@@ -109,3 +110,15 @@ export CTS_SRAM_LEAD         := 80
 # wires and for the top's own skew.
 export REPAIR_SETUP_MARGIN   := 10
 export REPAIR_HOLD_MARGIN    := 15
+
+# GLOBAL ROUTE
+export GRT_SETUP_MARGIN      := 5
+export GRT_HOLD_MARGIN       := 10
+
+# DETAILED ROUTE
+export DRT_BOTTOM_LAYER      := M2
+export DRT_TOP_LAYER         := M7
+
+# FINISHING
+export FILL_CELLS            := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export RCX_RULES             := $(PLATFORM_DIR)/rcx_patterns.rules

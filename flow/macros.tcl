@@ -52,7 +52,11 @@ set column_x [list \
   [expr {$core_x0 + $macro_width + $channel_raw}] \
   [expr {$core_x0 + 2 * $macro_width + $channel_raw + $channel_rgb}] \
   [expr {$core_x1 - $macro_width}]]
-set tier_y [list [expr {$core_y1 - $macro_height}] [expr {$core_y1 - 2 * $macro_height}]]
+# The two tiers of a column stand MACRO_TIER_GAP apart. Abutted, the bottom
+# pin of the upper SRAM (rd_out[0], one track above its M4 supply bar) has no
+# way out that clears the lower SRAM, and the router leaves a short there.
+set tier_y [list [expr {$core_y1 - $macro_height}] \
+  [expr {$core_y1 - 2 * $macro_height - $::env(MACRO_TIER_GAP)}]]
 
 # The pins sit on the west edge in R0, so MY turns them east.
 set placement [list \

@@ -4,10 +4,12 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, SRAMs and pins only: the supply straps would hide the placement.
+# Cells, SRAMs and pins, and the routing layers named in PICTURE_LAYERS; the
+# supply straps would hide the rest.
+set shown [expr {[info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE_LAYERS) : {}}]
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  lappend options -display_option [list "Layers/$layer" false]
+  lappend options -display_option [list "Layers/$layer" [expr {$layer in $shown}]]
 }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 if {[info exists ::env(PICTURE_HEATMAP)]} {

@@ -1,16 +1,8 @@
 source flow/common.tcl
 
-load_stage cts both
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# CONSTRAINTS ON THE TREE
-# Port budgets count from the mean register arrival, which the SDC takes once
-# the tree is built.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# Port budgets count from the mean register arrival, which the SDC takes
+# once the tree is built.
+load_clocked_stage cts
 
 # scan_en is left free so that shift paths, each a flop straight into the
 # next one's scan input, get their hold repaired with the functional ones.
