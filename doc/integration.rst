@@ -46,8 +46,9 @@ M4 and every pin edge on a channel:
   west (R0).
 
 The free width is shared among the channels by the pin edges that face them
-(25.2, 50.4 and 25.2 um at this outline). The south band, 61 um high, holds
-the datapath and the port registers.
+(25.2, 50.4 and 25.2 um at this outline). The two SRAMs of a column stand
+1.08 um apart, so that the lowest pin of the upper one can be routed. The
+south band, 60 um high, holds the datapath and the port registers.
 
 Pins
 ----
@@ -125,9 +126,41 @@ Clocks and resets
 Port budgets count from the mean arrival of each clock at the block's
 registers: pixel inputs 400 ps, pixel outputs 450 ps, AHB ports and
 ``rst_fab_n`` 1,000 ps. The block assumes a BUFx4_ASAP7_75t_L driving every
-input and 10 fF on every output. The clock trees are not built yet; their
-insertion delay and the skew among the port registers will be given here once
-they are, and the top must balance its spine to that insertion delay.
+input and 10 fF on every output.
+
+Each clock has its own tree from its pin. The top must balance its spine to
+the mean insertion delay below, taken midway between early and late latency
+on the routed block. The SRAMs are clocked ahead of the registers and are not
+counted in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean insertion (ps)
+     - Register range (ps)
+     - Port registers from the mean (ps)
+   * - ``clk_pix``
+     - SS
+     - 246
+     - 239 to 258
+     - 5.3
+   * - ``clk_pix``
+     - FF
+     - 163
+     - 153 to 182
+     - 7.3
+   * - ``clk_fab``
+     - SS
+     - 79
+     - 74 to 88
+     - 8.7
+   * - ``clk_fab``
+     - FF
+     - 50
+     - 47 to 53
+     - 3.8
 
 Scan
 ----

@@ -1,13 +1,17 @@
 Runs
 ====
 
-Every run is at the SS corner with the functional constraints, on ideal clocks
-before the clock tree, with OCV derates and uncertainty in. WNS and TNS are for
-``clk_pix`` after legalization (``clk_fab`` has over 590 ps in every run). Hold
-is on ideal clocks and only shows the scan paths that hold repair will pad
-later. Overflow is that of a trial global route of the legalized placement
-(``make congestion``); no run has been routed, so there is no DRC count yet.
-Area is that of cells, taps and SRAMs.
+Every run is timed with the functional constraints, OCV derates and
+uncertainty in. For the placed runs (p01 to p13) WNS and TNS are for
+``clk_pix`` at SS after legalization, on ideal clocks (``clk_fab`` has over
+590 ps in every run), and hold is on ideal clocks too, so it only shows the
+scan paths that hold repair pads later. Their overflow is that of a trial
+global route of the legalized placement (``make congestion``).
+
+The routed runs (r01 on) have their clock trees: WNS and TNS are at SS and
+hold at FF, on extracted wires after fill where the run got that far and on
+global routes otherwise. Overflow is that of the global route, and DRC counts
+the router's violations. Area is that of cells, taps and SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +142,24 @@ Area is that of cells, taps and SRAMs.
      - 0
      - not routed
      - 18,736
+   * - r01
+     - clock trees, repair at SS and FF, routing
+     - detailed route
+     - 28.4
+     - 0
+     - 11.0
+     - 0
+     - 8
+     - 19,232
+   * - r02
+     - SRAM tiers 1.08 um apart
+     - GDS
+     - 35.5
+     - 0
+     - 12.9
+     - 0
+     - 0
+     - 19,233
 
 Records
 -------
@@ -147,4 +169,5 @@ Records
 - `First early sign-off run <early_signoff.rst>`_
 - `CI checks on bad inputs <ci_checks.rst>`_
 - `Placement of the current RTL <placement.rst>`_ (p10 to p13)
+- `First routed runs <route.rst>`_ (r01, r02)
 - `Scan shift and reset checks <scan_shift.rst>`_
