@@ -102,7 +102,8 @@ r01: shorts at the stacked SRAMs
 --------------------------------
 
 r01 routed globally without overflow but detailed routing stopped with 8
-violations, all on M4 where an upper SRAM sits on the lower one of its column:
+violations (the router's own lines are in ``tools/logs/route.txt``), all on M4
+where an upper SRAM sits on the lower one of its column:
 
 ::
 
@@ -112,7 +113,6 @@ violations, all on M4 where an upper SRAM sits on the lower one of its column:
     violation type: Metal Spacing
         srcs: net:_010361_ net:VSS
         bbox = (35.3140, 109.8240) - (35.3650, 109.8480) on Layer M4
-    [WARNING DRT-9910] 8 violations are left after 6 rounds; this layout does not close.
 
 Each of the three nets is ``rd_out[0]`` of an upper SRAM. That pin is the
 lowest of the macro, one M4 track above its M4 supply bar, and with the two
