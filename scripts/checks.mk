@@ -1,0 +1,76 @@
+.PHONY: checks check-stages check-fanout check-vt check-clocks check-utilization check-latency
+
+# The layout checks read the legalized placement unless told otherwise, such
+# as CHECK_DB=build/sechura_cfa/final/final.odb after routing.
+CHECK_DB       ?= $(BUILD_DIR)/dpl/dpl.odb
+OWN_CHECKS     := build/checks/own
+LATENCY_REPORT ?= build/signoff/$(DESIGN_NAME)/report.json
+LATENCY_SPEC   ?= doc/specification.rst
+
+# LIMITS
+# Logic stages of the pixel path. s00 and s01 hold the input port registers
+# and the raw SRAM rows, and the output port registers after s23 carry no
+# stage number.
+export STAGE_FIRST    := 2
+export STAGE_LAST     := 23
+export STAGE_FLOOR_PS := 600
+
+export FANOUT_LIMIT   := 24
+export SLVT_LIMIT_PCT := 28
+
+export CLOCK_INSERTION_LIMIT_PS := 300
+export PORT_SKEW_LIMIT_PS       := 30
+
+# Utilization is held to the planned FLOORPLAN_UTILIZATION. The outline is
+# frozen at RTL freeze, so the cells may outgrow the plan by one point at
+# most, while five points below leaves room for a netlist that shrinks after
+# the freeze.
+export UTILIZATION_ABOVE_PCT := 1
+export UTILIZATION_BELOW_PCT := 5
+
+LATENCY_LIMIT := 29
+
+# One check, with its log beside its report. It shows the report and fails
+# when the check failed, stopped, or gave no verdict.
+run_check = mkdir -p $(OWN_CHECKS); rm -f $(OWN_CHECKS)/$(1).rpt; status=0; \
+  CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(OWN_CHECKS)/$(1).rpt $(PNR) scripts/$(1).tcl \
+    > $(OWN_CHECKS)/$(1).log 2>&1 || status=$$?; \
+  touch $(OWN_CHECKS)/$(1).rpt; cat $(OWN_CHECKS)/$(1).rpt; \
+  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(OWN_CHECKS)/$(1).rpt; then \
+    grep -h '^Error' $(OWN_CHECKS)/$(1).log || true; \
+    echo "$(1): stopped on $(CHECK_DB), log in $(OWN_CHECKS)/$(1).log"; \
+  fi; \
+  [ $$status -eq 0 ] || exit 1; \
+  grep -q '^PASS' $(OWN_CHECKS)/$(1).rpt || { echo "$(1): no verdict in the report"; exit 1; }
+
+LATENCY_CHECK = python3 scripts/check_latency.py --report $(LATENCY_REPORT) --spec $(LATENCY_SPEC) \
+  --limit $(LATENCY_LIMIT)
+
+check-stages:
+	@$(call run_check,stage_balance)
+
+check-fanout:
+	@$(call run_check,register_fanout)
+
+check-vt:
+	@$(call run_check,vt_mix)
+
+check-clocks:
+	@$(call run_check,clock_report)
+
+check-utilization:
+	@$(call run_check,utilization)
+
+check-latency:
+	@$(LATENCY_CHECK)
+
+# Every check runs, and the target fails after the last one if any failed.
+checks:
+	@mkdir -p $(OWN_CHECKS); rm -f $(OWN_CHECKS)/failed
+	@( $(call run_check,stage_balance) ) || echo check-stages >> $(OWN_CHECKS)/failed
+	@( $(call run_check,register_fanout) ) || echo check-fanout >> $(OWN_CHECKS)/failed
+	@( $(call run_check,vt_mix) ) || echo check-vt >> $(OWN_CHECKS)/failed
+	@( $(call run_check,clock_report) ) || echo check-clocks >> $(OWN_CHECKS)/failed
+	@( $(call run_check,utilization) ) || echo check-utilization >> $(OWN_CHECKS)/failed
+	@( $(LATENCY_CHECK) ) || echo check-latency >> $(OWN_CHECKS)/failed
+	@if [ -s $(OWN_CHECKS)/failed ]; then echo "checks failed: $$(tr '\n' ' ' < $(OWN_CHECKS)/failed)"; exit 1; fi
