@@ -171,3 +171,4 @@ Records
 - `Placement of the current RTL <placement.rst>`_ (p10 to p13)
 - `First routed runs <route.rst>`_ (r01, r02)
 - `Scan shift and reset checks <scan_shift.rst>`_
+- `Own checks of the layout <own_checks.rst>`_ (r02 and its placement)
