@@ -261,3 +261,6 @@ clean-flow:
 	rm -rf $(B)
 
 FORCE:
+
+# OWN CHECKS
+include scripts/checks.mk
