@@ -8,6 +8,11 @@ SYNTH_VERSION = gatesyn --version
 PNR           = laypnr -exit -no_init -no_splash
 PNR_VERSION   = laypnr -version
 
+# Options of laypnr's tree builder beyond OpenROAD's. It spends skew on timing
+# unless -max_skew bounds it, and -max_slew keeps the register clock pins
+# within sign-off's slew limit at TT.
+export PNR_CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+
 # Messages of the layout tool that mean a constraint matched nothing: a query
 # that found no object, or an exception left with an empty list.
 PNR_UNMATCHED = STA-[0-9]+\] .*(not found\.|does nothing)
