@@ -73,7 +73,7 @@ settings_scan      :=
 settings_gpl       := GPL_% ROUTING_% CLOCK_ROUTING_LAYERS
 settings_stitch    := SCAN_%
 settings_dpl       := DPL_% ROUTING_LAYERS CLOCK_ROUTING_LAYERS
-settings_cts       := CTS_% DPL_% MACRO_MASTER MACRO_CLOCK_PIN ROUTING_LAYERS CLOCK_ROUTING_LAYERS
+settings_cts       := CTS_% PNR_CTS_OPTIONS DPL_% MACRO_MASTER MACRO_CLOCK_PIN ROUTING_LAYERS CLOCK_ROUTING_LAYERS
 settings_repair    := REPAIR_% CTS_WIRE_LAYER DPL_% MACRO_CLOCK_PIN FAST_LIBS ROUTING_LAYERS CLOCK_ROUTING_LAYERS
 settings_grt       := GRT_% ROUTING_% CTS_WIRE_LAYER DPL_% MACRO_CLOCK_PIN FAST_LIBS CLOCK_ROUTING_LAYERS
 settings_drt       := DRT_% CTS_WIRE_LAYER FAST_LIBS ROUTING_LAYERS CLOCK_ROUTING_LAYERS
@@ -145,9 +145,11 @@ route: gds $(B)/final/final.png
 
 # SIGN-OFF
 # The whole flow to GDS, then every sign-off check in both modes at every
-# corner.
+# corner. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
+SIGNOFF_OPTIONS ?=
+
 signoff: gds
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/full
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out build/signoff/full
 
 # POWER FEED POINTS
 # The [power] sources of the sign-off configuration, from the placed DEF.

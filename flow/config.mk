@@ -100,6 +100,7 @@ export MACRO_CLOCK_PIN       := clk
 export CTS_WIRE_LAYER        := M5
 export CTS_ROOT_BUFFER       := BUFx16f_ASAP7_75t_SL
 export CTS_BUFFER            := BUFx12f_ASAP7_75t_SL
+# Skew bound of the tree and slew aim at the register clock pins at SS, in ps.
 export CTS_MAX_SKEW          := 25
 export CTS_MAX_SLEW          := 60
 # How far ahead of the mean register the SRAMs are clocked at SS.

@@ -44,8 +44,7 @@ foreach inst [[block] getInsts] {
 }
 
 # TREES
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFER) -no_inverters \
-  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFER) {*}$::env(PNR_CTS_OPTIONS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -9,6 +9,12 @@ load_clocked_stage cts
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that the top sees one
+# known load or driver at each pin. Placement repair left some AHB inputs
+# straight on logic.
+buffer_ports -inputs -outputs
+
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
