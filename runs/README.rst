@@ -160,6 +160,15 @@ the router's violations. Area is that of cells, taps and SRAMs.
      - 0
      - 0
      - 19,233
+   * - r03
+     - a buffer at every port
+     - GDS
+     - 19.1
+     - 0
+     - 12.9
+     - 0
+     - 0
+     - 19,216
 
 Records
 -------
@@ -170,5 +179,6 @@ Records
 - `CI checks on bad inputs <ci_checks.rst>`_
 - `Placement of the current RTL <placement.rst>`_ (p10 to p13)
 - `First routed runs <route.rst>`_ (r01, r02)
+- `First whole sign-off run <signoff_first.rst>`_ (r02, r03)
 - `Scan shift and reset checks <scan_shift.rst>`_
 - `Own checks of the layout <own_checks.rst>`_ (r02 and its placement)
