@@ -129,9 +129,9 @@ registers: pixel inputs 400 ps, pixel outputs 450 ps, AHB ports and
 input and 10 fF on every output.
 
 Each clock has its own tree from its pin. The top must balance its spine to
-the mean insertion delay below, taken midway between early and late latency
-on the routed block. The SRAMs are clocked ahead of the registers and are not
-counted in it.
+the mean insertion delay below, which sign-off measures on the routed block
+midway between early and late latency. The SRAMs are clocked about 70 ps
+ahead of the registers at SS and are not counted in it.
 
 .. list-table::
    :header-rows: 1
@@ -139,28 +139,31 @@ counted in it.
    * - Clock
      - Corner
      - Mean insertion (ps)
-     - Register range (ps)
      - Port registers from the mean (ps)
    * - ``clk_pix``
      - SS
-     - 246
-     - 239 to 258
-     - 5.3
+     - 227
+     - 10.8
+   * - ``clk_pix``
+     - TT
+     - 176
+     - 4.5
    * - ``clk_pix``
      - FF
-     - 163
-     - 153 to 182
-     - 7.3
+     - 149
+     - 3.3
    * - ``clk_fab``
      - SS
-     - 79
-     - 74 to 88
-     - 8.7
+     - 76
+     - 8.0
+   * - ``clk_fab``
+     - TT
+     - 58
+     - 4.9
    * - ``clk_fab``
      - FF
-     - 50
-     - 47 to 53
-     - 3.8
+     - 48
+     - 3.2
 
 Scan
 ----

@@ -171,5 +171,5 @@ broken.
 
 .. image:: layout.png
 
-The picture shows the SRAMs and the M7 wiring, which is densest over the raw
-and RGB channels.
+The picture, of r03 (r02 with a buffer at every port), shows the SRAMs and
+the M7 wiring, which is densest over the raw and RGB channels.

@@ -19,8 +19,8 @@ on ideal clocks before the clock tree, at SS with 5% OCV and the locked uncertai
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C | WNS +47.6 ps, TNS 0 after placement | p13 |
-| Fabric clock | 500 MHz | WNS +570 ps after placement | p13 |
+| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +40.4 ps at sign-off, routed | r03 |
+| Fabric clock | 500 MHz | WNS +616 ps on the routed block | r03 |
 | Throughput | 2 pixels per cycle | `throughput_ppc` = 2.0 | bench, workload run |
 | Latency | four lines plus at most 29 cycles, the same everywhere | L = 24 in every run, no spread | bench, all 12 runs |
 | Size | about 48,000 placed cells | 47,615 placed cells (45,784 synthesized), `CAC_CANDIDATES` = 17 | p13 |
@@ -28,9 +28,9 @@ on ideal clocks before the clock tree, at SS with 5% OCV and the locked uncertai
 | Vt mix | SLVT at most 28% of cells | 11.7% | p13 |
 | Utilization | 54% | 52% after placement | p13 |
 | Register fanout | at most 24 sinks | duplicated in the RTL, not measured yet | |
-| Static IR drop | at most 2.5% per rail | not run (needs the routed grid) | |
-| Hold, SS and FF | no violation | not run (needs the clock tree) | |
-| Sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants pass; the rest not run | `make test` |
+| Static IR drop | at most 2.5% per rail | 1.24% on VDD, 1.14% on VSS | r03 |
+| Hold, SS and FF | no violation | +9.2 ps at FF, both modes | r03 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every check | r03, `make signoff` |
 
 Open items are listed in `signoff/pending`.
 
@@ -47,6 +47,8 @@ netlist, the early sign-off run on the placed DEF and the floorplan and scan che
 | `make test` | everything CI runs |
 | `make synth` | synthesis into `build/sechura_cfa/synth/` |
 | `make place` | the layout flow through legalization, with its picture |
+| `make route` | clock trees, repair at SS and FF, routing, fill and the GDS, with a picture |
+| `make signoff` | the whole flow to GDS, then every sign-off check (about 26 minutes) |
 | `make ci-flow` | CI's flow part |
 | `make cell-counts` | one synthesis for each allowed `CAC_CANDIDATES` |
 
