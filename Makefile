@@ -148,8 +148,16 @@ route: gds $(B)/final/final.png
 # corner. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
 
+# The sign-off command first, then the project's own checks on the routed
+# design, the final netlist and the sign-off run's bench figures. Every step
+# runs, and the target fails if any of them failed.
 signoff: gds
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out build/signoff/full
+	status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out build/signoff/full || status=1; \
+	$(MAKE) checks CHECK_DB=$(B)/final/final.odb LATENCY_REPORT=build/signoff/full/report.json || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final/final.v || status=1; \
+	$(MAKE) x-check || status=1; \
+	exit $$status
 
 # POWER FEED POINTS
 # The [power] sources of the sign-off configuration, from the placed DEF.
