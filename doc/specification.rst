@@ -531,5 +531,23 @@ in flight, and each register of the file by its write.
 Frozen figures
 --------------
 
-Not frozen yet. The RTL gives L = 24, which the testbench measures on every run that
-passes pixels. ``CAC_CANDIDATES`` is 17.
+The RTL is frozen with these figures. Later RTL changes need a reason from a report, a
+review finding or a failing test, and must keep every figure of this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Latency
+     - L = 24, so output pair (x, y) leaves 1,048 cycles after input pair (x, y)
+   * - ``CAC_CANDIDATES``
+     - 17
+   * - Core
+     - 233.82 x 154.44 um
+   * - Die
+     - 238.14 x 158.76 um
+   * - Utilization of the routed layout
+     - 53.2% (cells, taps and SRAMs over the core)
+
+The testbench measures L on every run that passes pixels and fails on any other value.
