@@ -116,9 +116,10 @@ congestion: $(B)/dpl/dpl.done
 	$(PNR) flow/congestion.tcl > $(B)/dpl/congestion.log 2>&1 || { tail -30 $(B)/dpl/congestion.log; exit 1; }
 
 # ROUTED PICTURE
-# The SRAMs and the M7 wiring, small enough to keep with the run records.
+# The SRAMs, the pins and the wiring on M4 to M7, small enough to keep with
+# the run records.
 $(B)/final/final.png: $(B)/final/final.done flow/picture.tcl
-	PICTURE_DEF=$(B)/final/final.def PICTURE_OUT=$@ PICTURE_WIDTH=900 PICTURE_LAYERS=M7 \
+	PICTURE_DEF=$(B)/final/final.def PICTURE_OUT=$@ PICTURE_WIDTH=600 PICTURE_LAYERS="M4 M5 M6 M7" \
 	  $(VIEWER) flow/picture.tcl > $(B)/final/picture.log 2>&1
 
 # GDS
