@@ -6,33 +6,40 @@ returns corrected 36-bit RGB two per cycle, four line slots and 24 cycles later.
 one flat block on ASAP7 at 1.0 GHz with seven fakeram7_64x256 SRAMs, and the ISP holds
 three copies of it. The specification is `doc/specification.rst`.
 
-![Placement of run p13](runs/placement.png)
+![Routed layout of run r03](runs/layout.png)
 
-**Status: not signed off.** The design is placed, with scan chains stitched, and meets
-the clock at placement. The clock tree, routing, GDS and a whole sign-off run have not
-been done yet.
+**Status: not signed off.** The routed layout of run r03 gives SIGNOFF PASS from the
+sign-off command, in both modes at SS, TT and FF. Two of the project's own checks still
+miss, so the block is not signed off: the raw and RGB window stages are under the stage
+balance floor, and the SRAM clock lead at FF is short of the SRAM hold (which hold repair
+covers). Both stand in `signoff/pending` with their figures. The RTL is frozen with
+L = 24 (`doc/specification.rst`, section Frozen figures).
 
 ## Targets
 
-The figures come from commit effa98a (RTL, cases and run p13), with the runs named. Placement figures are
-on ideal clocks before the clock tree, at SS with 5% OCV and the locked uncertainty.
+The layout figures come from run r03, made at commit 28d6633; later commits change
+documents, the picture, the make targets of the own checks and the open-items list
+only. Timing is sign-off's, on the extracted routed layout with 5% OCV and the locked
+uncertainty. The own checks ran on the same database (`make checks`).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +40.4 ps at sign-off, routed | r03 |
-| Fabric clock | 500 MHz | WNS +616 ps on the routed block | r03 |
+| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +40.4 ps | sign-off, r03 |
+| Fabric clock | 500 MHz | setup slack +615 ps | sign-off, r03 |
+| Hold | no violation at SS and FF | +18.1 ps at SS, +9.2 ps at FF, both modes | sign-off, r03 |
 | Throughput | 2 pixels per cycle | `throughput_ppc` = 2.0 | bench, workload run |
-| Latency | four lines plus at most 29 cycles, the same everywhere | L = 24 in every run, no spread | bench, all 12 runs |
-| Size | about 48,000 placed cells | 47,615 placed cells (45,784 synthesized), `CAC_CANDIDATES` = 17 | p13 |
-| Stage balance | every logic stage at least 600 ps | 20 of 23 stages; s03 475, s14 593, s15 531 ps | p13 (open) |
-| Vt mix | SLVT at most 28% of cells | 11.7% | p13 |
-| Utilization | 54% | 52% after placement | p13 |
-| Register fanout | at most 24 sinks | duplicated in the RTL, not measured yet | |
-| Static IR drop | at most 2.5% per rail | 1.24% on VDD, 1.14% on VSS | r03 |
-| Hold, SS and FF | no violation | +9.2 ps at FF, both modes | r03 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every check | r03, `make signoff` |
-
-Open items are listed in `signoff/pending`.
+| Latency | four lines plus at most 29 cycles, the same everywhere | L = 24 in all 12 runs, frozen | bench |
+| Size | about 48,000 placed cells | 52,923 placed cells after the tree and repair (45,784 synthesized), `CAC_CANDIDATES` = 17 | sign-off, r03 |
+| Stage balance | every logic stage at least 600 ps | 20 of 22 stages; s03 512 ps and s15 559 ps miss | own check, r03 (open) |
+| Register fanout | at most 24 sinks | 16 at most | own check, r03 |
+| Vt mix | SLVT at most 28% of cells | 8.3% | own check, r03 |
+| Utilization | 54% | 53.2% | own check, r03 |
+| Clock insertion and port skew | under 300 ps, under 30 ps at SS | 231 ps, 12.8 ps | own check, r03 |
+| SRAM clock lead | covers the 50 ps SRAM hold at FF | 65.9 ps at SS, 39.9 ps at FF | own check, r03 (open) |
+| Static IR drop | at most 2.5% per rail | 1.24% on VDD, 1.14% on VSS | sign-off, r03 |
+| DRC, LVS, routing | clean | clean | sign-off, r03 |
+| Scan | 16 chains, 15 pixel chains within 5% | 15 chains of 679 and 680 flops, one of 166; every chain shifts | scan shift simulation, r03 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `make signoff`, r03 |
 
 ## Using it
 
@@ -40,7 +47,8 @@ Open items are listed in `signoff/pending`.
 tests, then the sign-off command's lock, design, bench, coverage and mutant checks, then
 CI's flow part: synthesis, floorplan, macros, pins, power grid, scan swap, global
 placement, scan stitching and legalization, with the equivalence proof of the placed
-netlist, the early sign-off run on the placed DEF and the floorplan and scan check.
+netlist, the early sign-off run on the placed DEF and the floorplan and scan check, and
+last the scan shift simulation and the four-state check after reset.
 
 | Target | Does |
 | --- | --- |
@@ -48,7 +56,9 @@ netlist, the early sign-off run on the placed DEF and the floorplan and scan che
 | `make synth` | synthesis into `build/sechura_cfa/synth/` |
 | `make place` | the layout flow through legalization, with its picture |
 | `make route` | clock trees, repair at SS and FF, routing, fill and the GDS, with a picture |
-| `make signoff` | the whole flow to GDS, then every sign-off check (about 26 minutes) |
+| `make signoff` | the whole flow to GDS, every sign-off check (about 26 minutes), then the own checks |
+| `make checks` | stage balance, fan-out, Vt mix, clocks, utilization and the frozen latency |
+| `make scan-shift`, `make x-check` | the scan shift simulation and the four-state check after reset |
 | `make ci-flow` | CI's flow part |
 | `make cell-counts` | one synthesis for each allowed `CAC_CANDIDATES` |
 
@@ -74,7 +84,7 @@ commands. Python 3.11 with NumPy and pytest runs the model and the case generato
 | `tests/` | the case generator and the generated cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | one Tcl script per layout stage, and the flow settings |
-| `scripts/` | the floorplan and scan check and the power feed points |
+| `scripts/` | the own checks, the floorplan and scan check and the power feed points |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the run table, run records and pictures |
