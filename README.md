@@ -13,7 +13,7 @@ sign-off command, in both modes at SS, TT and FF. Two of the project's own check
 miss, so the block is not signed off: the raw and RGB window stages are under the stage
 balance floor, and the SRAM clock lead at FF is short of the SRAM hold (which hold repair
 covers). Both stand in `signoff/pending` with their figures. The RTL is frozen with
-L = 24 (`doc/specification.rst`, section Frozen figures).
+L = 24 (specification, section Frozen figures).
 
 ## Targets
 
