@@ -182,3 +182,4 @@ Records
 - `First whole sign-off run <signoff_first.rst>`_ (r02, r03)
 - `Scan shift and reset checks <scan_shift.rst>`_
 - `Own checks of the layout <own_checks.rst>`_ (r02 and its placement)
+- `SRAM clock lead at FF <sram_clock.rst>`_ (r04a and r04b, tries not kept)
