@@ -41,6 +41,20 @@ uncertainty. The own checks ran on the same database (`make checks`).
 | Scan | 16 chains, 15 pixel chains within 5% | 15 chains of 679 and 680 flops, one of 166; every chain shifts | scan shift simulation, r03 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | `make signoff`, r03 |
 
+## Known weaknesses
+
+- Four mutants of the sign-off mutant draw survive the bench (the bars pass with 27 of 30
+  and 19 of 20): a back-end frame tag bit stuck at 1 and a tag constant bit, which only
+  let a pair through inside the K_ABORT window that the specification allows; `rx_done`
+  inverted in the frame sequencer, which no scenario of the specification has shown; and
+  the CAC clock-gate enable stuck at 1, which changes only power.
+- The kit has no layout for the SRAM, so DRC and LVS take it as a black box at its LEF
+  pins, and its power is the 1.5 mW per SRAM of the configuration.
+- The sign-off DRC deck's stock markers, which stock ASAP7 blocks also raise, are not
+  judged.
+- Hold at FF has 9.2 ps of slack, little for a top whose flat timing reads hold a few
+  picoseconds worse.
+
 ## Using it
 
 `make test` is the project's test command, and CI runs it (`.ci/run`). It runs the model
