@@ -30,8 +30,8 @@ Ports
    * - ``rst_pix_n``
      - 1
      - in
-     - pixel reset, active low, asserted asynchronously and released through a
-       two-stage synchronizer
+     - pixel reset, active low, asserted asynchronously and taken to the logic through a
+       two-stage synchronizer and two plain flops
    * - ``pix_in_data0``, ``pix_in_data1``
      - 12 each
      - in
@@ -117,6 +117,11 @@ at stripe line VPS + i, pair HPS/2 + j (specification, section *Timing at the po
 L is one constant of the design, and the testbench measures it and checks that it never
 varies. Lane 0 carries window column 2j, which is an even stripe column.
 
+The whole stripe is processed, with mirroring only at its own edges, and the window
+selects which pixels leave. Pixels outside the window are therefore real neighbours of the
+window's edge pixels, and a stripe overlap gives the same result as an unstriped image
+(specification, section *Processing*).
+
 * ``pix_out_sof`` is high with pair 0 of row 0 only.
 * ``pix_out_eol`` is high with pair W/2 - 1 of every row.
 * In every cycle without a due pair, ``pix_out_valid``, ``pix_out_sof``,
@@ -147,7 +152,7 @@ and crop window*.
      - H rows
      - none
    * - valid settings, frame ends before the window's last line
-     - H' rows, mirrored at row H' - 1
+     - H' rows, mirrored at the frame's last line
      - SHORT_FRAME at the frame's end
    * - as above with H' < 3
      - none
@@ -198,9 +203,11 @@ same.
 Pixel reset
 ~~~~~~~~~~~
 
-Every output is 0 from the first ``clk_pix`` edge after ``rst_pix_n`` falls, and every
-pair that was due from then on is lost. Input beats are ignored until the reset
-synchronizer has released. The frame being received is lost without a status event.
+Let e be the first ``clk_pix`` edge after ``rst_pix_n`` falls. Pairs due at edges e and
+e + 1 are output exactly, every output is 0 from edge e + 2, and every pair due from then
+on is lost. Input beats from edge e on are lost, and beats are ignored until the logic runs
+again, at the fifth edge after ``rst_pix_n`` rises. The frame being received is lost
+without a status event.
 
 AHB-Lite slave
 --------------
@@ -230,13 +237,16 @@ NONSEQ and SEQ transfers alike and inserts no wait state on an OKAY response.
    * - ``ahb_hsel`` low, or ``ahb_hready`` low
      - not taken
      - 0
-   * - any phase while ``rst_fab_n`` is low
-     - OKAY, no effect
+   * - taken at an edge that sees ``rst_fab_n`` low
+     - wait until the first edge that sees ``rst_fab_n`` high, then ERROR, no effect
      - 0
 
 An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and
-``ahb_hresp`` high and the second with both high. In every other cycle
-``ahb_hreadyout`` is high and ``ahb_hresp`` is low. A write takes effect at the end of
+``ahb_hresp`` high and the second with both high. A transfer taken during a reset waits
+with ``ahb_hreadyout`` low and ``ahb_hresp`` low until the reset has ended, and its ERROR
+follows. In every other cycle ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. The bus
+must drive ``ahb_hready`` high at least once during a power-on reset (specification,
+section *Control and status registers*). A write takes effect at the end of
 its data phase, so a read in the next transfer returns the new value.
 
 Registers
@@ -420,9 +430,12 @@ The table gives the outcome wherever two requests meet on one register, flag or 
    * - broken line while an earlier frame's rows are owed
      - only the broken frame's rows are dropped
    * - ``rst_fab_n`` during AHB traffic
-     - a transfer whose address or data phase falls in the reset has no effect, and an
-       ERROR response in progress ends. Throughout the reset ``ahb_hreadyout`` is high,
-       ``ahb_hresp`` low and ``ahb_hrdata`` 0.
+     - a transfer whose address phase is taken during the reset has no effect, waits with
+       ``ahb_hreadyout`` low until the reset ends and then gets ERROR. A transfer whose
+       data phase ends at the reset's first edge gets OKAY; its write of 1 to a STATUS
+       flag clears the flag, and a write to another register is overwritten by the reset
+       values. An ERROR response in progress completes. Otherwise ``ahb_hreadyout`` is
+       high, ``ahb_hresp`` low and ``ahb_hrdata`` 0 throughout the reset.
    * - ``rst_fab_n`` during pixel traffic
      - frames in flight and STATUS flags are not disturbed. The register file returns to
        its reset values, which are transferred as a change once any transfer in flight
@@ -450,9 +463,10 @@ Checking against the model
 
 ``PortModel(cac_candidates, latency).run(inputs, settings_for_sof, pixel_resets)`` takes
 one beat per ``clk_pix`` cycle, the pending set at each sof (or ``None`` when the pixel
-domain holds no valid settings), and the pixel reset spans. A span is given from the
-first cycle whose edge sees ``rst_pix_n`` low to the last cycle in which the pixel logic
-is still held by the synchronizer. The result lists every expected output pair with the
+domain holds no valid settings), and the pixel reset spans. A span is given from edge e,
+the first edge after ``rst_pix_n`` falls, to the last cycle in which the pixel logic is
+still held, the cycle of the fourth edge after ``rst_pix_n`` rises. Beats in the span are
+ignored, pairs due before edge e + 2 are kept and later ones are lost. The result lists every expected output pair with the
 cycle of its input pair, so the testbench adds four line slots and the measured L to get
 the cycle it is due in. Pairs marked optional may be absent. Any valid output cycle that
 the model does not list is an error. The status list gives each event with its

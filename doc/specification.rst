@@ -27,7 +27,8 @@ Clocks, resets and modes
      - AHB-Lite slave and register file, asynchronous to ``clk_pix``
    * - ``rst_pix_n``
      - reset, active low
-     - asserted asynchronously, released through a two-stage synchronizer
+     - asserted asynchronously, released through a two-stage synchronizer and two plain
+       flops
    * - ``rst_fab_n``
      - reset, active low
      - synchronous to ``clk_fab``, as AHB resets are released on a ``clk_fab`` edge
@@ -181,15 +182,25 @@ follows, the block times the slots itself.
 Processing
 ----------
 
-All processing works on the window image. ``P(y, x)``, for ``0 <= y < H'`` and ``0 <= x <
-W``, is the raw pixel of stripe line ``VPS + y`` and column ``HPS + x``. Every image of
-the pipeline (raw, interpolated, refined) is read with mirrored neighbours at the window's
-edges: index ``-1`` reads ``1``, ``-2`` reads ``2``, and ``n`` past the last index ``e``
-reads ``2 e - n``. Mirroring by two keeps the Bayer phase.
+All processing works on the stripe as it was received, and the crop window only selects
+the pixels that are output. ``P(y, x)``, for ``0 <= y < F`` and ``0 <= x < 512``, is the raw
+pixel of stripe line y and column x. Every image of the pipeline (raw, interpolated,
+refined) is read with mirrored neighbours at the stripe's edges, columns 0 and 511 and
+lines 0 and F - 1 (for pairs that leave before a cut, the line that an sof or a broken
+beat cuts is the last): index ``-1`` reads ``1``, ``-2`` reads ``2``, and ``n`` past the last
+index ``e`` reads ``2 e - n``. Mirroring by two keeps the Bayer phase. Output pair j of
+window row i carries the processed pixels of stripe line ``VPS + i`` and columns ``HPS +
+2j`` and ``HPS + 2j + 1``.
 
-The colour of (y, x) is ``c(y, x) = COL[2 (y mod 2) + (x mod 2)]`` with fields EE, EO, OE
-and OO (0 = R, 1 = Gr, 2 = Gb, 3 = B), as the OMAP44xx ISS IPIPE register map defines
-IPIPE_SRC_COL. Gr and Gb are both green.
+A processed pixel reads raw pixels up to six columns and four lines away: two for the
+gradient and the interpolator, one for each refinement pass and two for the CAC taps. A
+window pixel at least that far from the stripe's edges therefore has the value it would
+have in an unstriped image, and a stripe overlap of six columns or more leaves no seam.
+
+The colour of (y, x) is ``c(y, x) = COL[2 ((y - VPS) mod 2) + (x mod 2)]`` with fields EE,
+EO, OE and OO (0 = R, 1 = Gr, 2 = Gb, 3 = B), as the OMAP44xx ISS IPIPE register map
+defines IPIPE_SRC_COL, counted from the window's first line and pixel. HPS is even, so the
+column phase is that of the stripe. Gr and Gb are both green.
 
 Arithmetic conventions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -265,7 +276,9 @@ CAC estimator
 ~~~~~~~~~~~~~
 
 The CAC works on a 5x5 window of the refinement's output ``Q`` centred on (y, x), with the
-class k and strength s of the centre pixel. It searches across the smooth direction::
+class k and strength s of the centre pixel. The interpolator uses the class as it is, along
+the edge. The CAC estimator and the resampler take their taps across it, along the local
+gradient, with the step u::
 
     class 0: u = (1, 0)    class 1: u = (0, 1)
     class 2: u = (1, -1)   class 3: u = (1, 1)        (step in y, step in x)
@@ -283,7 +296,9 @@ centre, ``D_C(o) = S_C(o,0) - T_G(0)``::
 
     cost_C(o) = |S_C(o,-1) - T_G(-1) - D_C(o)| + |S_C(o,0) - T_G(0) - D_C(o)| + |S_C(o,1) - T_G(1) - D_C(o)|
 
-The centre term is zero by construction, so only the outer two taps contribute. An anchor
+The centre term is zero by construction, so only the outer two taps contribute. The
+anchor removes each colour's level, so an edge whose colour difference is the same on
+every tap costs 0 at offset 0, which the tie rule below then selects. An anchor
 at the unshifted centre would favour offset 0 on every sloped edge, because every shift
 then moves the outer differences by the same amount.
 
@@ -469,8 +484,21 @@ Responses:
      - OKAY, no effect
    * - ``hready`` low
      - the address phase is not taken
-   * - any phase while ``rst_fab_n`` is low
-     - OKAY, no effect, ``ahb_hreadyout`` high; an ERROR response in progress ends
+   * - address phase taken at a ``clk_fab`` edge that sees ``rst_fab_n`` low
+     - no effect; ``ahb_hreadyout`` low and ``ahb_hresp`` low in its data phase until the
+       first edge that sees ``rst_fab_n`` high, then ERROR (two cycles)
+   * - data phase that ends at the first edge of a reset
+     - OKAY, as given before the reset is seen. A write of 1 to a STATUS flag clears it,
+       and a write to another register is overwritten by the reset values.
+   * - ERROR response in progress when the reset starts
+     - completes with its second cycle
+   * - any other cycle while ``rst_fab_n`` is low
+     - ``ahb_hreadyout`` high, ``ahb_hresp`` low
+
+The flop that holds a transfer taken during a reset is not cleared by ``rst_fab_n``, because
+the reset must not lose that transfer. It takes a known value at the first edge with
+``ahb_hready`` high, so the bus must drive ``ahb_hready`` high at least once during a
+power-on reset, as an AHB bus in reset does.
 
 ``ahb_hrdata`` is 0 except in the data phase of an OKAY read. A write takes effect at the
 end of its data phase, so a read in the next transfer returns the new value.
@@ -485,10 +513,13 @@ request/acknowledge handshake moves the copy, held stable, into the pending set 
 pixel domain. Software sets HOLD around a group of writes so that no frame sees part of
 the group.
 
-Settings travel with the rows. The pending set is taken into the input stage's copy at the
-sof. The front end (gradient to refinement) and the back end (CAC, resampler, output crop
-and their clock gates) take that copy when the frame's first row reaches them, two and
-four line slots later. Rows of an older frame still in flight keep their own settings.
+Settings travel with the rows. The pending set is read only at an sof, into the input
+stage's copy. Every line of the frame then carries that copy with it, and the front end
+(gradient to refinement) and the back end (CAC, resampler, output crop and their clock
+gates) take it when the frame's first row reaches them, two and four line slots later. A
+frame therefore keeps its set whatever arrives in the pending set after its sof, even when
+the next sof follows one slot later, and rows of an older frame still in flight keep
+their own settings.
 
 A write of a shadowed register that completes, with HOLD 0, at least ``T_SET`` = 64
 ``clk_pix`` cycles before an sof applies to that frame. One that completes within
@@ -503,18 +534,25 @@ Resets
   transferred as a change. They are loaded into the transfer copy whatever HOLD is, so
   that a refresh never sends a copy that was never loaded. The first frame whose sof comes ``T_SET`` or more after the
   reset ends uses them. The frame in flight is not disturbed, and the STATUS flags, which
-  live in the pixel domain, keep their values. AHB transfers presented during the reset
-  have no effect, and one in the first cycle after it is taken. The transfer copy and the
+  live in the pixel domain, keep their values. AHB transfers taken during the reset have
+  no effect and end in ERROR after it (see the response table), and one in the first cycle
+  after it is taken. The transfer copy and the
   acknowledge synchronizer are not reset. After the reset the handshake waits for the
   synchronized acknowledge to be low before loading the copy, so a reset during a transfer
   cannot tear the pending set.
-* ``rst_pix_n`` alone: the pipeline stops, every output goes to 0 at the first ``clk_pix``
-  edge after ``rst_pix_n`` falls, owed rows are lost, the STATUS flags clear and the settings-valid flag is cleared. After the reset the
-  pixel domain asks for a refresh, and the fabric side sends its transfer copy again,
-  whatever HOLD is. An sof is refused (the frame is dropped, and NOT_READY is set once the
-  reset synchronizer has released) until the refresh has arrived. With ``rst_fab_n`` high,
-  an sof that comes ``T_REFRESH`` = 24 or more ``clk_pix`` cycles after ``rst_pix_n``
-  rises is accepted.
+* ``rst_pix_n`` alone: the pipeline stops, owed rows are lost, the STATUS flags clear and
+  the settings-valid flag is cleared. After the reset the pixel domain asks for a refresh,
+  and the fabric side sends its transfer copy again, whatever HOLD is. An sof is refused
+  (the frame is dropped, and NOT_READY is set once the reset has released) until the
+  refresh has arrived. With ``rst_fab_n`` high, an sof that comes ``T_REFRESH`` = 26 or
+  more ``clk_pix`` cycles after ``rst_pix_n`` rises is accepted.
+
+``rst_pix_n`` clears the two flops of the reset synchronizer at once. Two plain flops follow
+them, and the second drives every synchronous reset and clock-gate enable of the pixel
+domain, so that an assertion at any time reaches all of them at one clock edge. Let e be
+the first ``clk_pix`` edge after ``rst_pix_n`` falls. The logic still runs at edges e and
+e + 1, so pairs due there are output exactly, and every output is 0 from edge e + 2. The
+release takes four edges after ``rst_pix_n`` rises, so the logic runs again from the fifth.
 
 Every clock gate's enable includes its domain's reset, since all other resets are
 synchronous and need a clock edge. The output valid, sof and eol registers are on the
