@@ -64,26 +64,32 @@ module cfa_ahb_regs (
   logic       data_write;
   logic       error_first;
   logic       error_second;
+  logic       held;          // taken during the reset, waiting for its ERROR
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_select  <= '0;
-      data_write   <= 1'b0;
-      error_first  <= 1'b0;
-      error_second <= 1'b0;
+      data_select <= '0;
+      data_write  <= 1'b0;
+      error_first <= 1'b0;
+    end else if (held) begin
+      error_first <= 1'b1;
+    end else if (hready) begin
+      data_select <= (transfer & allowed) ? select : '0;
+      data_write  <= hwrite;
+      error_first <= transfer & ~allowed;
     end else begin
-      error_second <= error_first;
-      if (hready) begin
-        data_select <= (transfer & allowed) ? select : '0;
-        data_write  <= hwrite;
-        error_first <= transfer & ~allowed;
-      end else begin
-        error_first <= 1'b0;
-      end
+      error_first <= 1'b0;
     end
   end
 
-  assign hreadyout = ~error_first;
+  // Not reset, so that a transfer taken in the reset is answered after it and an ERROR in
+  // progress gets its second cycle. Both take known values at the first edge with hready high.
+  always_ff @(posedge clk) begin
+    held <= !rst_n && (hready ? transfer : held);
+    error_second <= error_first;
+  end
+
+  assign hreadyout = ~error_first & ~held;
   assign hresp     = error_first | error_second;
 
   // WRITE STROBES AND CLOCK GATES

@@ -12,8 +12,6 @@ module cfa_frame_ctrl #(
   input  logic [67:0] settings,
   output logic [7:0]  pos_s01,       // slot position of the pair in s01
   output logic        busy,
-  output logic [7:0]  fe_first,
-  output logic [7:0]  fe_last,
   output logic [7:0]  fe_col,
   output logic        fe_odd,
   output logic        fe_bypass,
@@ -121,13 +119,11 @@ module cfa_frame_ctrl #(
   logic [16:0] row_top1;
   logic [16:0] row_top2;
   logic [16:0] row_bottom;
-  logic [16:0] row_bottom1;
 
   always_ff @(posedge clk) begin
     row_top1 <= {1'b0, set_vps} + 17'd1;
     row_top2 <= {1'b0, set_vps} + 17'd2;
     row_bottom <= win_bottom;
-    row_bottom1 <= win_bottom - 17'd1;
   end
 
   // Next line against the window
@@ -136,7 +132,7 @@ module cfa_frame_ctrl #(
   logic nx_y1;
   logic nx_y2;
   logic nx_ylast;
-  logic nx_ylast1;
+  logic nx_line1;
   logic nx_odd;
   logic nx_past;
 
@@ -146,7 +142,7 @@ module cfa_frame_ctrl #(
     nx_y1 <= rx_next == row_top1;
     nx_y2 <= rx_next == row_top2;
     nx_ylast <= rx_next == row_bottom;
-    nx_ylast1 <= rx_next == row_bottom1;
+    nx_line1 <= rx_next == 17'd1;
     nx_odd <= rx_next[0] ^ set_vps[0];
     nx_past <= rx_next > row_bottom;
   end
@@ -206,8 +202,7 @@ module cfa_frame_ctrl #(
   logic       rec_y0 [RECORDS];
   logic       rec_y1 [RECORDS];
   logic       rec_y2 [RECORDS];
-  logic       rec_ylast [RECORDS];
-  logic       rec_ylast1 [RECORDS];
+  logic       rec_line1 [RECORDS];   // line 1 of its frame
   logic       rec_odd [RECORDS];
   logic       rec_out [RECORDS];     // the row will be output
   logic [7:0] rec_first [RECORDS];
@@ -247,8 +242,7 @@ module cfa_frame_ctrl #(
         rec_y0[k] <= 1'b0;
         rec_y1[k] <= 1'b0;
         rec_y2[k] <= 1'b0;
-        rec_ylast[k] <= 1'b0;
-        rec_ylast1[k] <= 1'b0;
+        rec_line1[k] <= 1'b0;
         rec_odd[k] <= 1'b0;
         rec_out[k] <= 1'b0;
         rec_first[k] <= 8'd0;
@@ -266,8 +260,7 @@ module cfa_frame_ctrl #(
         rec_y0[k] <= rec_y0[k - 1];
         rec_y1[k] <= rec_y1[k - 1];
         rec_y2[k] <= rec_y2[k - 1];
-        rec_ylast[k] <= rec_ylast[k - 1];
-        rec_ylast1[k] <= rec_ylast1[k - 1];
+        rec_line1[k] <= rec_line1[k - 1];
         rec_odd[k] <= rec_odd[k - 1];
         rec_out[k] <= out_next[k];
         rec_first[k] <= rec_first[k - 1];
@@ -290,8 +283,7 @@ module cfa_frame_ctrl #(
         rec_y0[0] <= set_vps == 16'd0;
         rec_y1[0] <= 1'b0;
         rec_y2[0] <= 1'b0;
-        rec_ylast[0] <= 1'b0;
-        rec_ylast1[0] <= 1'b0;
+        rec_line1[0] <= 1'b0;
         rec_odd[0] <= set_vps[0];
       end else begin
         rec_line[0] <= line_next && rx_ok && !line_error;
@@ -301,8 +293,7 @@ module cfa_frame_ctrl #(
         rec_y0[0] <= nx_y0;
         rec_y1[0] <= nx_y1;
         rec_y2[0] <= nx_y2;
-        rec_ylast[0] <= nx_ylast;
-        rec_ylast1[0] <= nx_ylast1;
+        rec_line1[0] <= nx_line1;
         rec_odd[0] <= nx_odd;
       end
     end else begin
@@ -315,28 +306,26 @@ module cfa_frame_ctrl #(
 
   // FRONT-END CONTEXT
   // Centre row is record 1 until the shift at pos 0, row s-1 record 0, row s the pair in s01.
+  // Rows are mirrored at the frame's first and last received line, and every line of the
+  // frame is processed, because rows around the window are its real neighbours.
   logic fe_below1;
   logic fe_below2;
 
-  assign fe_below1 = line_live[0] && !rec_start[0] && !rec_ylast[1];
-  assign fe_below2 = fe_below1 && line_next && rx_ok && !line_error && !rec_ylast1[1];
-  assign fe_sel = {fe_below1 && !fe_below2, !fe_below1, !fe_below1, rec_y0[1], rec_y1[1], rec_y0[1]};
+  assign fe_below1 = line_live[0] && !rec_start[0];
+  assign fe_below2 = fe_below1 && line_next && rx_ok && !line_error;
+  assign fe_sel = {fe_below1 && !fe_below2, !fe_below1, !fe_below1, rec_start[1], rec_line1[1], rec_start[1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fe_first <= 8'd0;
-      fe_last <= 8'd0;
       fe_col <= 8'd0;
       fe_odd <= 1'b0;
       fe_bypass <= 1'b0;
       fe_row <= 1'b0;
     end else if (plast_s01) begin
-      fe_first <= rec_first[1];
-      fe_last <= rec_last[1];
       fe_col <= rec_col[1];
       fe_odd <= rec_odd[1];
       fe_bypass <= rec_bref[1];
-      fe_row <= line_live[1] && rec_win[1];
+      fe_row <= line_live[1];
     end
   end
 
@@ -345,9 +334,9 @@ module cfa_frame_ctrl #(
   logic be_below2;
   logic be_hit;
 
-  assign be_below1 = rec_line[3] && !rec_start[3] && !rec_ylast[4];
-  assign be_below2 = be_below1 && rec_line[2] && !rec_start[2] && !rec_ylast1[4];
-  assign be_sel = {be_below1 && !be_below2, !be_below1, !be_below1, rec_y0[4], rec_y1[4], rec_y0[4]};
+  assign be_below1 = rec_line[3] && !rec_start[3];
+  assign be_below2 = be_below1 && rec_line[2] && !rec_start[2];
+  assign be_sel = {be_below1 && !be_below2, !be_below1, !be_below1, rec_start[4], rec_line1[4], rec_start[4]};
   assign be_hit = offgrid || (line_error && be_tag == error_tag);
 
   always_ff @(posedge clk) begin

@@ -6,8 +6,6 @@ module cfa_raw_buffer (
   input  logic         mem_en,
   input  logic [7:0]   pos_s01,
   input  logic [23:0]  pix_s01,      // {lane 1, lane 0}
-  input  logic [7:0]   first_pair,
-  input  logic [7:0]   last_pair,
   input  logic         sel_load,
   input  logic [5:0]   sel,
   input  logic [7:0]   dirstr0_s06,
@@ -111,13 +109,14 @@ module cfa_raw_buffer (
     end
   end
 
+  // Columns are mirrored at the stripe's edges, pairs 0 and 255
   for (genvar r = 0; r < 5; r++) begin : g_col_sel_dup
     (* keep *) logic first_s02;
     (* keep *) logic last_s02;
 
     always_ff @(posedge clk_free) begin
-      first_s02 <= pos_s01 == first_pair;
-      last_s02 <= pos_s01 == last_pair;
+      first_s02 <= pos_s01 == 8'd0;
+      last_s02 <= pos_s01 == 8'd255;
     end
   end
 

@@ -6,8 +6,6 @@ module cfa_rgb_buffer (
   input  logic          mem_en,
   input  logic [7:0]    pos_s01,
   input  logic [71:0]   live_s13,     // {lane 1, lane 0} of the front end's row
-  input  logic [7:0]    first_pair,
-  input  logic [7:0]    last_pair,
   input  logic          sel_load,
   input  logic [5:0]    sel,
   output logic [1079:0] rgb_win_s15
@@ -141,13 +139,14 @@ module cfa_rgb_buffer (
 
   assign pos_s13 = pos_s01 - 8'd12;
 
+  // Columns are mirrored at the stripe's edges, pairs 0 and 255
   for (genvar d = 0; d < 15; d++) begin : g_col_sel_dup
     (* keep *) logic first_s14;
     (* keep *) logic last_s14;
 
     always_ff @(posedge clk_free) begin
-      first_s14 <= pos_s13 == first_pair;
-      last_s14 <= pos_s13 == last_pair;
+      first_s14 <= pos_s13 == 8'd0;
+      last_s14 <= pos_s13 == 8'd255;
     end
   end
 

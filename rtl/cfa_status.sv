@@ -4,7 +4,6 @@ module cfa_status (
   input  logic       rst_pix_n,
   input  logic [4:0] status_event,
   input  logic       clk_fab,
-  input  logic       rst_fab_n,
   input  logic [4:0] status_clear,
   output logic [4:0] status_flags
 );
@@ -36,10 +35,10 @@ module cfa_status (
   end
 
   // FABRIC SIDE
-  // A clear request is a level held until the flag reads low, so a reset on either side cannot raise a flag
+  // A clear request is a level held until the flag reads low, so a reset on either side cannot raise a flag.
+  // Not reset, so that a clear whose data phase ends at the first edge of a fabric reset still acts.
   always_ff @(posedge clk_fab) begin
-    if (!rst_fab_n) clear_request <= 5'd0;
-    else            clear_request <= status_clear | (clear_request & status_flags);
+    clear_request <= status_clear | (clear_request & status_flags);
   end
 
 endmodule

@@ -51,8 +51,6 @@ module cfa_top #(
   // SEQUENCER
   logic [7:0] pos_s01;
   logic       busy;
-  logic [7:0] fe_first;
-  logic [7:0] fe_last;
   logic [7:0] fe_col;
   logic       fe_odd;
   logic       fe_bypass;
@@ -84,8 +82,6 @@ module cfa_top #(
     .settings       (settings),
     .pos_s01        (pos_s01),
     .busy           (busy),
-    .fe_first       (fe_first),
-    .fe_last        (fe_last),
     .fe_col         (fe_col),
     .fe_odd         (fe_odd),
     .fe_bypass      (fe_bypass),
@@ -152,6 +148,7 @@ module cfa_top #(
   );
 
   // FRONT-END PAIR FLAGS
+  // The whole line is processed, and the refinement mirrors at the stripe's edges
   logic       fe_valid_s02;
   logic       fe_first_s02;
   logic       fe_last_s02;
@@ -163,9 +160,9 @@ module cfa_top #(
     if (!rst_n)
       fe_valid_s02 <= 1'b0;
     else
-      fe_valid_s02 <= fe_row && pos_s01 >= fe_first && pos_s01 <= fe_last;
-    fe_first_s02 <= pos_s01 == fe_first;
-    fe_last_s02 <= pos_s01 == fe_last;
+      fe_valid_s02 <= fe_row;
+    fe_first_s02 <= pos_s01 == 8'd0;
+    fe_last_s02 <= pos_s01 == 8'd255;
     fe_odd_s02 <= fe_odd;
     fe_col_s02 <= fe_col;
     fe_bypass_s02 <= fe_bypass;
@@ -311,8 +308,6 @@ module cfa_top #(
     .mem_en      (pipe_en),
     .pos_s01     (pos_s01),
     .pix_s01     (pix_s01),
-    .first_pair  (fe_first),
-    .last_pair   (fe_last),
     .sel_load    (fe_sel_load),
     .sel         (fe_sel),
     .dirstr0_s06 (dirstr0_s06),
@@ -548,8 +543,6 @@ module cfa_top #(
     .mem_en      (pipe_en),
     .pos_s01     (pos_s01),
     .live_s13    (live_s13),
-    .first_pair  (be_first),
-    .last_pair   (be_last),
     .sel_load    (be_sel_load),
     .sel         (be_sel),
     .rgb_win_s15 (rgb_win_s15)

@@ -141,7 +141,6 @@ module sechura_cfa #(
     .rst_pix_n    (rst_pix_sync_n),
     .status_event (status_event),
     .clk_fab      (clk_fab),
-    .rst_fab_n    (rst_fab_n),
     .status_clear (status_clear),
     .status_flags (status_flags)
   );
