@@ -157,6 +157,7 @@ signoff: gds
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out build/signoff/full || status=1; \
 	$(MAKE) checks CHECK_DB=$(B)/final/final.odb LATENCY_REPORT=build/signoff/full/report.json || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final/final.v || status=1; \
+	$(MAKE) check-reset-tree RESET_NETLIST=$(B)/final/final.v || status=1; \
 	$(MAKE) x-check || status=1; \
 	exit $$status
 
@@ -191,6 +192,7 @@ ci-flow:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-reset-tree
 
 # TESTS
 # The project's test command: model tests, the sign-off function checks
@@ -219,7 +221,7 @@ cell-counts:
 # SIMULATION CHECKS
 # The cell models are the kit's RVT models under the names of the L and SL
 # cells that the netlists use, copied into the build folder.
-.PHONY: scan-shift x-check
+.PHONY: scan-shift x-check check-reset-tree
 
 CHECKS             := build/checks
 CELL_MODEL_DIR     := $(PLATFORM_DIR)/verilog/stdcell
@@ -248,6 +250,17 @@ scan-shift: $(SCAN_NETLIST) $(CELL_MODELS)
 	  > $(CHECKS)/scan_shift/sim.log 2>&1 || { tail -30 $(CHECKS)/scan_shift/sim.log; exit 1; }
 	@sed -n '/^chain  clock/,$$p' $(CHECKS)/scan_shift/sim.log
 	@grep -q '^scan shift: passed' $(CHECKS)/scan_shift/sim.log || { echo "scan shift: no pass in the log"; exit 1; }
+
+# The asynchronously cleared flops of the pixel reset synchronizer, and the
+# first plain flop after them, may drive flop data pins only, so that every
+# synchronous reset and gate enable sees an assertion at one clock edge.
+RESET_NETLIST ?= $(B)/dpl/dpl.v
+
+check-reset-tree: $(RESET_NETLIST)
+	@mkdir -p $(CHECKS)/reset_tree
+	python3 scripts/reset_tree.py --netlist $(RESET_NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  > $(CHECKS)/reset_tree/reset_tree.rpt || { cat $(CHECKS)/reset_tree/reset_tree.rpt; exit 1; }
+	@cat $(CHECKS)/reset_tree/reset_tree.rpt
 
 # The RTL and the synthesized netlist start with every flop unknown and both
 # resets low. No output may be X or Z once its domain's reset has acted,
