@@ -8,7 +8,7 @@ TOP         := $(shell python3 -c 'import json; print(json.load(open("design.jso
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 B           := $(BUILD_DIR)
 
-.PHONY: test synth place route gds signoff ci-flow equiv early check-floorplan picture congestion power-sources cell-counts clean-flow FORCE
+.PHONY: test synth place route gds views signoff ci-flow equiv early check-floorplan picture congestion power-sources cell-counts clean-flow FORCE
 
 # CONTENT KEYS
 # Each step has a key file that holds the digests of its inputs and the values
@@ -143,6 +143,29 @@ $(B)/final/final.gds: $(B)/final/final.done
 
 gds: $(B)/final/final.gds
 route: gds $(B)/final/final.png
+
+# HAND-OFF VIEWS
+# Timing views at SS and FF, each written in a session of its own, with the
+# abstract LEF, the netlist, the extracted SPEF, the GDS and both modes' SDC.
+VIEWS    := $(B)/views
+VIEW_SDC := $(VIEWS)/views.sdc
+
+$(VIEW_SDC): $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(DESIGN_NAME)_SS.lib: $(B)/final/final.done $(VIEW_SDC) flow/views.tcl
+	VIEW_CORNER=SS VIEW_LIBS="$(SLOW_LIBS)" VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) \
+	  $(PNR) flow/views.tcl > $(VIEWS)/views_SS.log 2>&1 || { tail -20 $(VIEWS)/views_SS.log; exit 1; }
+
+$(VIEWS)/$(DESIGN_NAME)_FF.lib: $(B)/final/final.done $(VIEW_SDC) flow/views.tcl
+	VIEW_CORNER=FF VIEW_LIBS="$(FAST_LIBS)" VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) \
+	  $(PNR) flow/views.tcl > $(VIEWS)/views_FF.log 2>&1 || { tail -20 $(VIEWS)/views_FF.log; exit 1; }
+
+views: $(VIEWS)/$(DESIGN_NAME)_SS.lib $(VIEWS)/$(DESIGN_NAME)_FF.lib $(B)/final/final.gds
+	cp $(B)/final/final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
 
 # SIGN-OFF
 # The whole flow to GDS, then every sign-off check in both modes at every

@@ -104,14 +104,14 @@ covers it. A row whose test does not exist yet says so.
      - medium
      - The core is sized on 1.25 times the synthesized cell area and confirmed at the
        first routed pass.
-     - utilization in the floorplan and scan check (52% after placement); the first
-       routed layout is not reached yet
+     - utilization in the floorplan and scan check (52% after placement), and the own
+       utilization check on the routed layout (53.2%, run r03)
    * - DR-11
      - fakeram7_64x256 has rd_out, wd_in, addr_in, we_in, ce_in and clk only. A wrapper
        or model with a write mask would not match the LEF.
      - medium
      - Whole-word read-modify-write, with no mask in the wrapper or the model.
-     - the SRAM model has no mask; the sign-off macros check has not run yet
+     - the SRAM model has no mask, and the sign-off macros check passes (run r03)
 
 The SRAM hold was found sound but thin at FF, where a 50 ps early clock shrinks to about
 28 ps. The SRAM clock offset is therefore sized at FF, and the hold check at FF covers it

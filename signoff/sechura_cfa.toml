@@ -62,7 +62,7 @@ output_pct = [0.0, 45.0]
 scheme = "reset"
 from = ["rst_pix_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through the two-stage pixel reset synchronizer"
+reason = "asserted asynchronously into the two-stage pixel reset synchronizer, released through it, and carried to the logic by two plain flops"
 
 [[crossing]]
 scheme = "other"
