@@ -199,8 +199,9 @@ have in an unstriped image, and a stripe overlap of six columns or more leaves n
 
 The colour of (y, x) is ``c(y, x) = COL[2 ((y - VPS) mod 2) + (x mod 2)]`` with fields EE,
 EO, OE and OO (0 = R, 1 = Gr, 2 = Gb, 3 = B), as the OMAP44xx ISS IPIPE register map
-defines IPIPE_SRC_COL, counted from the window's first line and pixel. HPS is even, so the
-column phase is that of the stripe. Gr and Gb are both green.
+defines IPIPE_SRC_COL, counted from the window's first line and pixel. The mod is taken
+non-negative, so lines above the window continue the phase. HPS is even, so the column
+phase is that of the stripe. Gr and Gb are both green.
 
 Arithmetic conventions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -298,7 +299,10 @@ centre, ``D_C(o) = S_C(o,0) - T_G(0)``::
 
 The centre term is zero by construction, so only the outer two taps contribute. The
 anchor removes each colour's level, so an edge whose colour difference is the same on
-every tap costs 0 at offset 0, which the tie rule below then selects. An anchor
+every tap costs 0 at offset 0, which the tie rule below then selects. For the same reason a
+sub-pixel shift along a straight ramp, which is also a constant colour difference there,
+is not seen: the estimator finds a shift where the edge profile bends, at the ends of the
+ramp. An anchor
 at the unshifted centre would favour offset 0 on every sloped edge, because every shift
 then moves the outer differences by the same amount.
 

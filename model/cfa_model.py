@@ -7,6 +7,7 @@ STRIPE_PIXELS = 512
 LINE_CYCLES = 256
 LINE_DELAY = 4 * LINE_CYCLES
 K_ABORT = 8
+RESET_RUN_CYCLES = 2  # edges e and e + 1 still run after rst_pix_n falls
 
 RED, GREEN_RED, GREEN_BLUE, BLUE = 0, 1, 2, 3
 BAYER_COLS = (0xE4, 0xB1, 0x4E, 0x1B)
@@ -312,14 +313,14 @@ def gradient_image(raw):
     return direction, strength
 
 
-def interpolate_image(raw, col, direction, strength):
+def interpolate_image(raw, col, direction, strength, row_phase=0):
     height, width = raw.shape
     padded = _padded(raw)
 
     def p(dy, dx):
         return padded[2 + dy:2 + dy + height, 2 + dx:2 + dx + width]
 
-    native = _colour_map(col, height, width)
+    native = _colour_map(col, height, width, row_phase)
     green_site = (native == GREEN_RED) | (native == GREEN_BLUE)
 
     # green
@@ -331,12 +332,12 @@ def interpolate_image(raw, col, direction, strength):
     green = np.where(green_site, p(0, 0), rnd(weight * gd + (16 - weight) * gm, 4))
 
     # colour differences
-    own = np.array([row_colour(col, y) for y in range(height)])[:, None]
+    own = np.array([row_colour(col, y + row_phase) for y in range(height)])[:, None]
     other = RED + BLUE - own
 
     def difference4(dy, target):
         laplacian = 2 * p(dy, 0) + p(dy, -2) + p(dy, 2) - 2 * p(dy, -1) - 2 * p(dy, 1)
-        site = _colour_map(col, height, width, dy)
+        site = _colour_map(col, height, width, dy + row_phase)
         return np.where(site == target, laplacian, -laplacian)
 
     own_value = np.where(native == own, p(0, 0),
@@ -348,9 +349,9 @@ def interpolate_image(raw, col, direction, strength):
     return np.stack([red, green, blue], axis=-1)
 
 
-def refine_image(rgb, col):
+def refine_image(rgb, col, row_phase=0):
     height, width, _ = rgb.shape
-    native = _colour_map(col, height, width)
+    native = _colour_map(col, height, width, row_phase)
     green = rgb[..., 1]
     refined = rgb.copy()
     for channel, code in ((0, RED), (2, BLUE)):
@@ -402,21 +403,27 @@ def cac_image(rgb, direction, strength, cac_candidates=9):
     return np.stack([corrected[0], greens[2], corrected[1]], axis=-1)
 
 
-def process_window(raw, col, bypass_refine=False, bypass_cac=False, cac_candidates=9):
+def process_stripe(raw, col, first_line=0, bypass_refine=False, bypass_cac=False, cac_candidates=9):
+    """RGB of every pixel of a stripe, mirrored only at its own edges, with COL counted from first_line."""
     raw = np.asarray(raw, dtype=np.int64)
     height, width = raw.shape
     if height < 3 or width < 3:
-        raise ValueError("the window needs at least 3 rows and 3 columns")
+        raise ValueError("the image needs at least 3 rows and 3 columns")
     if not is_bayer(col):
         raise ValueError(f"COL 0x{col:02X} is not a Bayer arrangement")
 
+    row_phase = first_line & 1
     direction, strength = gradient_image(raw)
-    rgb = interpolate_image(raw, col, direction, strength)
+    rgb = interpolate_image(raw, col, direction, strength, row_phase)
     if not bypass_refine:
-        rgb = refine_image(refine_image(rgb, col), col)
+        rgb = refine_image(refine_image(rgb, col, row_phase), col, row_phase)
     if not bypass_cac:
         rgb = cac_image(rgb, direction, strength, cac_candidates)
     return rgb
+
+
+def process_window(raw, col, bypass_refine=False, bypass_cac=False, cac_candidates=9):
+    return process_stripe(raw, col, 0, bypass_refine, bypass_cac, cac_candidates)
 
 
 # PORTS
@@ -595,9 +602,9 @@ class PortModel:
             return []
 
         top, left, width = settings.first_line, settings.first_column, settings.width
-        window = np.array(frame.rows[top:top + height])[:, left:left + width]
-        rgb = process_window(window, settings.col, settings.bypass_refine & 1,
+        rgb = process_stripe(np.array(frame.rows), settings.col, top, settings.bypass_refine & 1,
                              settings.bypass_cac & 1, self.cac_candidates)
+        rgb = rgb[top:top + height, left:left + width]
         words = (rgb[..., 2] << 24) | (rgb[..., 1] << 12) | rgb[..., 0]
         even, odd = words[:, 0::2].tolist(), words[:, 1::2].tolist()
 
@@ -608,7 +615,7 @@ class PortModel:
             for j in range(pairs):
                 in_cycle = row_cycle + j
                 due = in_cycle + LINE_DELAY + self.latency
-                if frame.reset is not None and due >= frame.reset:
+                if frame.reset is not None and due >= frame.reset + RESET_RUN_CYCLES:
                     break
                 optional = False
                 if frame.cut is not None and due >= frame.cut:

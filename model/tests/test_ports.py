@@ -4,7 +4,7 @@ import numpy as np
 import pytest
 
 from model.cfa_model import (
-    IDLE_BEAT, K_ABORT, LINE_CYCLES, LINE_DELAY, PortModel, Settings, pack_rgb, process_window,
+    IDLE_BEAT, K_ABORT, LINE_CYCLES, LINE_DELAY, PortModel, Settings, pack_rgb, process_stripe,
     stripe_inputs,
 )
 
@@ -33,8 +33,8 @@ def settings_by_sof(table):
 def expected_words(image, settings, height=None):
     height = settings.height if height is None else height
     top, left = settings.first_line, settings.first_column
-    rgb = process_window(image[top:top + height, left:left + settings.width], settings.col,
-                         settings.bypass_refine, settings.bypass_cac)
+    rgb = process_stripe(image, settings.col, top, settings.bypass_refine, settings.bypass_cac)
+    rgb = rgb[top:top + height, left:left + settings.width]
     return [[pack_rgb(*map(int, pixel)) for pixel in row] for row in rgb]
 
 
@@ -220,10 +220,26 @@ def test_pixel_reset_loses_owed_rows():
     table = {0: FULL, second: FULL}
     result = PortModel(latency=LATENCY).run(inputs, settings_by_sof(table), pixel_resets=[(first, last)])
     old = [output for output in result.outputs if output.in_cycle < second]
-    assert due(old[-1]) == first - 1
+    assert due(old[-1]) == first + 1
     assert not any(output.optional for output in result.outputs)
     assert result.status == []
     assert len(result.outputs) - len(old) == 8 * 256
+
+
+@pytest.mark.parametrize("pair, kept_at_edge", [(10, [True, True]), (31, [True, False]), (-1, [False, True])])
+def test_pixel_reset_keeps_pairs_due_at_its_first_two_edges(pair, kept_at_edge):
+    settings = Settings(vsz=7, hps=100, hsz=63)
+    inputs = place([(0, stripe_inputs(stripe(8)))], 4000)
+    plain = PortModel(latency=LATENCY).run(inputs, settings_by_sof({0: settings}))
+    edge = 2 * LINE_CYCLES + 50 + pair + LINE_DELAY + LATENCY
+    result = PortModel(latency=LATENCY).run(inputs, settings_by_sof({0: settings}),
+                                            pixel_resets=[(edge, edge + 30)])
+
+    dues = [due(output) for output in result.outputs]
+    assert [edge in dues, edge + 1 in dues] == kept_at_edge
+    assert result.outputs == [output for output in plain.outputs if due(output) < edge + 2]
+    assert len(result.outputs) == 2 * 32 + min(pair + 2, 32)
+    assert result.status == []
 
 
 def test_sof_inside_reset_is_ignored():
