@@ -133,7 +133,6 @@ module cfa_frame_ctrl #(
   logic nx_y2;
   logic nx_ylast;
   logic nx_line1;
-  logic nx_odd;
   logic nx_past;
 
   always_ff @(posedge clk) begin
@@ -143,7 +142,6 @@ module cfa_frame_ctrl #(
     nx_y2 <= rx_next == row_top2;
     nx_ylast <= rx_next == row_bottom;
     nx_line1 <= rx_next == 17'd1;
-    nx_odd <= rx_next[0] ^ set_vps[0];
     nx_past <= rx_next > row_bottom;
   end
 
@@ -294,7 +292,7 @@ module cfa_frame_ctrl #(
         rec_y1[0] <= nx_y1;
         rec_y2[0] <= nx_y2;
         rec_line1[0] <= nx_line1;
-        rec_odd[0] <= nx_odd;
+        rec_odd[0] <= !rec_odd[0];   // rx_next stops past the window, the parity goes on
       end
     end else begin
       for (int k = 0; k < RECORDS; k++) begin
