@@ -74,7 +74,10 @@ module cfa_interpolate (
     logic [11:0]        gv_s05;
     logic signed [16:0] ex_sum_s05;
     logic [11:0]        centre_s05;
-    logic               green_s05;
+    (* keep *) logic    green_gm_s05;      // one copy per 12- or 13-bit multiplexer
+    (* keep *) logic    green_h_s05;
+    (* keep *) logic    green_v_s05;
+    (* keep *) logic    green_y_s05;
 
     logic [11:0]        gm_s06;
     logic signed [12:0] diff_h_s06;
@@ -117,7 +120,10 @@ module cfa_interpolate (
       gv_s05 <= sat((18'(gv_sum_s04) + 18'sd2) >>> 2);
       ex_sum_s05 <= ex_sum_s04;
       centre_s05 <= centre_s04;
-      green_s05 <= green_s04;
+      green_gm_s05 <= green_s04;
+      green_h_s05 <= green_s04;
+      green_v_s05 <= green_s04;
+      green_y_s05 <= green_s04;
     end
 
     // MEAN GREEN AND DEVIATIONS
@@ -126,17 +132,10 @@ module cfa_interpolate (
     // A green centre keeps its own value in gm with zero deviations, so the blend
     // below returns it unchanged. At a green centre Y is Gh, as 4G + E_Y(y) equals the Gh sum.
     always_ff @(posedge clk) begin
-      if (green_s05) begin
-        gm_s06 <= centre_s05;
-        diff_h_s06 <= '0;
-        diff_v_s06 <= '0;
-        y_s06 <= gh_s05;
-      end else begin
-        gm_s06 <= mean;
-        diff_h_s06 <= $signed({1'b0, gh_s05}) - $signed({1'b0, mean});
-        diff_v_s06 <= $signed({1'b0, gv_s05}) - $signed({1'b0, mean});
-        y_s06 <= centre_s05;
-      end
+      gm_s06 <= green_gm_s05 ? centre_s05 : mean;
+      diff_h_s06 <= green_h_s05 ? 13'sd0 : $signed({1'b0, gh_s05}) - $signed({1'b0, mean});
+      diff_v_s06 <= green_v_s05 ? 13'sd0 : $signed({1'b0, gv_s05}) - $signed({1'b0, mean});
+      y_s06 <= green_y_s05 ? gh_s05 : centre_s05;
       ex_sum_s06 <= ex_sum_s05;
     end
 
