@@ -116,3 +116,81 @@ covers it. A row whose test does not exist yet says so.
 The SRAM hold was found sound but thin at FF, where a 50 ps early clock shrinks to about
 28 ps. The SRAM clock offset is therefore sized at FF, and the hold check at FF covers it
 once the clock tree is built.
+
+Second review
+-------------
+
+A second review read the plan and the requirements again, after the first routed
+layout, and worked six more cases through the plan. Every one held for the plan's
+text. Three were already answered by the specification and the RTL, and three needed
+changes to the RTL, the model and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - Frame N starts with set A pending. One line later a COL write makes B pending,
+       and a front end that loads from the pending set two slots after the sof would
+       demosaic frame N with B. A write between slots 2 and 4 would split A and B
+       between the front and back ends.
+     - high
+     - None needed in the RTL: the pending set is read only at the sof, and every
+       line's record carries its frame's copy to the front and back ends. The
+       specification now says so.
+     - bench run ``settings`` (writes in the first slot after an sof and in its slots
+       1 to 4, and a set made invalid after an sof, which only the next frame refuses)
+   * - DR-13
+     - On an edge with a constant colour difference and no aberration, a cost on
+       absolute levels is lower at a shifted offset than at 0, so the CAC adds a
+       fringe.
+     - high
+     - None needed: the cost is anchored at the shifted centre, which removes the
+       level, and ties go to the offset nearest 0.
+     - model tests ``test_coloured_edge_without_aberration_keeps_offset_zero`` and
+       ``test_equal_costs_pick_smallest_then_negative_offset``, and edges with a
+       constant colour difference in the images of bench run ``stripes``
+   * - DR-14
+     - With mirroring at the crop window, a stripe's overlap columns were replaced by
+       mirrored ones, so a window's edge pixel lost its real neighbours and every
+       stripe boundary had a seam.
+     - high
+     - Mirroring only at the stripe's edges (columns 0 and 511, the frame's first and
+       last line). The whole stripe is processed and the window only selects output.
+     - model tests ``test_overlapping_stripes_leave_no_seam`` and
+       ``test_window_edge_reads_real_neighbours``, bench runs ``stripes`` (stripes cut
+       from one wider image) and ``short_stripe`` (frames that go on past the window)
+   * - DR-15
+     - One direction class serves the interpolator, which must work along an edge,
+       and the CAC, which must measure across it. The plan did not say which the class
+       names.
+     - high
+     - None needed in the RTL: the class names the smooth direction, the interpolator
+       uses it and the CAC and resampler step across it, with the step given for all
+       four classes.
+     - model tests ``test_step_edge_gives_smooth_class_and_its_green_estimate`` and
+       ``test_shifted_red_is_found_across_the_edge``, and vertical and horizontal edges
+       with a shifted red in the images of bench run ``stripes``
+   * - DR-16
+     - ``rst_pix_n`` falls just before a clock edge. The synchronizer's output fell at
+       once and reached synchronous resets, gate enables and the output valid logic at
+       arbitrary times, which timing does not check.
+     - medium
+     - Two plain flops after the synchronizer drive every synchronous reset and gate
+       enable. Outputs go to 0 two cycles later, and ``T_REFRESH`` grew from 24 to 26.
+     - own check ``make check-reset-tree`` (CI and the final netlist), bench runs
+       ``pixel_reset`` and ``pixel_reset_phase``
+   * - DR-17
+     - A write whose address phase falls in the last cycle of a fabric reset is taken
+       by the bus, not recorded by the slave in reset, and answered OKAY after it, so
+       it is lost.
+     - medium
+     - A flop that the reset does not clear holds such a transfer, which waits until
+       the reset ends and then gets ERROR. An ERROR in progress completes, and a STATUS
+       clear whose data phase ends at the reset's first edge acts.
+     - bench run ``fabric_reset``

@@ -206,7 +206,7 @@ Pixel reset
 Let e be the first ``clk_pix`` edge after ``rst_pix_n`` falls. Pairs due at edges e and
 e + 1 are output exactly, every output is 0 from edge e + 2, and every pair due from then
 on is lost. Input beats from edge e on are lost, and beats are ignored until the logic runs
-again, at the fifth edge after ``rst_pix_n`` rises. The frame being received is lost
+again. The beat at the fifth edge after ``rst_pix_n`` rises is the first one taken. The frame being received is lost
 without a status event.
 
 AHB-Lite slave
@@ -237,7 +237,7 @@ NONSEQ and SEQ transfers alike and inserts no wait state on an OKAY response.
    * - ``ahb_hsel`` low, or ``ahb_hready`` low
      - not taken
      - 0
-   * - taken at an edge that sees ``rst_fab_n`` low
+   * - NONSEQ or SEQ taken at an edge that sees ``rst_fab_n`` low
      - wait until the first edge that sees ``rst_fab_n`` high, then ERROR, no effect
      - 0
 
@@ -451,9 +451,10 @@ The table gives the outcome wherever two requests meet on one register, flag or 
        transferred as usual, and with HOLD 0 it can be the set that the refresh
        carries. A clear of a flag during the reset has no effect
        beyond the reset's own.
-   * - sof in the first ``clk_pix`` cycle after ``rst_pix_n`` rises
-     - refused. NOT_READY is set or not depending on when the reset synchronizer
-       releases, order free.
+   * - sof in the first four ``clk_pix`` cycles after ``rst_pix_n`` rises
+     - ignored, as the logic is still held, and no STATUS event
+   * - sof from the fifth edge after ``rst_pix_n`` rises until the refresh has arrived
+     - refused with NOT_READY
    * - AHB read of STATUS soon after ``rst_pix_n``
      - SETTINGS_VALID and the flags read 0 from the STATUS bound after the reset starts,
        and SETTINGS_VALID reads 1 again within the same bound after the refresh arrives

@@ -488,7 +488,8 @@ Responses:
      - OKAY, no effect
    * - ``hready`` low
      - the address phase is not taken
-   * - address phase taken at a ``clk_fab`` edge that sees ``rst_fab_n`` low
+   * - NONSEQ or SEQ address phase taken at a ``clk_fab`` edge that sees ``rst_fab_n``
+       low
      - no effect; ``ahb_hreadyout`` low and ``ahb_hresp`` low in its data phase until the
        first edge that sees ``rst_fab_n`` high, then ERROR (two cycles)
    * - data phase that ends at the first edge of a reset

@@ -18,6 +18,7 @@ module sechura_cfa_tb;
   // AHB EXPECTATION CODES
   localparam logic [3:0] ExpectOkay = 4'd0;
   localparam logic [3:0] ExpectError = 4'd1;
+  localparam logic [3:0] ExpectHeld = 4'd2;  // taken during the fabric reset, ERROR after it
   localparam logic [3:0] ExpectIdle = 4'd3;  // not taken, or taken with no effect
 
   // CLOCKS AND RESETS
@@ -47,6 +48,7 @@ module sechura_cfa_tb;
   logic [31:0] ahb_hwdata = '0;
   wire ahb_hready;
   logic hready_low = 1'b0;
+  logic power_on = 1'b1;
   wire ahb_hreadyout;
   wire [31:0] ahb_hrdata;
   wire ahb_hresp;
@@ -56,8 +58,10 @@ module sechura_cfa_tb;
   wire [15:0] scan_out;
 
   // The block is the only slave, so its own HREADYOUT closes the loop. A transfer can pull
-  // HREADY low for one address phase, as another slave's wait state would.
-  assign ahb_hready = ahb_hreadyout & ~hready_low;
+  // HREADY low for one address phase, as another slave's wait state would. HREADY is held high
+  // through the power-on reset because the flop that holds a transfer taken during a reset has
+  // no reset of its own and may start with HREADYOUT low.
+  assign ahb_hready = (ahb_hreadyout | power_on) & ~hready_low;
 
   sechura_cfa dut (
     .clk_pix(clk_pix),
@@ -191,6 +195,11 @@ module sechura_cfa_tb;
         end
       end
     join_none
+  end
+
+  initial begin
+    wait (rst_fab_n === 1'b1);
+    power_on = 1'b0;
   end
 
   // WATCHDOG
@@ -442,6 +451,7 @@ module sechura_cfa_tb;
   int command = 0;
   int data_command = -1;
   int data_stage = 0;
+  int held_cycles = 0;
   int transfers = 0;
   logic [31:0] noise = 32'h1D87_2B41;
 
@@ -449,8 +459,7 @@ module sechura_cfa_tb;
     return ahb_words[index];
   endfunction
 
-  // Every register of the file saw the reset at the edge that started this cycle when
-  // in_reset is set, so the slave must answer as if idle whatever phase was on the bus.
+  // in_reset is set when the edge that started this cycle saw rst_fab_n low.
   function automatic void check_response(int now, bit in_reset);
     logic [159:0] word;
     logic [3:0] expect_code;
@@ -458,11 +467,10 @@ module sechura_cfa_tb;
     logic [31:0] mask;
     string what;
 
-    if (data_command < 0 || in_reset) begin
+    if (data_command < 0) begin
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== '0)
         fail($sformatf("fabric cycle %0d: %s bus gives hreadyout %0d hresp %0d hrdata %08h", now,
                        in_reset ? "reset" : "idle", ahb_hreadyout, ahb_hresp, ahb_hrdata));
-      data_command = -1;
       return;
     end
 
@@ -472,6 +480,21 @@ module sechura_cfa_tb;
     mask = word[31:0];
     what = $sformatf("fabric cycle %0d: transfer %0d (%s %03h, size %0d, trans %0d, sel %0d)", now, data_command,
                      word[130] ? "write" : "read", word[123:112], word[126:124], word[129:128], word[131]);
+
+    // a held transfer waits out the reset, then ends like any ERROR
+    if (expect_code == ExpectHeld && data_stage == 0 && in_reset) begin
+      if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0 || ahb_hrdata !== '0)
+        fail($sformatf("%s: held through the reset gives hreadyout %0d hresp %0d hrdata %08h, expected 0 0 0",
+                       what, ahb_hreadyout, ahb_hresp, ahb_hrdata));
+      held_cycles++;
+      return;
+    end
+    if (expect_code == ExpectHeld) begin
+      if (held_cycles == 0)
+        fail($sformatf("%s: taken during the reset but never held", what));
+      expect_code = ExpectError;
+    end
+
     case (expect_code)
       ExpectOkay: begin
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
@@ -507,7 +530,8 @@ module sechura_cfa_tb;
   always @(negedge clk_fab) begin
     logic [159:0] word;
     logic [63:0] reset_word;
-    bit rst_before;
+    int take;
+    int shown;
     int now;
 
     if (loaded && fab_cycle >= 0 && !finished) begin
@@ -520,8 +544,7 @@ module sechura_cfa_tb;
       end else begin
         ahb_hwdata = noise;
       end
-      rst_before = rst_fab_n;
-      check_response(now, !rst_before);
+      check_response(now, !rst_fab_n);
 
       // fabric reset, applied in the cycle it names
       for (int i = 0; i < reset_count; i++) begin
@@ -543,20 +566,33 @@ module sechura_cfa_tb;
                        int'(command_word(command)[159:136])));
         command = ahb_count;
       end
-      if (command < ahb_count && int'(command_word(command)[159:136]) == now) begin
+
+      // A transfer is shown from the cycle after the previous address phase and must be taken
+      // exactly in its cycle, so every wait state that holds it is checked as well.
+      if (command < ahb_count) begin
         word = command_word(command);
-        if (rst_before && (ahb_hreadyout !== 1'b1 || data_command >= 0))
-          fail($sformatf("fabric cycle %0d: transfer %0d cannot start, the bus is not ready", now, command));
-        ahb_hsel = word[131];
-        ahb_hwrite = word[130];
-        ahb_htrans = word[129:128];
-        ahb_hsize = word[126:124];
-        ahb_haddr = word[123:112];
-        hready_low = word[127];
-        data_command = command;
-        data_stage = 0;
-        command++;
-        transfers++;
+        take = int'(word[159:136]);
+        shown = take - int'(word[111:96]);
+        if (now >= shown) begin
+          ahb_hsel = word[131];
+          ahb_hwrite = word[130];
+          ahb_htrans = word[129:128];
+          ahb_hsize = word[126:124];
+          ahb_haddr = word[123:112];
+        end
+        if (now == take) begin
+          if (ahb_hreadyout !== 1'b1 || data_command >= 0)
+            fail($sformatf("fabric cycle %0d: transfer %0d cannot start, the bus is not ready", now, command));
+          hready_low = word[127];
+          data_command = command;
+          data_stage = 0;
+          held_cycles = 0;
+          command++;
+          transfers++;
+        end else if (now >= shown && ahb_hreadyout !== 1'b0) begin
+          fail($sformatf("fabric cycle %0d: transfer %0d is taken here, but it was due at cycle %0d",
+                         now, command, take));
+        end
       end
     end
   end

@@ -21,7 +21,8 @@ LATENCY_MAX = 29
 LINE = 256
 FLUSH = 4 * LINE
 T_SET = 64
-T_REFRESH = 24
+T_REFRESH = 26
+RELEASE_EDGES = 4
 STATUS_DELAY = 8
 
 # TIME BASE
@@ -49,7 +50,7 @@ OLD_FRAME_FLAGS = ("SOF_DROP", "SHORT_FRAME")
 RGGB, GRBG, GBRG, BGGR = 0xE4, 0xB1, 0x4E, 0x1B
 
 # BUS
-OKAY, ERROR, NO_EFFECT = 0, 1, 3
+OKAY, ERROR, HELD, NO_EFFECT = 0, 1, 2, 3
 IDLE, BUSY_TRANS, NONSEQ, SEQ = 0, 1, 2, 3
 WORD = 2
 
@@ -125,6 +126,11 @@ def pattern_mask(tile, y, x, rng_field):
         for edge in p["edges"]:
             mask = mask + (x > edge)
         return mask % 2
+    if tile.pattern == "soft":
+        mask = np.zeros_like(x)
+        for index, edge in enumerate(p["edges"]):
+            mask = mask + (-1) ** index * np.clip((x - edge) / p["ramp"] + 0.5, 0.0, 1.0)
+        return mask
     if tile.pattern == "hedges":
         mask = np.zeros_like(y)
         for edge in p["edges"]:
@@ -203,12 +209,12 @@ def random_tiles(rng, lines, widths=(24, 32, 48, 64), patterns=None):
     return tiles
 
 
-def render(tiles, lines, col, vps, hps, rng, samples=4):
-    """Raw stripe of lines x 512 pixels, mosaicked with COL counted from (VPS, HPS)."""
-    raw = np.zeros((lines, 512))
+def render(tiles, lines, col, vps, hps, rng, samples=4, width=512):
+    """Raw image of lines x width pixels, mosaicked with COL counted from (VPS, HPS)."""
+    raw = np.zeros((lines, width))
     offsets = (np.arange(samples) + 0.5) / samples - 0.5
     rows = np.arange(lines)
-    codes = np.array([[colour_code(col, r - vps, x - hps) for x in range(512)] for r in range(2)])
+    codes = np.array([[colour_code(col, r - vps, x - hps) for x in range(width)] for r in range(2)])
     for tile in tiles:
         columns = np.arange(tile.x0, tile.x1)
         y = rows[:, None, None, None] + offsets[None, None, :, None]
@@ -253,6 +259,7 @@ class Command:
     order: int = 0
     at: int = -1
     code: int = OKAY
+    shown: int = -1
     effective: bool = False
     rdata: int = 0
     mask: int = 0
@@ -265,6 +272,7 @@ class Event:
     choices: list
     guaranteed: bool = True
     order: int = 0
+    earliest: int = None    # first time it can reach the pending set, start when None
 
 
 @dataclass
@@ -319,7 +327,13 @@ class Case:
 
     def bus_end(self):
         self.schedule()
-        return max((c.at + (2 if c.code == ERROR else 1) for c in self.commands), default=0)
+        return max((self.transfer_end(c) for c in self.commands), default=0)
+
+    def transfer_end(self, command):
+        """First cycle in which the next address phase can be taken."""
+        if command.code == HELD:
+            return self.fabric_reset_end(command.at) + 3
+        return command.at + (2 if command.code == ERROR else 1)
 
     @property
     def now(self):
@@ -415,26 +429,40 @@ class Case:
     def in_fabric_reset(self, cycle):
         return any(first <= cycle <= last for first, last in self.fabric_resets)
 
+    def fabric_reset_end(self, cycle):
+        return max(last for first, last in self.fabric_resets if first <= cycle <= last)
+
+    def release(self, reset):
+        """Cycle of the fourth clk_pix edge after the rise, the last one that still holds the logic."""
+        return ceil_div(reset.rise - PERIOD // 2 + 1, PERIOD) + RELEASE_EDGES - 1
+
     # scheduling
     def schedule(self):
         free = 0
+        address_free = 0
         for command in sorted(self.commands, key=lambda c: (c.request, c.order)):
             # HREADY may only be pulled low while no data phase of this slave is on the bus
             command.at = max(command.request, free + int(command.ready_low))
+            command.shown = command.at if command.ready_low else max(command.request, address_free)
+            address_free = command.at + 1
             if command.exact and command.at != command.request:
                 raise ValueError(f"{self.name}: transfer {command.order} cannot start at fabric cycle {command.request}")
             active = command.hsel and command.htrans in (NONSEQ, SEQ) and not command.ready_low
             mapped = (command.haddr & 3) == 0 and command.haddr in REGISTERS and command.hsize == WORD
-            if self.in_fabric_reset(command.at):
+            if not active:
                 command.code = NO_EFFECT
-            elif not active:
-                command.code = NO_EFFECT
+            elif self.in_fabric_reset(command.at):
+                command.code = HELD
             elif not mapped:
                 command.code = ERROR
             else:
                 command.code = OKAY
-            command.effective = command.code == OKAY and not self.in_fabric_reset(command.at + 1)
-            free = command.at + (2 if command.code == ERROR else 1)
+
+            # A data phase that ends at the first edge of a reset still clears STATUS flags, while
+            # the reset overwrites a write to any other register.
+            ends_in_reset = self.in_fabric_reset(command.at + 1)
+            command.effective = command.code == OKAY and (not ends_in_reset or command.haddr == STATUS)
+            free = self.transfer_end(command)
         self.commands.sort(key=lambda c: c.at)
 
     # settings seen by each sof
@@ -446,7 +474,7 @@ class Case:
                 base = index
         choices = list(ordered[base].choices) if base is not None else [UNKNOWN]
         for event in ordered[(base + 1 if base is not None else 0):]:
-            if event.start < time:
+            if (event.start if event.earliest is None else event.earliest) < time:
                 choices += event.choices
         unique = []
         for choice in choices:
@@ -500,7 +528,10 @@ class Case:
                     add_event(Event(start, start + REFRESH, copy + [settings_of(RESET_VALUES)], guaranteed=False))
                     history.append((item.fall, start + SETTLE, "refresh"))
                 else:
-                    add_event(Event(item.rise, item.rise + REFRESH, copy))
+                    # The request for a refresh leaves with the release, so the pending set cannot
+                    # hold it for an sof in the first cycle after the release.
+                    earliest = self.pix_edge(self.release(item) + 2)
+                    add_event(Event(item.rise, item.rise + REFRESH, copy, earliest=earliest))
                     history.append((item.fall, item.rise + REFRESH, "refresh"))
                 # a change not yet in the pixel domain follows the refresh
                 for event in unsettled:
@@ -550,8 +581,7 @@ class Case:
         spans = []
         for reset in self.pixel_resets:
             first = ceil_div(reset.fall - PERIOD // 2 + 1, PERIOD)
-            release = ceil_div(reset.rise - PERIOD // 2 + 1, PERIOD)
-            spans.append((max(first, 0), release))
+            spans.append((max(first, 0), self.release(reset)))
         return spans
 
     def build(self, latency):
@@ -728,7 +758,8 @@ class Case:
             flags = command.hsel << 3 | command.hwrite << 2 | command.htrans
             size = int(command.ready_low) << 3 | command.hsize
             ahb.append(command.at << 136 | command.code << 132 | flags << 128 | size << 124
-                       | command.haddr << 112 | command.wdata << 64 | command.rdata << 32 | command.mask)
+                       | command.haddr << 112 | (command.at - command.shown) << 96 | command.wdata << 64
+                       | command.rdata << 32 | command.mask)
 
         resets = []
         for reset in self.pixel_resets:
@@ -742,7 +773,7 @@ class Case:
         resets = [word for _, word in sorted(resets)]
 
         due = [out.in_cycle + FLUSH + LATENCY_MAX for alternatives, _ in segments for alt in alternatives for out in alt]
-        bus_end = [self.pix(command.at + 3) for command in self.commands]
+        bus_end = [self.pix(self.transfer_end(command) + 2) for command in self.commands]
         last_cycle = max([self.now] + due + bus_end) + 32
 
         if self.throughput is not None:
@@ -765,7 +796,7 @@ class Case:
 
 
 def coverage(cases):
-    """Counts of direction classes, blend weights, transitions and winning CAC offsets over the windows."""
+    """Counts of direction classes, blend weights, transitions and winning CAC offsets inside the windows."""
     classes = np.zeros(4, int)
     weights = np.zeros(17, int)
     transitions = 0
@@ -778,20 +809,22 @@ def coverage(cases):
             height = min(settings.height, lines - settings.first_line)
             if height < 3:
                 continue
-            window_raw = raw[settings.first_line:settings.first_line + height,
-                             settings.first_column:settings.first_column + settings.width].astype(np.int64)
-            direction, strength = gradient_image(window_raw)
-            classes += np.bincount(direction.ravel(), minlength=4)
-            weights += np.bincount(((strength + 1) >> 2).ravel(), minlength=17)
-            transitions += int((strength >= 32).sum())
+            top, left, width = settings.first_line, settings.first_column, settings.width
+            stripe = raw.astype(np.int64)
+            phase = top & 1
+            direction, strength = gradient_image(stripe)
+            rgb = interpolate_image(stripe, settings.col, direction, strength, phase)
+            if not settings.bypass_refine:
+                rgb = refine_image(refine_image(rgb, settings.col, phase), settings.col, phase)
+            packed = (direction << 6) | strength
+            inside = (slice(top, top + height), slice(left, left + width))
+            classes += np.bincount(direction[inside].ravel(), minlength=4)
+            weights += np.bincount(((strength[inside] + 1) >> 2).ravel(), minlength=17)
+            transitions += int((strength[inside] >= 32).sum())
             if settings.bypass_cac:
                 continue
-            rgb = interpolate_image(window_raw, settings.col, direction, strength)
-            if not settings.bypass_refine:
-                rgb = refine_image(refine_image(rgb, settings.col), settings.col)
-            packed = [[(int(d) << 6) | int(t) for d, t in zip(rd, rt)] for rd, rt in zip(direction, strength)]
-            for y in range(0, height, 2):
-                for x in range(0, settings.width, 3):
+            for y in range(top, top + height, 2):
+                for x in range(left, left + width, 3):
                     red, blue = cac_estimate(rgb, packed, y, x, CAC_CANDIDATES)
                     offsets[red][0] += 1
                     offsets[blue][1] += 1
@@ -850,8 +883,8 @@ def edge_tiles(rng, lines, x0, x1, pairs):
     return tiles
 
 
-def fill_tiles(rng, lines, tiles):
-    """Random tiles around a given set, so that every column of the stripe is covered."""
+def fill_tiles(rng, lines, tiles, width=512):
+    """Random tiles around a given set, so that every column of the image is covered."""
     result = []
     x = 0
     for tile in sorted(tiles, key=lambda t: t.x0):
@@ -859,8 +892,8 @@ def fill_tiles(rng, lines, tiles):
             result += random_tiles_between(rng, lines, x, tile.x0)
         result.append(tile)
         x = tile.x1
-    if x < 512:
-        result += random_tiles_between(rng, lines, x, 512)
+    if x < width:
+        result += random_tiles_between(rng, lines, x, width)
     return result
 
 
@@ -900,9 +933,44 @@ def run_stripes():
     case.frame(case.image(10, plan[0]), settings=plan[0])
     for settings in plan[1:]:
         next_frame(case, settings, 10, lead=1500)
+
+    # two stripes of one image, with windows that abut at image column 496
+    lines = 16
+    image = render(seam_tiles(case.rng, lines), lines, GRBG, 4, 0, case.rng, width=SEAM_WIDTH)
+    left = window(col=GRBG, vps=4, lines=8, hps=6, width=490)
+    right = window(col=GRBG, vps=4, lines=8, hps=8, width=496)
+    case.program(left, case.fab(case.now - 1500))
+    sof = case.frame(image[:, :512], settings=left, note="left stripe, columns 0 to 511")
+    case.program(right, case.fab(sof + 8 * LINE))
+    case.frame(image[:, SEAM_WIDTH - 512:], settings=right, note="right stripe, columns 488 to 999")
     case.idle(FLUSH + 64)
     case.check_status(case.fab(case.now), clear=False)
     return case
+
+
+SEAM_WIDTH = 1000
+
+
+def seam_tiles(rng, lines):
+    """Tiles of an image wider than a stripe, with the CAC edge cases inside both windows."""
+    grey = ((500, 500, 500), (3000, 3000, 3000))
+    offset = ((400, 100, 50), (1300, 1000, 950))          # R = G + 300 and B = G - 50 on every pixel
+    crossings = [5.3, 16.7, 27.1, 38.6]
+    tiles = []
+    for x0 in (32, 560):
+        tiles += [
+            Tile(x0, x0 + 48, "soft", offset, {"edges": [8.0, 24.4, 33.0, 40.7], "ramp": 3.0}),
+            Tile(x0 + 48, x0 + 96, "vedges", grey, {"edges": crossings}, shift_red=(0.0, 0.25)),
+            Tile(x0 + 96, x0 + 144, "vedges", grey, {"edges": crossings}, shift_red=(0.0, -0.5)),
+            Tile(x0 + 144, x0 + 192, "vedges", grey, {"edges": crossings}, shift_red=(0.0, 0.75)),
+            Tile(x0 + 192, x0 + 240, "hedges", grey, {"edges": [5.5, 8.25, 10.6]}, shift_red=(0.5, 0.0)),
+            Tile(x0 + 240, x0 + 288, "hedges", grey, {"edges": [4.7, 7.4, 9.8]}, shift_red=(-0.25, 0.0)),
+        ]
+
+    # edges on both sides of the seam, where one stripe ends and the other starts
+    tiles.append(Tile(472, 520, "vedges", grey, {"edges": [3.6, 11.2, 18.5, 23.9, 30.4, 37.8, 44.1]},
+                      shift_red=(0.0, 0.5)))
+    return fill_tiles(rng, lines, tiles, SEAM_WIDTH)
 
 
 def run_bayer():
@@ -1217,6 +1285,29 @@ def run_settings():
         third = replace_settings(third, bypass_cac=cfg & 1, bypass_refine=cfg >> 1)
         case.write(CFG, cfg, case.fab(case.now - 200))
         frame(third, f"CFG {cfg}")
+
+    # Writes in the first slots of a frame reach the pending set while its rows enter the front
+    # end (slot 2) and the back end (slot 4). They must wait for the next sof.
+    case.idle(FLUSH + 300)
+    first = window(lines=8, hps=64, width=128)
+    case.program(first, case.fab(case.now - 300))
+    sof = frame(first, "COL written in slot 0, CFG in slot 2")
+    case.write(COL, GBRG, case.fab(sof + 100))
+    case.write(CFG, 1, case.fab(sof + 2 * LINE + 150))
+    second = replace_settings(first, col=GBRG, bypass_cac=1)
+    sof = frame(second, "window and CFG written in slot 1, COL in slot 3")
+    case.write(HPS, 128, case.fab(sof + LINE))
+    case.write(HSZ, 95, case.fab(sof + LINE) + 1)
+    case.write(CFG, 0, case.fab(sof + LINE) + 2)
+    case.write(COL, BGGR, case.fab(sof + 3 * LINE + 100))
+    third = replace_settings(second, col=BGGR, hps=128, hsz=95, bypass_cac=0)
+    sof = frame(third, "invalid window written in slot 1")
+    case.write(HPS, 448, case.fab(sof + LINE))
+    case.read(STATUS, case.fab(sof + 6 * LINE))
+    sof = frame(replace_settings(third, hps=448), "refused for the window written before its sof")
+    case.check_status(case.fab(sof + 200))
+    case.write(HPS, 128, case.fab(sof + 2 * LINE))
+    frame(third, "valid again")
     case.idle(FLUSH + 64)
     case.check_status(case.fab(case.now))
     return case
@@ -1249,14 +1340,14 @@ def run_fabric_reset():
         case.read(offset, first + 5 + index)
     case.frame(case.image(4, settings_of(RESET_VALUES)), settings=settings_of(RESET_VALUES), note="reset values")
 
-    # transfers presented during the reset have no effect
+    # A write taken during the reset waits for its end and then gets ERROR. The read behind it
+    # is shown through the wait and taken after the ERROR.
     sof = case.frames[-1][0]
     first = case.fab(sof + 2 * LINE)
     case.fabric_reset(first, first + 5)
-    for index, offset in enumerate((VPS, HPS, HSZ, COL, CTRL)):
-        case.write(offset, 0x2A, first + index)
-    case.read(HPS, first + 6, exact=True)
-    case.check_status(first + 8)
+    case.write(VPS, 0x2A, first + 2, exact=True)
+    case.read(VPS, first + 3)
+    case.check_status(first + 9)
     case.idle_until(sof + 4 * LINE)
 
     # fabric resets at several offsets around a transfer, each probed by the next sof
@@ -1271,6 +1362,46 @@ def run_fabric_reset():
     case.frame(case.image(8, old), settings=settings_of(RESET_VALUES), note="reset values")
     case.idle(FLUSH + 64)
     case.check_status(case.fab(case.now))
+
+    # AHB transfers at the edges of the fabric reset
+    case.idle(LINE)
+    next_frame(case, window(lines=8, hps=500, width=16), 4, lead=250, note="bad settings, a flag to clear")
+    case.idle(LINE)
+    at = case.fab(case.now)
+    case.read(STATUS, at)
+
+    # clear in the data phase that ends at the first edge, and a write taken in the last cycle
+    first = at + 20
+    last = first + 3
+    case.write(STATUS, 1 << FLAGS["BAD_SETTINGS"], first - 1, exact=True)
+    case.fabric_reset(first, last)
+    case.write(CFG, 3, last, exact=True)
+    case.read(CFG, last + 1)
+    case.read(STATUS, last + 3 + STATUS_DELAY + 2, exact=True)
+
+    # a write overwritten by the reset, and a read taken in the middle of a longer one
+    first = case.bus_end() + 10
+    last = first + 7
+    case.write(CFG, 1, first - 1, exact=True)
+    case.fabric_reset(first, last)
+    case.read(CFG, first + 3, exact=True)
+    case.read(CFG, first + 4)
+
+    # a read taken in the last cycle, with a write shown behind it
+    first = case.bus_end() + 10
+    last = first + 2
+    case.fabric_reset(first, last)
+    case.read(STATUS, last, exact=True)
+    case.write(CFG, 2, last + 1)
+    case.read(CFG, last + 4)
+
+    # an ERROR in progress at the first edge, and a read in the first cycle after the reset
+    first = case.bus_end() + 10
+    last = first + 3
+    case.write(0x08, 0x3, first - 1, exact=True)
+    case.fabric_reset(first, last)
+    case.read(CFG, last + 1, exact=True)
+    case.check_status(case.bus_end() + 4)
     return case
 
 
@@ -1281,7 +1412,7 @@ def pixel_reset_run(name, phase, seed, rises):
     next_frame(case, base, 4, lead=150, note="short, to set a flag")
     sof = next_frame(case, base, 8, program=False, note="cut by the pixel reset")
 
-    # pixel reset alone in mid-traffic
+    # pixel reset alone in mid-traffic, falling while row 2 leaves
     fall = sof + 6 * LINE + 40
     rise = fall + 40
     case.pixel_reset(fall, 300, rise, rises[0])
@@ -1298,19 +1429,21 @@ def pixel_reset_run(name, phase, seed, rises):
     next_frame(case, base, 8, program=False, note="next frame")
     case.check_status(case.fab(case.now - 2 * LINE))
 
-    # an sof in the cycles just after the synchronizer releases
+    # an sof in the first cycle after the release is refused with NOT_READY
     case.idle(FLUSH + 50)
     fall = case.now
     rise = fall + 12
     case.pixel_reset(fall, 300, rise, rises[1])
-    case.idle_until(rise + 3)
-    sof = next_frame(case, base, 8, program=False, note="sof three cycles after the reset")
+    case.idle_until(case.release(case.pixel_resets[-1]) + 1)
+    sof = next_frame(case, base, 8, program=False, note="sof in the first cycle after the release")
     case.check_status(case.fab(sof + 8 * LINE))
 
-    # sofs at the T_REFRESH bound and a cycle before it, each reset cutting the last rows
+    # Sofs at the T_REFRESH bound and a cycle before it. After an accepted frame the reset falls
+    # while a pair of row 6 leaves, so the pairs due at the first two edges after the fall are
+    # still output.
     for index, (gap, fraction) in enumerate(((T_REFRESH, rises[2]), (T_REFRESH - 1, rises[3]),
                                              (T_REFRESH, rises[4]), (T_REFRESH, rises[5]))):
-        case.idle(2 * LINE + 30 * index)
+        case.idle(2 * LINE + 40 + 8 * index)
         fall = case.now
         rise = fall + 8 + index
         case.pixel_reset(fall, 300, rise, fraction)
