@@ -53,3 +53,60 @@ inside the clock tree step rather than scaled from SS. The item stays open in
 the pending list. The build was returned to r03 after the tries. Setup, hold and
 router figures of the two tries were not read, so they have no row in the run
 table.
+
+Third try: a repeated branch judged at FF
+-----------------------------------------
+
+With the mirroring change (run r04, routed with the unchanged tree step) the own
+check read 83.1 ps at SS and 48.5 ps at FF, 1.5 ps short, against
+``u_top.u_refine.g_channel[1].out0_s13[1]`` feeding ``u_rgb_mem4``. The mean register
+was 51.3 ps behind that SRAM at FF.
+
+The third try changed the tree step in three ways: both corners loaded, the lead
+judged at FF against the earliest register that feeds each SRAM (the own check's
+measure) rather than against the mean at SS, and a repeater every 60 um on the branch
+from the tap's driver to the middle of the SRAM leaf buffers. It was run on a scratch
+copy of the r04 placement and not routed. On the tree step's estimated wires it was
+worse than the single branch buffer it replaced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step, estimated wires
+     - Tap
+     - Buffers to the SRAM pin
+     - ``u_rgb_mem4`` clock at FF (ps)
+     - Lead at FF (ps)
+   * - r04 (one branch buffer amid the SRAMs)
+     - ``clknet_0_clk_pix``
+     - 2
+     - 131.4
+     - not judged here (48.5 routed)
+   * - repeated branch, best try
+     - ``clknet_1_0_0_clk_pix``
+     - 3
+     - 163.5
+     - 2.9
+
+The expanded clock path showed why. The trunk nets early enough to tap are already
+36 to 70 ps late at FF, each repeater adds 12 to 20 ps, and the largest part is the
+last wire, from the branch's end amid the SRAMs to the leaf buffer of the farthest
+SRAM, about 100 um (46 to 53 ps). Repeaters on the way to the middle do not shorten
+that wire. The tree step's estimate is also 20 to 25 ps more pessimistic for these
+long clock wires than the extracted routing, so a lead judged there misjudges the
+routed one.
+
+A variant kept the single branch buffer and added, as further tries, the clock port's
+own net as a tap and a relay buffer amid the SRAMs behind a branch buffer at the tap.
+At SS on estimated wires (lead against the mean register) the relay was 30 to 45 ps
+worse than the branch buffer amid the SRAMs at every tap (49.4 against 99.8 ps on the
+port's net, 52.4 against 84.0 ps on ``clknet_0_clk_pix``). The port's net with the
+branch buffer amid the SRAMs is the r04a try of the table above, which routed to 47.0 ps.
+
+Neither change was kept. This is the third well-founded try that misses, so the item
+stays in the pending list with its best figure, 48.5 ps at FF on r04, and its cause:
+the SRAMs sit at the far north of the core, 100 um apart, while the clock enters at the
+south edge. A fix needs a per-column distribution of the SRAM branch or SRAMs nearer
+the clock pin, both a floorplan change. Hold repair covers the SRAM inputs, and
+sign-off hold passes.
+
