@@ -1,7 +1,7 @@
 // Green by direction, red and blue by colour differences, for both pixels of a pair.
 module cfa_interpolate (
   input  logic         clk,
-  input  logic [359:0] raw_win_s03,
+  input  logic [359:0] raw_win,
   input  logic         row_odd_s03,
   input  logic [7:0]   col,
   input  logic [7:0]   dirstr0_s06,
@@ -11,13 +11,16 @@ module cfa_interpolate (
 );
 
   // WINDOW ACCESS
-  function automatic logic signed [15:0] pixel(input logic [359:0] win, input int row, input int column);
-    pixel = $signed({4'b0000, win[(row * 6 + column) * 12 +: 12]});
+  function automatic logic [11:0] pixel(input logic [359:0] win, input int row, input int column);
+    pixel = win[(row * 6 + column) * 12 +: 12];
   endfunction
 
-  // Four times C - G at a C site of row, by the horizontal Laplacian
-  function automatic logic signed [15:0] diff_at_site(input logic [359:0] win, input int row, input int column);
-    diff_at_site = 16'sd2 * pixel(win, row, column) + pixel(win, row, column - 2) + pixel(win, row, column + 2) - 16'sd2 * pixel(win, row, column - 1) - 16'sd2 * pixel(win, row, column + 1);
+  function automatic logic [12:0] pair_sum(input logic [359:0] win, input int row_a, input int column_a, input int row_b, input int column_b);
+    pair_sum = 13'(pixel(win, row_a, column_a)) + 13'(pixel(win, row_b, column_b));
+  endfunction
+
+  function automatic logic signed [16:0] wide(input logic [12:0] value);
+    wide = $signed({4'b0000, value});
   endfunction
 
   function automatic logic [11:0] sat(input logic signed [17:0] value);
@@ -57,12 +60,19 @@ module cfa_interpolate (
 
     logic [1:0]         colour;
     logic               green;
-    logic signed [16:0] ex_above;
-    logic signed [16:0] ex_below;
+    logic signed [16:0] ex_site;
     logic [7:0]         dirstr;
     logic [4:0]         weight;
     logic signed [12:0] deviation;
     logic [11:0]        mean;
+
+    logic [12:0]        h_near_s03;
+    logic [12:0]        h_far_s03;
+    logic [12:0]        v_near_s03;
+    logic [12:0]        v_far_s03;
+    logic [12:0]        ex_near_s03 [2];  // rows y - 1 and y + 1
+    logic [12:0]        ex_far_s03 [2];
+    logic [11:0]        centre_s03;
 
     logic signed [15:0] gh_sum_s04;
     logic signed [15:0] gv_sum_s04;
@@ -98,16 +108,29 @@ module cfa_interpolate (
     assign colour = lane == 0 ? colour_even : colour_odd;
     assign green = colour == 2'd1 || colour == 2'd2;
 
-    // Rows y - 1 and y + 1 hold X at column x exactly when the centre is green.
-    assign ex_above = green ? 17'(diff_at_site(raw_win_s03, 1, X)) : -17'(diff_at_site(raw_win_s03, 1, X));
-    assign ex_below = green ? 17'(diff_at_site(raw_win_s03, 3, X)) : -17'(diff_at_site(raw_win_s03, 3, X));
+    // PAIR SUMS
+    always_ff @(posedge clk) begin
+      h_near_s03 <= pair_sum(raw_win, 2, X - 1, 2, X + 1);
+      h_far_s03 <= pair_sum(raw_win, 2, X - 2, 2, X + 2);
+      v_near_s03 <= pair_sum(raw_win, 1, X, 3, X);
+      v_far_s03 <= pair_sum(raw_win, 0, X, 4, X);
+      ex_near_s03[0] <= pair_sum(raw_win, 1, X - 1, 1, X + 1);
+      ex_near_s03[1] <= pair_sum(raw_win, 3, X - 1, 3, X + 1);
+      ex_far_s03[0] <= pair_sum(raw_win, 1, X - 2, 1, X + 2);
+      ex_far_s03[1] <= pair_sum(raw_win, 3, X - 2, 3, X + 2);
+      centre_s03 <= pixel(raw_win, 2, X);
+    end
+
+    // Four times C - G at the C sites of rows y - 1 and y + 1 together, by the horizontal
+    // Laplacian. These rows hold X at column x exactly when the centre is green.
+    assign ex_site = 17'sd2 * wide(v_near_s03) + wide(ex_far_s03[0]) + wide(ex_far_s03[1]) - 17'sd2 * wide(ex_near_s03[0]) - 17'sd2 * wide(ex_near_s03[1]);
 
     // DIRECTIONAL SUMS
     always_ff @(posedge clk) begin
-      gh_sum_s04 <= 16'sd2 * pixel(raw_win_s03, 2, X - 1) + 16'sd2 * pixel(raw_win_s03, 2, X + 1) + 16'sd2 * pixel(raw_win_s03, 2, X) - pixel(raw_win_s03, 2, X - 2) - pixel(raw_win_s03, 2, X + 2);
-      gv_sum_s04 <= 16'sd2 * pixel(raw_win_s03, 1, X) + 16'sd2 * pixel(raw_win_s03, 3, X) + 16'sd2 * pixel(raw_win_s03, 2, X) - pixel(raw_win_s03, 0, X) - pixel(raw_win_s03, 4, X);
-      ex_sum_s04 <= ex_above + ex_below;
-      centre_s04 <= raw_win_s03[(2 * 6 + X) * 12 +: 12];
+      gh_sum_s04 <= 16'(17'sd2 * wide(h_near_s03) + 17'sd2 * wide(13'(centre_s03)) - wide(h_far_s03));
+      gv_sum_s04 <= 16'(17'sd2 * wide(v_near_s03) + 17'sd2 * wide(13'(centre_s03)) - wide(v_far_s03));
+      ex_sum_s04 <= green ? ex_site : -ex_site;
+      centre_s04 <= centre_s03;
       green_s04 <= green;
     end
 

@@ -10,7 +10,7 @@ module cfa_raw_buffer (
   input  logic [5:0]   sel,
   input  logic [7:0]   dirstr0_s06,
   input  logic [7:0]   dirstr1_s06,
-  output logic [359:0] raw_win_s03,
+  output logic [359:0] raw_win,      // mirrored window of pair p, ahead of the s03 registers
   output logic [7:0]   dirstr0_s15,
   output logic [7:0]   dirstr1_s15
 );
@@ -149,14 +149,12 @@ module cfa_raw_buffer (
     assign first_q = g_col_sel_dup[r].first_s02;
     assign last_q = g_col_sel_dup[r].last_s02;
 
-    always_ff @(posedge clk) begin
-      raw_win_s03[(r * 6 + 0) * 12 +: 12] <= first_q ? pick[r][2][11:0] : pick[r][0][11:0];
-      raw_win_s03[(r * 6 + 1) * 12 +: 12] <= first_q ? pick[r][1][23:12] : pick[r][0][23:12];
-      raw_win_s03[(r * 6 + 2) * 12 +: 12] <= pick[r][1][11:0];
-      raw_win_s03[(r * 6 + 3) * 12 +: 12] <= pick[r][1][23:12];
-      raw_win_s03[(r * 6 + 4) * 12 +: 12] <= last_q ? pick[r][1][11:0] : pick[r][2][11:0];
-      raw_win_s03[(r * 6 + 5) * 12 +: 12] <= last_q ? pick[r][0][23:12] : pick[r][2][23:12];
-    end
+    assign raw_win[(r * 6 + 0) * 12 +: 12] = first_q ? pick[r][2][11:0] : pick[r][0][11:0];
+    assign raw_win[(r * 6 + 1) * 12 +: 12] = first_q ? pick[r][1][23:12] : pick[r][0][23:12];
+    assign raw_win[(r * 6 + 2) * 12 +: 12] = pick[r][1][11:0];
+    assign raw_win[(r * 6 + 3) * 12 +: 12] = pick[r][1][23:12];
+    assign raw_win[(r * 6 + 4) * 12 +: 12] = last_q ? pick[r][1][11:0] : pick[r][2][11:0];
+    assign raw_win[(r * 6 + 5) * 12 +: 12] = last_q ? pick[r][0][23:12] : pick[r][2][23:12];
   end
 
   // DIRECTION ROWS

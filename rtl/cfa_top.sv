@@ -291,7 +291,7 @@ module cfa_top #(
   assign fe_use_s12 = fe_valid_s12 && !fe_bypass_s12;
 
   // RAW BUFFER AND FRONT END
-  logic [359:0] raw_win_s03;
+  logic [359:0] raw_win;
   logic [7:0]   dirstr0_s06;
   logic [7:0]   dirstr1_s06;
   logic [7:0]   dirstr0_s15;
@@ -312,21 +312,21 @@ module cfa_top #(
     .sel         (fe_sel),
     .dirstr0_s06 (dirstr0_s06),
     .dirstr1_s06 (dirstr1_s06),
-    .raw_win_s03 (raw_win_s03),
+    .raw_win     (raw_win),
     .dirstr0_s15 (dirstr0_s15),
     .dirstr1_s15 (dirstr1_s15)
   );
 
   cfa_gradient u_gradient (
     .clk         (clk_pipe),
-    .raw_win_s03 (raw_win_s03),
+    .raw_win     (raw_win),
     .dirstr0_s06 (dirstr0_s06),
     .dirstr1_s06 (dirstr1_s06)
   );
 
   cfa_interpolate u_interpolate (
     .clk         (clk_pipe),
-    .raw_win_s03 (raw_win_s03),
+    .raw_win     (raw_win),
     .row_odd_s03 (fe_odd_s03),
     .col         (fe_col_s03),
     .dirstr0_s06 (dirstr0_s06),
