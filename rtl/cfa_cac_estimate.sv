@@ -4,7 +4,12 @@ module cfa_cac_estimate #(
   localparam int OW = $clog2((CAC_CANDIDATES - 1) / 2) + 2
 ) (
   input  logic          clk,
-  input  logic [1079:0] rgb_win_s15,
+  input  logic          clk_pipe,     // for s14 and s15, which the CAC enable does not cover
+  input  logic [1079:0] rgb_win,      // mirrored window of pair p, ahead of the s15 registers
+  input  logic [71:0]   centre_s13,   // {lane 1, lane 0}
+  input  logic [71:0]   centre_s15,
+  input  logic [9:0]    class0_s14,   // five copies of the class of lane 0
+  input  logic [9:0]    class1_s14,
   input  logic [7:0]    dirstr0_s15,
   input  logic [7:0]    dirstr1_s15,
   output logic [107:0]  taps0_s20,
@@ -53,6 +58,15 @@ module cfa_cac_estimate #(
     endcase
   endfunction
 
+  // Red and blue of a pixel, red low
+  function automatic logic [23:0] red_blue(input logic [35:0] value);
+    red_blue = {value[35:24], value[11:0]};
+  endfunction
+
+  function automatic logic [11:0] green(input logic [35:0] value);
+    green = value[23:12];
+  endfunction
+
   // One outer tap of the cost, S(o, t) - T_G(t) - D(o), with a = T(t) - T_G(t) - T(0) + T_G(0).
   // With s the step of tap t towards t + sign(o), c the step of the centre, and r the low m bits
   // of o c + M/2, it equals (M a + o (s - c) + r) >> m: the centre's rounding folds into r, so
@@ -74,57 +88,13 @@ module cfa_cac_estimate #(
     abs_sum = CW'(x0 ^ {14{x0[13]}}) + CW'(x1 ^ {14{x1[13]}}) + CW'(x0[13]) + CW'(x1[13]);
   endfunction
 
-  // Taps a window position can be: 2 for the ring next to either centre (red,
-  // green and blue), 1 for the outer taps (red and blue), 0 for none
-  function automatic int use_of(input int row, input int column);
-    use_of = 0;
-    for (int x = 2; x <= 3; x++) begin
-      if (row >= 1 && row <= 3 && column >= x - 1 && column <= x + 1)
-        use_of = 2;
-      else if (use_of == 0 && row % 2 == 0 && (column == x - 2 || column == x || column == x + 2))
-        use_of = 1;
-    end
-  endfunction
-
-  // WINDOW HELD BESIDE THE CLASS COPIES
-  // The window waits a cycle so that the tap selection is driven from the class
-  // registers of this unit. Only the bits that a tap can read are held.
-  logic [1079:0] win_s16;
-
-  for (genvar row = 0; row < 5; row++) begin : g_row
-    for (genvar column = 0; column < 6; column++) begin : g_column
-      localparam int AT = (row * 6 + column) * 36;
-
-      if (use_of(row, column) == 2) begin : g_all
-        logic [35:0] pixel_s16;
-
-        always_ff @(posedge clk) begin
-          pixel_s16 <= rgb_win_s15[AT +: 36];
-        end
-
-        assign win_s16[AT +: 36] = pixel_s16;
-      end else if (use_of(row, column) == 1) begin : g_red_blue
-        logic [11:0] red_s16;
-        logic [11:0] blue_s16;
-
-        always_ff @(posedge clk) begin
-          red_s16 <= rgb_win_s15[AT +: 12];
-          blue_s16 <= rgb_win_s15[AT + 24 +: 12];
-        end
-
-        assign win_s16[AT +: 36] = {blue_s16, 12'd0, red_s16};
-      end else begin : g_none
-        assign win_s16[AT +: 36] = '0;
-      end
-    end
-  end
-
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     localparam int X = 2 + lane;
 
     logic [7:0]   dirstr;
+    logic [35:0]  centre_ahead;
     logic [35:0]  centre_in;
-    logic [35:0]  centre;
+    logic [9:0]   class_in;
     logic [35:0]  tap_m2;
     logic [35:0]  tap_p2;
     logic [35:0]  tap_m1;
@@ -132,11 +102,19 @@ module cfa_cac_estimate #(
     logic [35:0]  tap_m1_green;
     logic [35:0]  tap_p1_green;
 
-    (* keep *) logic [1:0] class_dup0_s16;
-    (* keep *) logic [1:0] class_dup1_s16;
-    (* keep *) logic [1:0] class_dup2_s16;
-    (* keep *) logic [1:0] class_dup3_s16;
-    (* keep *) logic [1:0] class_dup4_s16;
+    logic [23:0]  tap_m2_s15;        // {blue, red}
+    logic [23:0]  tap_p2_s15;
+    logic [23:0]  tap_m1_s15;
+    logic [23:0]  tap_p1_s15;
+    logic [11:0]  green_m1_s15;
+    logic [11:0]  green_p1_s15;
+    logic [23:0]  tap_m2_s16;
+    logic [23:0]  tap_p2_s16;
+    logic [23:0]  tap_m1_s16;
+    logic [23:0]  tap_p1_s16;
+    logic [11:0]  green_m1_s16;
+    logic [11:0]  green_p1_s16;
+    logic [35:0]  centre_s16;
     logic         trans_s16;
     logic [107:0] taps_s17;
     logic         trans_s17;
@@ -147,31 +125,44 @@ module cfa_cac_estimate #(
     logic [107:0] taps_s20;
     logic         trans_s20;
 
-    // CLASS COPIES
-    // Each copy selects 24 bits of taps.
     assign dirstr = lane == 0 ? dirstr0_s15 : dirstr1_s15;
-    assign centre_in = pixel(rgb_win_s15, 2, X);
+    assign centre_ahead = centre_s13[lane * 36 +: 36];
+    assign centre_in = centre_s15[lane * 36 +: 36];
+    assign class_in = lane == 0 ? class0_s14 : class1_s14;
 
+    // TAPS
+    // Each class copy selects 24 bits.
+    assign tap_m2 = tap(rgb_win, X, class_in[1:0], -2);
+    assign tap_p2 = tap(rgb_win, X, class_in[3:2], 2);
+    assign tap_m1 = tap(rgb_win, X, class_in[5:4], -1);
+    assign tap_p1 = tap(rgb_win, X, class_in[7:6], 1);
+    assign tap_m1_green = tap(rgb_win, X, class_in[9:8], -1);
+    assign tap_p1_green = tap(rgb_win, X, class_in[9:8], 1);
+
+    always_ff @(posedge clk_pipe) begin
+      tap_m2_s15 <= red_blue(tap_m2);
+      tap_p2_s15 <= red_blue(tap_p2);
+      tap_m1_s15 <= red_blue(tap_m1);
+      tap_p1_s15 <= red_blue(tap_p1);
+      green_m1_s15 <= green(tap_m1_green);
+      green_p1_s15 <= green(tap_p1_green);
+    end
+
+    // The taps wait a cycle while the differences along them are formed.
     always_ff @(posedge clk) begin
-      class_dup0_s16 <= dirstr[7:6];
-      class_dup1_s16 <= dirstr[7:6];
-      class_dup2_s16 <= dirstr[7:6];
-      class_dup3_s16 <= dirstr[7:6];
-      class_dup4_s16 <= dirstr[7:6];
+      tap_m2_s16 <= tap_m2_s15;
+      tap_p2_s16 <= tap_p2_s15;
+      tap_m1_s16 <= tap_m1_s15;
+      tap_p1_s16 <= tap_p1_s15;
+      green_m1_s16 <= green_m1_s15;
+      green_p1_s16 <= green_p1_s15;
+      centre_s16 <= centre_in;
       trans_s16 <= dirstr[5];
     end
 
-    // TAPS
-    assign centre = pixel(win_s16, 2, X);
-    assign tap_m2 = tap(win_s16, X, class_dup0_s16, -2);
-    assign tap_p2 = tap(win_s16, X, class_dup1_s16, 2);
-    assign tap_m1 = tap(win_s16, X, class_dup2_s16, -1);
-    assign tap_p1 = tap(win_s16, X, class_dup3_s16, 1);
-    assign tap_m1_green = tap(win_s16, X, class_dup4_s16, -1);
-    assign tap_p1_green = tap(win_s16, X, class_dup4_s16, 1);
-
+    // TAPS FOR THE RESAMPLER
     always_ff @(posedge clk) begin
-      taps_s17 <= {tap_p1[35:24], centre[35:24], tap_m1[35:24], tap_p1_green[23:12], centre[23:12], tap_m1_green[23:12], tap_p1[11:0], centre[11:0], tap_m1[11:0]};
+      taps_s17 <= {tap_p1_s16[23:12], centre_s16[35:24], tap_m1_s16[23:12], green_p1_s16, centre_s16[23:12], green_m1_s16, tap_p1_s16[11:0], centre_s16[11:0], tap_m1_s16[11:0]};
       trans_s17 <= trans_s16;
       taps_s18 <= taps_s17;
       trans_s18 <= trans_s17;
@@ -184,8 +175,14 @@ module cfa_cac_estimate #(
     // Channel 0 is red and channel 1 is blue.
     for (genvar channel = 0; channel < 2; channel++) begin : g_channel
       localparam int LSB = channel * 24;
+      localparam int TAP = channel * 12;
 
-      logic signed [12:0] centre_diff_s16;
+      logic signed [12:0] centre_diff_s14;
+      logic signed [12:0] centre_diff_s15;
+      logic signed [12:0] diff_m1_s15;       // colour less green at the inner taps
+      logic signed [12:0] diff_p1_s15;
+      logic signed [13:0] a_m1_s16;
+      logic signed [13:0] a_p1_s16;
       logic signed [13:0] a_m1_s17;
       logic signed [13:0] a_p1_s17;
       logic signed [13:0] curve_s17 [3];     // second differences along the taps
@@ -196,20 +193,29 @@ module cfa_cac_estimate #(
       logic [OW-1:0]      kept_winner_s19 [count(SPLIT)];
       logic [OW-1:0]      offset_s20;
 
-      // CENTRE DIFFERENCE
-      always_ff @(posedge clk) begin
-        centre_diff_s16 <= $signed({1'b0, centre_in[LSB +: 12]}) - $signed({1'b0, centre_in[23:12]});
+      // COLOUR DIFFERENCES
+      // The centre difference is formed a cycle early, from the centre row as it leaves s13.
+      always_ff @(posedge clk_pipe) begin
+        centre_diff_s14 <= $signed({1'b0, centre_ahead[LSB +: 12]}) - $signed({1'b0, centre_ahead[23:12]});
+        centre_diff_s15 <= centre_diff_s14;
+        diff_m1_s15 <= $signed({1'b0, tap_m1[LSB +: 12]}) - $signed({1'b0, tap_m1_green[23:12]});
+        diff_p1_s15 <= $signed({1'b0, tap_p1[LSB +: 12]}) - $signed({1'b0, tap_p1_green[23:12]});
       end
 
       // DIFFERENCES ALONG THE TAPS
       always_ff @(posedge clk) begin
-        a_m1_s17 <= $signed({2'b00, tap_m1[LSB +: 12]}) - $signed({2'b00, tap_m1_green[23:12]}) - 14'(centre_diff_s16);
-        a_p1_s17 <= $signed({2'b00, tap_p1[LSB +: 12]}) - $signed({2'b00, tap_p1_green[23:12]}) - 14'(centre_diff_s16);
-        curve_s17[0] <= $signed({1'b0, tap_m1[LSB +: 12], 1'b0}) - $signed({2'b00, tap_m2[LSB +: 12]}) - $signed({2'b00, centre[LSB +: 12]});
-        curve_s17[1] <= $signed({2'b00, tap_p1[LSB +: 12]}) + $signed({2'b00, tap_m1[LSB +: 12]}) - $signed({1'b0, centre[LSB +: 12], 1'b0});
-        curve_s17[2] <= $signed({2'b00, tap_p2[LSB +: 12]}) - $signed({1'b0, tap_p1[LSB +: 12], 1'b0}) + $signed({2'b00, centre[LSB +: 12]});
-        step_low_s17[0] <= centre[LSB +: SHIFT] - tap_m1[LSB +: SHIFT];
-        step_low_s17[1] <= tap_p1[LSB +: SHIFT] - centre[LSB +: SHIFT];
+        a_m1_s16 <= 14'(diff_m1_s15) - 14'(centre_diff_s15);
+        a_p1_s16 <= 14'(diff_p1_s15) - 14'(centre_diff_s15);
+      end
+
+      always_ff @(posedge clk) begin
+        a_m1_s17 <= a_m1_s16;
+        a_p1_s17 <= a_p1_s16;
+        curve_s17[0] <= $signed({1'b0, tap_m1_s16[TAP +: 12], 1'b0}) - $signed({2'b00, tap_m2_s16[TAP +: 12]}) - $signed({2'b00, centre_s16[LSB +: 12]});
+        curve_s17[1] <= $signed({2'b00, tap_p1_s16[TAP +: 12]}) + $signed({2'b00, tap_m1_s16[TAP +: 12]}) - $signed({1'b0, centre_s16[LSB +: 12], 1'b0});
+        curve_s17[2] <= $signed({2'b00, tap_p2_s16[TAP +: 12]}) - $signed({1'b0, tap_p1_s16[TAP +: 12], 1'b0}) + $signed({2'b00, centre_s16[LSB +: 12]});
+        step_low_s17[0] <= centre_s16[LSB +: SHIFT] - tap_m1_s16[TAP +: SHIFT];
+        step_low_s17[1] <= tap_p1_s16[TAP +: SHIFT] - centre_s16[LSB +: SHIFT];
       end
 
       // CANDIDATE COSTS

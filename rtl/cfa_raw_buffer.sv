@@ -11,6 +11,8 @@ module cfa_raw_buffer (
   input  logic [7:0]   dirstr0_s06,
   input  logic [7:0]   dirstr1_s06,
   output logic [359:0] raw_win,      // mirrored window of pair p, ahead of the s03 registers
+  output logic [9:0]   class0_s14,   // five copies of the class of lane 0
+  output logic [9:0]   class1_s14,
   output logic [7:0]   dirstr0_s15,
   output logic [7:0]   dirstr1_s15
 );
@@ -204,6 +206,27 @@ module cfa_raw_buffer (
   always_ff @(posedge clk) begin
     dirstr0_s15 <= dir_hold0[dir_lane * 16 +: 8];
     dirstr1_s15 <= dir_hold0[dir_lane * 16 + 8 +: 8];
+  end
+
+  // The CAC selects its taps by class a cycle ahead of the other direction bits. After the
+  // last pair of a word the next class comes straight from the SRAM, because dir_hold0
+  // only takes that word at the end of the same cycle.
+  logic [15:0] dir_next;  // {lane 1, lane 0}
+
+  assign dir_next = dir_lane == 2'd3 ? {mem0_rdata[56 +: 8], mem0_rdata[24 +: 8]} : dir_hold0[(dir_lane + 2'd1) * 16 +: 16];
+
+  // Each copy drives 24 bits of tap multiplexers.
+  for (genvar c = 0; c < 5; c++) begin : g_class_dup
+    (* keep *) logic [1:0] class_lane0_s14;
+    (* keep *) logic [1:0] class_lane1_s14;
+
+    always_ff @(posedge clk) begin
+      class_lane0_s14 <= dir_next[7:6];
+      class_lane1_s14 <= dir_next[15:14];
+    end
+
+    assign class0_s14[c * 2 +: 2] = class_lane0_s14;
+    assign class1_s14[c * 2 +: 2] = class_lane1_s14;
   end
 
   // WRITE DATA

@@ -8,7 +8,9 @@ module cfa_rgb_buffer (
   input  logic [71:0]   live_s13,     // {lane 1, lane 0} of the front end's row
   input  logic          sel_load,
   input  logic [5:0]    sel,
-  output logic [1079:0] rgb_win_s15
+  output logic [1079:0] rgb_win,      // mirrored window of pair p, ahead of the s15 registers
+  output logic [71:0]   centre_s13,   // {lane 1, lane 0}
+  output logic [71:0]   centre_s15
 );
 
   // A pixel takes 160 bits across the five SRAMs, u_rgb_mem<m> holding bits 32m to 32m+31 of it:
@@ -191,16 +193,18 @@ module cfa_rgb_buffer (
       assign first_q = g_col_sel_dup[r * 3 + c].first_s14;
       assign last_q = g_col_sel_dup[r * 3 + c].last_s14;
 
-      always_ff @(posedge clk) begin
-        rgb_win_s15[(r * 6 + 0) * 36 + L0 +: 12] <= first_q ? pick[r][2][L0 +: 12] : pick[r][0][L0 +: 12];
-        rgb_win_s15[(r * 6 + 1) * 36 + L0 +: 12] <= first_q ? pick[r][1][L1 +: 12] : pick[r][0][L1 +: 12];
-        rgb_win_s15[(r * 6 + 2) * 36 + L0 +: 12] <= pick[r][1][L0 +: 12];
-        rgb_win_s15[(r * 6 + 3) * 36 + L0 +: 12] <= pick[r][1][L1 +: 12];
-        rgb_win_s15[(r * 6 + 4) * 36 + L0 +: 12] <= last_q ? pick[r][1][L0 +: 12] : pick[r][2][L0 +: 12];
-        rgb_win_s15[(r * 6 + 5) * 36 + L0 +: 12] <= last_q ? pick[r][0][L1 +: 12] : pick[r][2][L1 +: 12];
-      end
+      assign rgb_win[(r * 6 + 0) * 36 + L0 +: 12] = first_q ? pick[r][2][L0 +: 12] : pick[r][0][L0 +: 12];
+      assign rgb_win[(r * 6 + 1) * 36 + L0 +: 12] = first_q ? pick[r][1][L1 +: 12] : pick[r][0][L1 +: 12];
+      assign rgb_win[(r * 6 + 2) * 36 + L0 +: 12] = pick[r][1][L0 +: 12];
+      assign rgb_win[(r * 6 + 3) * 36 + L0 +: 12] = pick[r][1][L1 +: 12];
+      assign rgb_win[(r * 6 + 4) * 36 + L0 +: 12] = last_q ? pick[r][1][L0 +: 12] : pick[r][2][L0 +: 12];
+      assign rgb_win[(r * 6 + 5) * 36 + L0 +: 12] = last_q ? pick[r][0][L1 +: 12] : pick[r][2][L1 +: 12];
     end
   end
+
+  // The centre row is never mirrored, so the centre pair is row 2 as it stands.
+  assign centre_s13 = row_s13[2];
+  assign centre_s15 = row_s15[2];
 
   // WRITE DATA
   // Pair j of the word is at stage s16-j; rows move down one place and the live row enters on top.

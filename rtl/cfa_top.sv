@@ -294,6 +294,8 @@ module cfa_top #(
   logic [359:0] raw_win;
   logic [7:0]   dirstr0_s06;
   logic [7:0]   dirstr1_s06;
+  logic [9:0]   class0_s14;
+  logic [9:0]   class1_s14;
   logic [7:0]   dirstr0_s15;
   logic [7:0]   dirstr1_s15;
   logic [35:0]  interp0_s09;
@@ -313,6 +315,8 @@ module cfa_top #(
     .dirstr0_s06 (dirstr0_s06),
     .dirstr1_s06 (dirstr1_s06),
     .raw_win     (raw_win),
+    .class0_s14  (class0_s14),
+    .class1_s14  (class1_s14),
     .dirstr0_s15 (dirstr0_s15),
     .dirstr1_s15 (dirstr1_s15)
   );
@@ -524,7 +528,9 @@ module cfa_top #(
   assign be_use_s22 = be_valid_s22 && !be_bypass_s22;
 
   // RGB BUFFER AND BACK END
-  logic [1079:0] rgb_win_s15;
+  logic [1079:0] rgb_win;
+  logic [71:0]   rgb_centre_s13;
+  logic [71:0]   rgb_centre_s15;
   logic [107:0]  taps0_s20;
   logic [107:0]  taps1_s20;
   logic [OW-1:0] off_r0_s20;
@@ -545,14 +551,21 @@ module cfa_top #(
     .live_s13    (live_s13),
     .sel_load    (be_sel_load),
     .sel         (be_sel),
-    .rgb_win_s15 (rgb_win_s15)
+    .rgb_win     (rgb_win),
+    .centre_s13  (rgb_centre_s13),
+    .centre_s15  (rgb_centre_s15)
   );
 
   cfa_cac_estimate #(
     .CAC_CANDIDATES (CAC_CANDIDATES)
   ) u_cac_estimate (
     .clk         (clk_cac),
-    .rgb_win_s15 (rgb_win_s15),
+    .clk_pipe    (clk_pipe),
+    .rgb_win     (rgb_win),
+    .centre_s13  (rgb_centre_s13),
+    .centre_s15  (rgb_centre_s15),
+    .class0_s14  (class0_s14),
+    .class1_s14  (class1_s14),
     .dirstr0_s15 (dirstr0_s15),
     .dirstr1_s15 (dirstr1_s15),
     .taps0_s20   (taps0_s20),
@@ -592,7 +605,7 @@ module cfa_top #(
   logic [71:0] skip_cac_s23;
 
   always_ff @(posedge clk_pipe) begin
-    skip_cac_s16 <= rgb_win_s15[(2 * 6 + 2) * 36 +: 72];
+    skip_cac_s16 <= rgb_centre_s15;
     skip_cac_s17 <= skip_cac_s16;
     skip_cac_s18 <= skip_cac_s17;
     skip_cac_s19 <= skip_cac_s18;
