@@ -365,17 +365,23 @@ class and the winning offsets are duplicated so that no copy drives more than 24
      - Contents
    * - s01
      - input port registers, raw SRAM rows of the same pair
-   * - s02, s03
-     - raw row chains and the mirrored 5x5 window, complete once pair p + 1 is in s01
+   * - s02
+     - raw row chains; the 5x5 window of pair p is complete once pair p + 1 is in s01
+   * - s03
+     - the mirrored raw window, taken straight into the gradient's steps and outer sums
+       and the interpolator's pair sums
    * - s04 to s06
      - gradient
    * - s04 to s09
      - interpolator (takes the class at s06)
    * - s10 to s13
      - refinement, or its 4-stage delay line
-   * - s14, s15
-     - RGB row chains and the mirrored 5x5 window, complete once pair p + 1 leaves the
-       refinement
+   * - s14
+     - RGB row chains, the centre's colour differences and the class for the CAC's taps;
+       the RGB window of pair p is complete once pair p + 1 leaves the refinement
+   * - s15
+     - the mirrored RGB window, taken straight into the CAC's taps along the class's step
+       and their colour differences
    * - s16 to s20
      - CAC estimator
    * - s21 to s23
@@ -383,8 +389,10 @@ class and the winning offsets are duplicated so that no copy drives more than 24
    * - s24
      - output port registers
 
-The path from input pin to output pin is therefore 24 register stages, and L = 24. Two of
-them (s02 and s14) only wait for the neighbouring pair that the 5x5 windows need.
+The path from input pin to output pin is therefore 24 register stages, and L = 24. The
+windows are never registered whole: their multiplexers feed the first arithmetic of the
+units behind them, so that s03 and s15 are full logic stages (stage balance report of run
+r04).
 
 Memories
 --------
@@ -558,6 +566,9 @@ domain, so that an assertion at any time reaches all of them at one clock edge. 
 the first ``clk_pix`` edge after ``rst_pix_n`` falls. The logic still runs at edges e and
 e + 1, so pairs due there are output exactly, and every output is 0 from edge e + 2. The
 release takes four edges after ``rst_pix_n`` rises, so the logic runs again from the fifth.
+From power-up, with both resets low, the pixel outputs are known from the third
+``clk_pix`` edge, and the AHB outputs from the second ``clk_fab`` edge, because the flop of
+an ERROR's second cycle is not reset.
 
 Every clock gate's enable includes its domain's reset, since all other resets are
 synchronous and need a clock edge. The output valid, sof and eol registers are on the

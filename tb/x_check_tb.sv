@@ -78,7 +78,9 @@ module x_check_tb;
   );
 
   // WATCH
-  // Each domain is watched from just after its first clock edge in reset. In a
+  // Each domain is watched from the clock edge at which its reset has acted: the
+  // third clk_pix edge, behind the synchronizer's two plain flops, and the second
+  // clk_fab edge, since the flop of an ERROR's second cycle is not reset. In a
   // zero-delay run an output changes only at a clock edge or an input change,
   // so a look shortly after each of those sees every value an output takes.
   bit pix_watched = 1'b0;
@@ -145,13 +147,13 @@ module x_check_tb;
   end
 
   initial begin
-    @(posedge clk_pix);
+    repeat (3) @(posedge clk_pix);
     #(SettleNs / 2);
     pix_watched = 1'b1;
   end
 
   initial begin
-    @(posedge clk_fab);
+    repeat (2) @(posedge clk_fab);
     #(SettleNs / 2);
     fab_watched = 1'b1;
   end
