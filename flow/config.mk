@@ -48,6 +48,10 @@ export FLOORPLAN_GROWTH      := 1.25
 export FLOORPLAN_ASPECT      := 1.5
 export FLOORPLAN_MARGIN      := 2.16
 export FLOORPLAN_SITE        := asap7sc7p5t
+# Outline frozen with the RTL: 572 rows and 4330 sites, a core of 233.82 x
+# 154.44 um in a die of 238.14 x 158.76 um.
+export FLOORPLAN_ROWS        := 572
+export FLOORPLAN_SITES       := 4330
 
 # MACROS
 export MACRO_MASTER          := fakeram7_64x256

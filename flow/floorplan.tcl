@@ -38,6 +38,18 @@ set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {round($aspect * $die_height * 1000) / 1000.0}]
 set sites [expr {int(($die_width - 2 * $margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
+set derived [format "%.3f x %.3f um" $core_width $core_height]
+
+# The outline was frozen with the RTL, so later changes of the synthesized area
+# leave it as it is.
+if {[info exists ::env(FLOORPLAN_ROWS)]} {
+  set rows $::env(FLOORPLAN_ROWS)
+  set sites $::env(FLOORPLAN_SITES)
+  set core_height [expr {$rows * $row_height}]
+  set core_width [expr {$sites * $site_width}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  set die_width [expr {$core_width + 2 * $margin}]
+}
 
 initialize_floorplan -site $::env(FLOORPLAN_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
@@ -48,6 +60,7 @@ set summary [open [stage_dir floorplan]/floorplan.rpt w]
 puts $summary [format "synthesized cell area   %10.1f um2" $cell_area]
 puts $summary [format "SRAM area               %10.1f um2" $macro_area]
 puts $summary [format "core target             %10.1f um2" $core_target]
+puts $summary [format "core from the target    %s" $derived]
 puts $summary [format "core                    %10.3f x %.3f um (%d rows, %d sites)" $core_width $core_height $rows $sites]
 puts $summary [format "die                     %10.3f x %.3f um" $die_width $die_height]
 puts $summary [format "utilization at synthesis %9.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
