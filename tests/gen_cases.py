@@ -848,7 +848,8 @@ def window(col=RGGB, vps=0, lines=8, hps=0, width=512, bypass_cac=0, bypass_refi
                     hps=hps, hsz=width - 1)
 
 
-def next_frame(case, settings, lines, lead=200, program=True, faults=(), patterns=None, tiles=None, note=""):
+def next_frame(case, settings, lines, lead=200, program=True, faults=(), patterns=None, tiles=None, note="",
+               cut=None):
     """Programs the settings lead cycles ahead of the next sof, then sends one stripe."""
     sof = case.now
     if program:
@@ -858,7 +859,7 @@ def next_frame(case, settings, lines, lead=200, program=True, faults=(), pattern
             raise ValueError(f"{case.name}: settings for the sof at {sof} cannot be written {lead} cycles ahead")
         case.program(settings, at)
     raw = case.image(lines, settings, tiles=tiles, patterns=patterns)
-    return case.frame(raw, faults=faults, settings=settings, note=note)
+    return case.frame(raw, faults=faults, settings=settings, note=note, cut=cut)
 
 
 def power_up(case, settings=None):
@@ -1055,6 +1056,35 @@ def run_short_stripe():
         short(window(vps=extra - 1, lines=8, hps=136, width=32), 8 + 2 * extra - 1, FLUSH + 200,
               f"{2 * extra - 1} lines past the window")
     case.idle(FLUSH)
+    short(window(vps=2, lines=8, hps=40, width=64), 7, FLUSH + 200, "odd count, three lines left")
+
+    # ended by the next sof on the grid, short, complete and past the window
+    for vps, lines, note in ((0, 8, "complete"), (1, 10, "one line past"), (0, 10, "two lines past"),
+                             (1, 8, "one line left"), (0, 11, "three lines past")):
+        next_frame(case, window(vps=vps, lines=8, hps=40, width=64), lines, lead=250, note=note)
+        case.check_status(case.fab(case.now + 40))
+    case.idle(FLUSH + 200)
+
+    # Ended by an sof inside a line. Only the complete lines count, so a cut in line Y1 + 1 leaves
+    # a complete window and one in line Y1 does not. Odd pairs end the frame an odd number of
+    # cycles after its sof, which no end at a slot start does.
+    cuts = (
+        (0, 5, 61, "cut in line 5, two lines before the window's last"),
+        (1, 8, 127, "cut in the window's last line"),
+        (2, 3, 1, "cut in line 3, one row of the window"),
+        (0, 8, 33, "cut one line past the window"),
+        (1, 10, 201, "cut two lines past the window"),
+        (0, 10, 255, "cut three lines past the window, at the last pair"),
+        (1, 6, 94, "cut in line 6 at an even pair"),
+        (0, 8, 2, "cut one line past the window at an even pair"),
+    )
+    for vps, line, pair, note in cuts:
+        next_frame(case, window(vps=vps, lines=8, hps=40, width=64), line + 1, lead=250, note=note,
+                   cut=line * LINE + pair)
+        case.check_status(case.fab(case.now + 40))
+    next_frame(case, window(lines=8, hps=40, width=64), 8, lead=250, note="after the cuts")
+    case.idle(FLUSH + 200)
+    case.check_status(case.fab(case.now - FLUSH))
     return case
 
 
@@ -1100,6 +1130,28 @@ def run_line_error():
                note="broken line after the last row's slot")
     next_frame(case, right, 8, program=False, note="off the grid while the row's tail is owed")
     case.check_status(case.fab(sof + 12 * LINE + 100))
+
+    # The back end tags each pair with a 3-bit count of sofs. The frames below must take tags 2 to 5
+    # and then 6 to 1, so that every tag bit is seen both set and clear.
+    sofs = sum(1 for beat in case.inputs if beat[0] and beat[1])
+    if sofs % 8 != 1:
+        raise ValueError(f"{case.name}: {sofs} sofs come before the tagged frames, 1 modulo 8 is needed")
+
+    # Valid low on pair 80 of line 5 while row 1 leaves, so that pairs of the row are due nine and
+    # ten cycles after the broken beat, past K_ABORT.
+    for index in range(4):
+        sof = next_frame(case, settings, 8, lead=300, program=index == 0, faults=(("gap", 5, 80),),
+                         note="valid low while a row leaves, pairs due past K_ABORT")
+        case.check_status(case.fab(sof + 5 * LINE + 120))
+
+    # A broken line two sofs after a frame whose last rows are still leaving, with a one-line frame
+    # between them. Twice, so that bit 1 of the owed frame's tag is set once and clear once.
+    for _ in range(2):
+        next_frame(case, settings, 8, program=False, note="rows owed")
+        next_frame(case, settings, 1, program=False, note="one line")
+        sof = next_frame(case, settings, 4, program=False, faults=(("gap", 1, 80),),
+                         note="broken line while rows of two sofs before leave")
+        case.check_status(case.fab(sof + LINE + 120))
     case.idle(FLUSH + 64)
     case.check_status(case.fab(case.now))
     return case
