@@ -392,7 +392,7 @@ class and the winning offsets are duplicated so that no copy drives more than 24
 The path from input pin to output pin is therefore 24 register stages, and L = 24. The
 windows are never registered whole: their multiplexers feed the first arithmetic of the
 units behind them, so that s03 and s15 are full logic stages (stage balance report of run
-r04).
+r05).
 
 Memories
 --------

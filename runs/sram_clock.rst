@@ -57,7 +57,7 @@ table.
 Third try: a repeated branch judged at FF
 -----------------------------------------
 
-With the mirroring change (run r04, routed with the unchanged tree step) the own
+With the mirroring change (run r05, routed with the unchanged tree step) the own
 check read 83.1 ps at SS and 48.5 ps at FF, 1.5 ps short, against
 ``u_top.u_refine.g_channel[1].out0_s13[1]`` feeding ``u_rgb_mem4``. The mean register
 was 51.3 ps behind that SRAM at FF.
@@ -66,7 +66,7 @@ The third try changed the tree step in three ways: both corners loaded, the lead
 judged at FF against the earliest register that feeds each SRAM (the own check's
 measure) rather than against the mean at SS, and a repeater every 60 um on the branch
 from the tap's driver to the middle of the SRAM leaf buffers. It was run on a scratch
-copy of the r04 placement and not routed. On the tree step's estimated wires it was
+copy of the r05 placement and not routed. On the tree step's estimated wires it was
 worse than the single branch buffer it replaced:
 
 .. list-table::
@@ -77,7 +77,7 @@ worse than the single branch buffer it replaced:
      - Buffers to the SRAM pin
      - ``u_rgb_mem4`` clock at FF (ps)
      - Lead at FF (ps)
-   * - r04 (one branch buffer amid the SRAMs)
+   * - r05 (one branch buffer amid the SRAMs)
      - ``clknet_0_clk_pix``
      - 2
      - 131.4
@@ -104,7 +104,7 @@ port's net, 52.4 against 84.0 ps on ``clknet_0_clk_pix``). The port's net with t
 branch buffer amid the SRAMs is the r04a try of the table above, which routed to 47.0 ps.
 
 Neither change was kept. This is the third well-founded try that misses, so the item
-stays in the pending list with its best figure, 48.5 ps at FF on r04, and its cause:
+stays in the pending list with its best figure, 48.5 ps at FF on r05, and its cause:
 the SRAMs sit at the far north of the core, 100 um apart, while the clock enters at the
 south edge. A fix needs a per-column distribution of the SRAM branch or SRAMs nearer
 the clock pin, both a floorplan change. Hold repair covers the SRAM inputs, and
