@@ -177,7 +177,8 @@ module sechura_cfa_tb;
     $display("test %s: %0d cycles, %0d output pairs in %0d segments, %0d bus transfers, L %0d in the cases",
              test_name, last_cycle, exp_count, seg_count, ahb_count, latency_generated);
     fork
-      // The pixel reset falls before the first clk_pix edge, so every output is judged from cycle 0.
+      // The pixel reset falls before the first clk_pix edge. From power-up it acts at the third
+      // edge, behind the synchronizer's two plain flops, so outputs are judged from cycle 2.
       begin
         #(period_ns / 4.0);
         rst_pix_n = 1'b0;
@@ -440,7 +441,8 @@ module sechura_cfa_tb;
 
   always @(negedge clk_pix) begin
     if (loaded && cycle >= 0 && !finished) begin
-      check_outputs(cycle);
+      if (cycle >= 2)
+        check_outputs(cycle);
       drive_pixels();
       if (cycle == last_cycle || errors >= ErrorLimit)
         finish_run();
@@ -544,7 +546,10 @@ module sechura_cfa_tb;
       end else begin
         ahb_hwdata = noise;
       end
-      check_response(now, !rst_fab_n);
+      // From power-up the AHB outputs are defined from the second clk_fab edge, so the
+      // cycle after the first one is not judged.
+      if (now > 0)
+        check_response(now, !rst_fab_n);
 
       // fabric reset, applied in the cycle it names
       for (int i = 0; i < reset_count; i++) begin
