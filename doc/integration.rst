@@ -118,10 +118,12 @@ Clocks and resets
      - register file, asynchronous to ``clk_pix``
    * - ``rst_pix_n``
      - reset, active low
-     - asserted asynchronously, released by a two-stage synchronizer
+     - asserted asynchronously into a two-stage synchronizer and carried to the logic
+       by two plain flops, so outputs go to 0 at the third ``clk_pix`` edge
    * - ``rst_fab_n``
      - reset, active low
-     - synchronous to ``clk_fab``, timed like the bus
+     - synchronous to ``clk_fab``, timed like the bus; the bus must drive
+       ``ahb_hready`` high at least once during a power-on reset
 
 Port budgets count from the mean arrival of each clock at the block's
 registers: pixel inputs 400 ps, pixel outputs 450 ps, AHB ports and
@@ -129,41 +131,42 @@ registers: pixel inputs 400 ps, pixel outputs 450 ps, AHB ports and
 input and 10 fF on every output.
 
 Each clock has its own tree from its pin. The top must balance its spine to
-the mean insertion delay below, which sign-off measures on the routed block
-midway between early and late latency. The SRAMs are clocked about 70 ps
-ahead of the registers at SS and are not counted in it.
+the mean arrival at the block's port registers below, which sign-off measured
+on the routed block of run r06, midway between early and late latency. The
+SRAMs are clocked about 80 ps ahead of the registers at SS and are not counted
+in it.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean insertion (ps)
-     - Port registers from the mean (ps)
+     - Mean at the port registers (ps)
+     - Worst port register from the mean (ps)
    * - ``clk_pix``
      - SS
-     - 227
-     - 10.8
+     - 230
+     - 3.9
    * - ``clk_pix``
      - TT
-     - 176
-     - 4.5
+     - 178
+     - 3.4
    * - ``clk_pix``
      - FF
-     - 149
-     - 3.3
+     - 150
+     - 3.8
    * - ``clk_fab``
      - SS
-     - 76
-     - 8.0
+     - 94
+     - 3.6
    * - ``clk_fab``
      - TT
-     - 58
-     - 4.9
+     - 71
+     - 1.8
    * - ``clk_fab``
      - FF
-     - 48
-     - 3.2
+     - 59
+     - 2.5
 
 Scan
 ----
@@ -186,3 +189,17 @@ A pixel pair leaves the block 1,024 + L cycles of ``clk_pix`` after it
 entered, for every setting and row. L = 24 is frozen with the RTL, so a pair
 leaves 1,048 cycles after it entered, and the top sizes its segmentation-mask
 delay line to that.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/sechura_cfa/views/`` from the final
+database: timing views at SS and FF (``sechura_cfa_SS.lib``,
+``sechura_cfa_FF.lib``), the abstract LEF, the netlist, the extracted SPEF, the
+GDS and the SDC of both modes. Each timing view is written in a session that
+holds only its own corner, so the FF view carries FF delays. They are written
+from the functional SDC without its driving cells, which would otherwise be
+counted into every arc from the clock ports. The timing models leave out the
+exceptions that use ``-through`` or ``-to`` (the crossings' bounded delays), so
+they are tighter than the block on those paths. The SPEF comes from the
+platform's extraction rules, which have one corner.

@@ -10,7 +10,9 @@ global route of the legalized placement (``make congestion``).
 
 The routed runs (r01 on) have their clock trees: WNS and TNS are at SS and
 hold at FF, on extracted wires after fill where the run got that far and on
-global routes otherwise. Overflow is that of the global route, and DRC counts
+global routes otherwise. Up to r03 the flow's final report did not read its
+extraction back, so those figures are on estimated wires; from r05 on they are
+on the extracted ones. Overflow is that of the global route, and DRC counts
 the router's violations. Area is that of cells, taps and SRAMs.
 
 .. list-table::
@@ -169,6 +171,26 @@ the router's violations. Area is that of cells, taps and SRAMs.
      - 0
      - 0
      - 19,216
+   * - r05
+     - second review: mirroring at the stripe's edges, plain flops after the pixel reset
+       synchronizer, AHB transfers held through the fabric reset (commit 462aaf8)
+     - GDS
+     - 23.2
+     - 0
+     - 10.1
+     - 8
+     - 0
+     - 19,233
+   * - r06
+     - window stages merged into the units behind them, green flag copies, frozen
+       outline (commit c03b39b)
+     - GDS
+     - 30.3
+     - 0
+     - 12.0
+     - 8
+     - 0
+     - 18,697
 
 Records
 -------
@@ -182,4 +204,6 @@ Records
 - `First whole sign-off run <signoff_first.rst>`_ (r02, r03)
 - `Scan shift and reset checks <scan_shift.rst>`_
 - `Own checks of the layout <own_checks.rst>`_ (r02 and its placement)
-- `SRAM clock lead at FF <sram_clock.rst>`_ (r04a and r04b, tries not kept)
+- `SRAM clock lead at FF <sram_clock.rst>`_ (r04a and r04b, and a third try on r05, not kept)
+- `Pixel reset tree <reset_tree.rst>`_
+- `Routed runs of the second review <review_runs.rst>`_ (r05, r06)

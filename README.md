@@ -6,54 +6,65 @@ returns corrected 36-bit RGB two per cycle, four line slots and 24 cycles later.
 one flat block on ASAP7 at 1.0 GHz with seven fakeram7_64x256 SRAMs, and the ISP holds
 three copies of it. The specification is `doc/specification.rst`.
 
-![Routed layout of run r03](runs/layout.png)
+![Routed layout of run r06](runs/layout.png)
 
-**Status: not signed off.** The routed layout of run r03 gives SIGNOFF PASS from the
-sign-off command, in both modes at SS, TT and FF. Two of the project's own checks still
-miss, so the block is not signed off: the raw and RGB window stages are under the stage
-balance floor, and the SRAM clock lead at FF is short of the SRAM hold (which hold repair
-covers). Both stand in `signoff/pending` with their figures. The RTL is frozen with
-L = 24 (specification, section Frozen figures).
+**Status: not signed off.** The routed layout of run r06 (commit c03b39b) gives
+SIGNOFF_STATUS_LINE One of the project's own checks still misses, so
+the block is not signed off: the SRAM clock lead at FF is short of the SRAM hold (hold
+repair covers it, and sign-off hold passes). It stands in `signoff/pending` with its
+figure, after three tries. The RTL is frozen with L = 24 (specification, section Frozen
+figures); the changes since freeze came from the second plan review and the stage
+balance report, and kept every frozen figure.
 
 ## Targets
 
-The layout figures come from run r03, made at commit 28d6633; later commits change
-documents, the picture, the make targets of the own checks and the open-items list
-only. Timing is sign-off's, on the extracted routed layout with 5% OCV and the locked
-uncertainty. The own checks ran on the same database (`make checks`).
+The layout figures come from run r06, made at commit c03b39b; later commits change the
+testbench's judgement of the power-up cycles, tests, documents and records only.
+Timing is sign-off's, on the extracted routed layout with 5% OCV and the locked
+uncertainty. The own checks ran on the same database (`make signoff`).
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +40.4 ps | sign-off, r03 |
-| Fabric clock | 500 MHz | setup slack +615 ps | sign-off, r03 |
-| Hold | no violation at SS and FF | +18.1 ps at SS, +9.2 ps at FF, both modes | sign-off, r03 |
+| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +37.2 ps | sign-off, r06 |
+| Fabric clock | 500 MHz | setup slack +496 ps | sign-off, r06 |
+| Hold | no violation at SS and FF | +32.9 ps at SS, +11.0 ps at FF, both modes | sign-off, r06 |
 | Throughput | 2 pixels per cycle | `throughput_ppc` = 2.0 | bench, workload run |
 | Latency | four lines plus at most 29 cycles, the same everywhere | L = 24 in all 12 runs, frozen | bench |
-| Size | about 48,000 placed cells | 52,923 placed cells after the tree and repair (45,784 synthesized), `CAC_CANDIDATES` = 17 | sign-off, r03 |
-| Stage balance | every logic stage at least 600 ps | 20 of 22 stages; s03 512 ps and s15 559 ps miss | own check, r03 (open) |
-| Register fanout | at most 24 sinks | 16 at most | own check, r03 |
-| Vt mix | SLVT at most 28% of cells | 8.3% | own check, r03 |
-| Utilization | 54% | 53.2% | own check, r03 |
-| Clock insertion and port skew | under 300 ps, under 30 ps at SS | 231 ps, 12.8 ps | own check, r03 |
-| SRAM clock lead | covers the 50 ps SRAM hold at FF | 65.9 ps at SS, 39.9 ps at FF | own check, r03 (open) |
-| Static IR drop | at most 2.5% per rail | 1.24% on VDD, 1.14% on VSS | sign-off, r03 |
-| DRC, LVS, routing | clean | clean | sign-off, r03 |
-| Scan | 16 chains, 15 pixel chains within 5% | 15 chains of 679 and 680 flops, one of 166; every chain shifts | scan shift simulation, r03 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `make signoff`, r03 |
+| Size | about 48,000 placed cells | 49,319 standard cells after the tree and repair (44,071 synthesized), `CAC_CANDIDATES` = 17 | own check and sign-off, r06 |
+| Stage balance | every logic stage at least 600 ps | all 22 stages, the least s21 at 660.9 ps | own check, r06 |
+| Register fanout | at most 24 sinks | 22 at most | own check, r06 |
+| Vt mix | SLVT at most 28% of cells | 9.2% | own check, r06 |
+| Utilization | 54% | 51.8% on the frozen outline | own check, r06 |
+| Clock insertion and port skew | under 300 ps, under 30 ps at SS | 232.8 ps, 5.0 ps | own check, r06 |
+| SRAM clock lead | covers the 50 ps SRAM hold at FF | 79.3 ps at SS, 44.2 ps at FF | own check, r06 (open) |
+| Static IR drop | at most 2.5% per rail | 1.13% on VDD, 0.87% on VSS | sign-off, r06 |
+| DRC, LVS, routing | clean | clean | sign-off, r06 |
+| Scan | 16 chains, 15 pixel chains within 5% | 15 chains of 635 and 636 flops, one of 167; every chain shifts | scan shift simulation, r06 |
+| Pixel reset tree | synchronizer behind two plain flops | passes | own check, r06 |
+| Power | (no limit) | 65.6 mW, workload at TT | sign-off, r06 |
+| Sign-off | SIGNOFF PASS | SIGNOFF_TABLE_CELL | `make signoff`, r06 |
 
 ## Known weaknesses
 
-- Four mutants of the sign-off mutant draw survive the bench (the bars pass with 27 of 30
-  and 19 of 20): a back-end frame tag bit stuck at 1 and a tag constant bit, which only
-  let a pair through inside the K_ABORT window that the specification allows; `rx_done`
-  inverted in the frame sequencer, which no scenario of the specification has shown; and
-  the CAC clock-gate enable stuck at 1, which changes only power.
+- One mutant of the sign-off mutant draw survives the bench (30 of 30 and 19 of 20 are
+  caught): the CAC clock-gate enable stuck at 1, which changes only power.
+- The CAC cost is anchored at the shifted centre, so a sub-pixel shift along the straight
+  part of a ramp, which is a constant colour difference there, is not seen; the
+  estimator finds a shift where the edge profile bends (model test
+  `test_shifted_red_is_found_across_the_edge`).
+- The clamp of red and blue to the local green range at transitions follows the
+  requirement as written. On an edge whose colour difference is larger than the green
+  step, it pulls the colour towards green: with G = 550, 1000, 1000 and R = G + 300 at a
+  transition, R = 1300 becomes 1000 (model, `cac`).
 - The kit has no layout for the SRAM, so DRC and LVS take it as a black box at its LEF
   pins, and its power is the 1.5 mW per SRAM of the configuration.
 - The sign-off DRC deck's stock markers, which stock ASAP7 blocks also raise, are not
   judged.
-- Hold at FF has 9.2 ps of slack, little for a top whose flat timing reads hold a few
+- Hold at FF has 11.0 ps of slack, little for a top whose flat timing reads hold a few
   picoseconds worse.
+- From power-up the pixel outputs are defined from the third `clk_pix` edge in reset and
+  the AHB outputs from the second `clk_fab` edge, because the reset reaches the pixel
+  logic through two plain flops and the flop of an ERROR's second cycle is not reset.
 
 ## Using it
 
@@ -61,7 +72,8 @@ uncertainty. The own checks ran on the same database (`make checks`).
 tests, then the sign-off command's lock, design, bench, coverage and mutant checks, then
 CI's flow part: synthesis, floorplan, macros, pins, power grid, scan swap, global
 placement, scan stitching and legalization, with the equivalence proof of the placed
-netlist, the early sign-off run on the placed DEF and the floorplan and scan check, and
+netlist, the early sign-off run on the placed DEF, the floorplan and scan check and the
+reset tree check, and
 last the scan shift simulation and the four-state check after reset.
 
 | Target | Does |
@@ -70,9 +82,11 @@ last the scan shift simulation and the four-state check after reset.
 | `make synth` | synthesis into `build/sechura_cfa/synth/` |
 | `make place` | the layout flow through legalization, with its picture |
 | `make route` | clock trees, repair at SS and FF, routing, fill and the GDS, with a picture |
+| `make views` | the hand-off views: timing views at SS and FF, abstract LEF, netlist, SPEF, GDS and SDC |
 | `make signoff` | the whole flow to GDS, every sign-off check (about 26 minutes), then the own checks |
 | `make checks` | stage balance, fan-out, Vt mix, clocks, utilization and the frozen latency |
 | `make scan-shift`, `make x-check` | the scan shift simulation and the four-state check after reset |
+| `make check-reset-tree` | the pixel reset synchronizer and the first plain flop drive only flop data pins |
 | `make ci-flow` | CI's flow part |
 | `make cell-counts` | one synthesis for each allowed `CAC_CANDIDATES` |
 
