@@ -144,6 +144,15 @@ the router's violations. Area is that of cells, taps and SRAMs.
      - 0
      - not routed
      - 18,736
+   * - p14
+     - placement of r06 (commit c03b39b): window stages merged, frozen outline
+     - legalized
+     - 54.8
+     - 0
+     - -5.3
+     - not run
+     - not routed
+     - 18,381
    * - r01
      - clock trees, repair at SS and FF, routing
      - detailed route

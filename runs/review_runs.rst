@@ -42,7 +42,9 @@ r06: the layout of the fixes
 ----------------------------
 
 Run r06 is commit c03b39b taken from synthesis to GDS, then the whole sign-off run
-and the own checks (``make signoff``). Its figures:
+and the own checks (``make signoff``). At legalization (p14) clk_pix had +54.8 ps on
+ideal clocks and every stage passed the floor, the least s21 at 652.6 ps
+(``make check-stages`` on the placed database). Its routed figures:
 
 .. list-table::
    :header-rows: 1
