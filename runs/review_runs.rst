@@ -124,3 +124,18 @@ The rest of ``make signoff`` on r06 passed: every stage from s02 to s23, fanout,
 insertion, port skew, utilization and the frozen latency, the scan shift through all
 16 chains (15 of 635 or 636 flops, one of 167), the reset tree check and the
 four-state check. The SRAM lead at FF missed, as above.
+
+The whole sign-off run was repeated at commit d704d23 on the same database, with the
+testbench judging from those edges (``make signoff SIGNOFF_OPTIONS=--record``, which
+renewed ``runs/signoff.csv``):
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 1378 s
+    PASS  drc          3 of 3 items passed, 1742 s
+    PASS  mutants      2 of 2 items passed, 1754 s
+    SIGNOFF PASS sechura_cfa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutant draw caught 30 of 30 and 19 of 20 (control). Its own checks gave the same
+figures as above; only the SRAM lead at FF failed (44.2 ps).
+

@@ -1,17 +1,17 @@
 name,figure,value
 sechura_cfa,bench_latency_extra_cycles,24
 sechura_cfa,bench_throughput_ppc,2
-sechura_cfa,cell_area_um2,8209.12
+sechura_cfa,cell_area_um2,7690.16
 sechura_cfa,core_area_um2,36111.2
 sechura_cfa,die_area_um2,37807.1
-sechura_cfa,excepted_endpoints,1418
+sechura_cfa,excepted_endpoints,1366
 sechura_cfa,exceptions,20
-sechura_cfa,hold_slack_ns,0.009161
+sechura_cfa,hold_slack_ns,0.010993
 sechura_cfa,latency_spread_cycles,0
 sechura_cfa,max_delays_ns,1
 sechura_cfa,period_ns,1
-sechura_cfa,power_mw,67.9943
-sechura_cfa,setup_slack_ns,0.040406
-sechura_cfa,synth_cells,45777
-sechura_cfa,timed_endpoints,45082
-sechura_cfa,wire_length_um,360315
+sechura_cfa,power_mw,65.5781
+sechura_cfa,setup_slack_ns,0.037228
+sechura_cfa,synth_cells,44071
+sechura_cfa,timed_endpoints,42465
+sechura_cfa,wire_length_um,338034

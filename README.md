@@ -9,7 +9,8 @@ three copies of it. The specification is `doc/specification.rst`.
 ![Routed layout of run r06](runs/layout.png)
 
 **Status: not signed off.** The routed layout of run r06 (commit c03b39b) gives
-SIGNOFF_STATUS_LINE One of the project's own checks still misses, so
+SIGNOFF PASS from the sign-off command (run at commit d704d23), in both modes at
+SS, TT and FF. One of the project's own checks still misses, so
 the block is not signed off: the SRAM clock lead at FF is short of the SRAM hold (hold
 repair covers it, and sign-off hold passes). It stands in `signoff/pending` with its
 figure, after three tries. The RTL is frozen with L = 24 (specification, section Frozen
@@ -42,7 +43,7 @@ uncertainty. The own checks ran on the same database (`make signoff`).
 | Scan | 16 chains, 15 pixel chains within 5% | 15 chains of 635 and 636 flops, one of 167; every chain shifts | scan shift simulation, r06 |
 | Pixel reset tree | synchronizer behind two plain flops | passes | own check, r06 |
 | Power | (no limit) | 65.6 mW, workload at TT | sign-off, r06 |
-| Sign-off | SIGNOFF PASS | SIGNOFF_TABLE_CELL | `make signoff`, r06 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make signoff` at commit d704d23, r06 |
 
 ## Known weaknesses
 
@@ -73,8 +74,8 @@ tests, then the sign-off command's lock, design, bench, coverage and mutant chec
 CI's flow part: synthesis, floorplan, macros, pins, power grid, scan swap, global
 placement, scan stitching and legalization, with the equivalence proof of the placed
 netlist, the early sign-off run on the placed DEF, the floorplan and scan check and the
-reset tree check, and
-last the scan shift simulation and the four-state check after reset.
+reset tree check, and last the scan shift simulation and the four-state check after
+reset.
 
 | Target | Does |
 | --- | --- |
