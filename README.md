@@ -15,7 +15,7 @@ the block is not signed off: the SRAM clock lead at FF is short of the SRAM hold
 repair covers it, and sign-off hold passes). It stands in `signoff/pending` with its
 figure, after three tries. The RTL is frozen with L = 24 (specification, section Frozen
 figures); the changes since freeze came from the second plan review and the stage
-balance report, and kept every frozen figure.
+balance report, and kept the frozen latency, candidate count and outline.
 
 ## Targets
 
