@@ -13,7 +13,9 @@ SIGNOFF PASS from the sign-off command (run at commit d704d23), in both modes at
 SS, TT and FF. One of the project's own checks still misses, so
 the block is not signed off: the SRAM clock lead at FF is short of the SRAM hold (hold
 repair covers it, and sign-off hold passes). It stands in `signoff/pending` with its
-figure, after three tries. The RTL is frozen with L = 24 (specification, section Frozen
+figure, after three tries. The list also holds `planned_cells_locked`: the locked
+limits plan 96,000 cells, twice the requirements' 48,000, and are kept as they are. The
+RTL is frozen with L = 24 (specification, section Frozen
 figures); the changes since freeze came from the second plan review and the stage
 balance report, and kept the frozen latency, candidate count and outline.
 
@@ -84,7 +86,7 @@ reset.
 | `make place` | the layout flow through legalization, with its picture |
 | `make route` | clock trees, repair at SS and FF, routing, fill and the GDS, with a picture |
 | `make views` | the hand-off views: timing views at SS and FF, abstract LEF, netlist, SPEF, GDS and SDC |
-| `make signoff` | the whole flow to GDS, every sign-off check (about 26 minutes), then the own checks |
+| `make signoff` | the whole flow to GDS, every sign-off check (about 30 minutes), then the own checks |
 | `make checks` | stage balance, fan-out, Vt mix, clocks, utilization and the frozen latency |
 | `make scan-shift`, `make x-check` | the scan shift simulation and the four-state check after reset |
 | `make check-reset-tree` | the pixel reset synchronizer and the first plain flop drive only flop data pins |
