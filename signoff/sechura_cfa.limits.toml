@@ -58,3 +58,14 @@ max = 29
 figure = "latency_spread_cycles"
 value = "bench_max_latency_extra_cycles - bench_min_latency_extra_cycles"
 max = 0
+
+[[goal]]
+figure = "latency_frozen_cycles"
+value = "bench_max_latency_extra_cycles"
+min = 24
+max = 24
+
+[[goal]]
+figure = "die_area_um2"
+min = 35500
+max = 36500
