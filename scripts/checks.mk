@@ -1,8 +1,11 @@
-.PHONY: checks check-stages check-fanout check-vt check-clocks check-utilization check-latency
+.PHONY: checks check-stages check-fanout check-vt check-clocks check-utilization check-latency \
+        check-sram-hold check-sram-hold-cells
 
 # The layout checks read the legalized placement unless told otherwise, such
 # as CHECK_DB=build/sechura_cfa/final/final.odb after routing.
 CHECK_DB       ?= $(BUILD_DIR)/dpl/dpl.odb
+# SRAM input hold is judged after the clock tree and before hold repair.
+SRAM_HOLD_DB   ?= $(BUILD_DIR)/cts/cts.odb
 OWN_CHECKS     := build/checks/own
 LATENCY_REPORT ?= build/signoff/$(DESIGN_NAME)/report.json
 LATENCY_SPEC   ?= doc/specification.rst
@@ -21,24 +24,23 @@ export SLVT_LIMIT_PCT := 28
 export CLOCK_INSERTION_LIMIT_PS := 300
 export PORT_SKEW_LIMIT_PS       := 30
 
-# Utilization is held to the planned FLOORPLAN_UTILIZATION. The outline is
-# frozen at RTL freeze, so the cells may outgrow the plan by one point at
-# most, while five points below leaves room for a netlist that shrinks after
-# the freeze.
+# Utilization is held to one point either side of the planned
+# FLOORPLAN_UTILIZATION.
 export UTILIZATION_ABOVE_PCT := 1
-export UTILIZATION_BELOW_PCT := 5
+export UTILIZATION_BELOW_PCT := 1
 
 LATENCY_LIMIT := 29
 
-# One check, with its log beside its report. It shows the report and fails
-# when the check failed, stopped, or gave no verdict.
+# One check, with its log beside its report, on CHECK_DB or the database given
+# second. It shows the report and fails when the check failed, stopped, or
+# gave no verdict.
 run_check = mkdir -p $(OWN_CHECKS); rm -f $(OWN_CHECKS)/$(1).rpt; status=0; \
-  CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(OWN_CHECKS)/$(1).rpt $(PNR) scripts/$(1).tcl \
+  CHECK_DB=$(or $(2),$(CHECK_DB)) CHECK_REPORT=$(OWN_CHECKS)/$(1).rpt $(PNR) scripts/$(1).tcl \
     > $(OWN_CHECKS)/$(1).log 2>&1 || status=$$?; \
   touch $(OWN_CHECKS)/$(1).rpt; cat $(OWN_CHECKS)/$(1).rpt; \
   if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(OWN_CHECKS)/$(1).rpt; then \
     grep -h '^Error' $(OWN_CHECKS)/$(1).log || true; \
-    echo "$(1): stopped on $(CHECK_DB), log in $(OWN_CHECKS)/$(1).log"; \
+    echo "$(1): stopped on $(or $(2),$(CHECK_DB)), log in $(OWN_CHECKS)/$(1).log"; \
   fi; \
   [ $$status -eq 0 ] || exit 1; \
   grep -q '^PASS' $(OWN_CHECKS)/$(1).rpt || { echo "$(1): no verdict in the report"; exit 1; }
@@ -61,6 +63,12 @@ check-clocks:
 check-utilization:
 	@$(call run_check,utilization)
 
+check-sram-hold:
+	@$(call run_check,sram_hold,$(SRAM_HOLD_DB))
+
+check-sram-hold-cells:
+	@$(call run_check,sram_hold_cells)
+
 check-latency:
 	@$(LATENCY_CHECK)
 
@@ -72,5 +80,7 @@ checks:
 	@( $(call run_check,vt_mix) ) || echo check-vt >> $(OWN_CHECKS)/failed
 	@( $(call run_check,clock_report) ) || echo check-clocks >> $(OWN_CHECKS)/failed
 	@( $(call run_check,utilization) ) || echo check-utilization >> $(OWN_CHECKS)/failed
+	@( $(call run_check,sram_hold,$(SRAM_HOLD_DB)) ) || echo check-sram-hold >> $(OWN_CHECKS)/failed
+	@( $(call run_check,sram_hold_cells) ) || echo check-sram-hold-cells >> $(OWN_CHECKS)/failed
 	@( $(LATENCY_CHECK) ) || echo check-latency >> $(OWN_CHECKS)/failed
 	@if [ -s $(OWN_CHECKS)/failed ]; then echo "checks failed: $$(tr '\n' ' ' < $(OWN_CHECKS)/failed)"; exit 1; fi

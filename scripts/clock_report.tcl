@@ -60,9 +60,8 @@ verdict [expr {$latest - $earliest < $::env(PORT_SKEW_LIMIT_PS)}] [format \
 
 # SRAM LEAD
 # For each SRAM, the latency of the earliest register that feeds any of its
-# inputs less the latency at its clock pin. A lead that covers the SRAM's hold
-# holds whatever the data path, so the hold is taken from the timer's check
-# at the SRAM and not from the path.
+# inputs less the latency at its clock pin, beside the SRAM's hold. It is
+# reported for the record; the SRAM input hold checks judge the inputs.
 set srams {}
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -116,7 +115,7 @@ foreach scene {slow fast} {
   }
   lassign $worst lead hold sram register mean_lead
   set corner [dict get {slow SS fast FF} $scene]
-  verdict [expr {$lead >= $hold}] [format \
+  say [format \
     "SRAM lead at %s: %.1f ps, %s ahead of %s, hold %.1f ps (%.1f ps ahead of the mean register)" \
     $corner $lead $sram $register $hold $mean_lead]
 }
