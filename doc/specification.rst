@@ -587,8 +587,7 @@ Frozen figures
 
 The RTL is frozen with these figures. Later RTL changes need a reason from a report, a
 review finding or a failing test, and must keep the latency, the candidate count and
-the outline. The utilization is measured, and it moves with the cell count inside the
-frozen outline.
+the outline. The utilization is measured, and it must stay within one point of 54%.
 
 .. list-table::
    :header-rows: 1
@@ -600,11 +599,26 @@ frozen outline.
    * - ``CAC_CANDIDATES``
      - 17
    * - Core
-     - 233.82 x 154.44 um
+     - 228.96 x 151.20 um (560 rows, 4,240 sites)
    * - Die
-     - 238.14 x 158.76 um
+     - 233.28 x 155.52 um, 36,280 um2
    * - Utilization of the routed layout
-     - 53.2% at freeze (run r03), 51.8% after the second review's changes (run r06),
-       counting cells, taps and SRAMs over the core
+     - 54%, counting cells, taps and SRAMs over the core
+
+The first outline grew the synthesized cell area by 1.25 for scan, buffers, the clock
+tree and repair. That gave 53.2% at freeze (run r03) and 51.8% once the second review's
+changes had shrunk the logic (run r06), so the outline was derived again from what a
+routed layout holds:
+
+- run r06 held 7,804 um2 of cells and taps and 10,893 um2 of SRAMs, 18,697 um2 in all,
+  from 6,467 um2 of synthesized cells, a growth of 1.207;
+- at 54% that needs a core of 34,624 um2;
+- the die keeps 2.16 um round the core and is 3:2, so the core height h solves
+  1.5 h^2 + 2.16 h = 34,624, which gives h = 151.2 um, or 560 rows of 0.27 um;
+- the die is then 155.52 um high and 233.28 um wide, which leaves 4,240 sites of
+  0.054 um for the core.
+
+The floorplan step computes the same outline from the synthesized area and the
+measured growth, and the frozen row and site counts in the flow settings hold it.
 
 The testbench measures L on every run that passes pixels and fails on any other value.

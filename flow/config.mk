@@ -42,16 +42,18 @@ export SYNTH_THREADS   := 4
 export SYNTH_LATE_DERATE := 1.10
 
 # FLOORPLAN
-# Core = (growth x synthesized cell area + SRAM area) / utilization, 3:2 die.
+# Core = (growth x synthesized cell area + SRAM area) / utilization, in a 3:2
+# die. The growth is the one measured on run r06, where synthesis gave
+# 6,467 um2 of cells and the routed layout held 7,804 um2 of cells and taps.
 export FLOORPLAN_UTILIZATION := 0.54
-export FLOORPLAN_GROWTH      := 1.25
+export FLOORPLAN_GROWTH      := 1.207
 export FLOORPLAN_ASPECT      := 1.5
 export FLOORPLAN_MARGIN      := 2.16
 export FLOORPLAN_SITE        := asap7sc7p5t
-# Outline frozen with the RTL: 572 rows and 4330 sites, a core of 233.82 x
-# 154.44 um in a die of 238.14 x 158.76 um.
-export FLOORPLAN_ROWS        := 572
-export FLOORPLAN_SITES       := 4330
+# Outline frozen from that derivation: 560 rows and 4240 sites, a core of
+# 228.96 x 151.20 um in a die of 233.28 x 155.52 um.
+export FLOORPLAN_ROWS        := 560
+export FLOORPLAN_SITES       := 4240
 
 # MACROS
 export MACRO_MASTER          := fakeram7_64x256

@@ -31,12 +31,16 @@ set site_width [microns [$site getWidth]]
 set margin $::env(FLOORPLAN_MARGIN)
 set aspect $::env(FLOORPLAN_ASPECT)
 
+# The die, with the margin round the core, has the aspect ratio, so the core
+# height h solves aspect h^2 + 2 margin (aspect - 1) h = core target.
 set core_target [expr {($::env(FLOORPLAN_GROWTH) * $cell_area + $macro_area) / $::env(FLOORPLAN_UTILIZATION)}]
-set rows [expr {2 * round(sqrt($core_target / $aspect) / $row_height / 2.0)}]
+set linear [expr {2 * $margin * ($aspect - 1)}]
+set height [expr {(sqrt($linear * $linear + 4 * $aspect * $core_target) - $linear) / (2 * $aspect)}]
+set rows [expr {2 * round($height / $row_height / 2.0)}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {round($aspect * $die_height * 1000) / 1000.0}]
-set sites [expr {int(($die_width - 2 * $margin) / $site_width)}]
+set die_width [expr {$aspect * $die_height}]
+set sites [expr {round(($die_width - 2 * $margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set derived [format "%.3f x %.3f um" $core_width $core_height]
 
