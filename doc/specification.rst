@@ -38,6 +38,19 @@ Modes are ``func`` and ``shift`` (scan shift, both clocks at 10 ns). In ``shift`
 synchronizer so that ``rst_pix_n`` drives the reset directly during test. ``scan_en``
 drives the test enable of every clock gate.
 
+The SRAM clock pins hang on a branch of the ``clk_pix`` tree that is clocked ahead of
+the registers. The SRAM needs 50 ps of hold at its inputs at every corner, and the
+branch is there so that the registers that launch into it meet that hold without hold
+padding. The lead of the branch is therefore judged together with the launching flop's
+clock-to-output delay and the wire to the pin, not alone against the 50 ps:
+
+- after the clock tree and before hold repair, at FF with the 5% OCV derates and the
+  8 ps hold uncertainty, the hold slack at every SRAM input pin that has a driver is at
+  least 0;
+- on the routed layout, no hold repair cell sits on a net into an SRAM input.
+
+The unused write data bits of the fifth RGB SRAM are tied to 0 and have no path.
+
 Ports
 -----
 
