@@ -61,6 +61,8 @@ export MACRO_CHANNEL_MIN     := 20
 export MACRO_TIER_GAP        := 1.08
 export MACRO_HALO            := 2
 export MACRO_ROW_MIN_WIDTH   := 14
+# Band beside each SRAM pin edge, past the halo, kept free at placement, in um
+export MACRO_PIN_BAND        := 6
 
 # PINS
 export PIN_LAYER             := M5

@@ -87,6 +87,24 @@ foreach {name column tier orientation} $placement {
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) \
   -row_min_width $::env(MACRO_ROW_MIN_WIDTH)
 
+# PIN EDGES
+# Each SRAM has its 264 pins on one edge, on M4. Cells packed against that
+# edge take the M2 and M3 tracks that the pin wires need to turn along it, and
+# global routing ran over its adjusted capacity there. A soft blockage beside
+# every pin edge, past the halo, keeps global placement out of that band; taps
+# stay, and repair may still put buffers there.
+foreach {name column tier orientation} $placement {
+  set box [[[block] findInst $name] getBBox]
+  if {$orientation eq "MY"} {
+    set x0 [expr {[microns [$box xMax]] + $::env(MACRO_HALO)}]
+    set x1 [expr {$x0 + $::env(MACRO_PIN_BAND)}]
+  } else {
+    set x1 [expr {[microns [$box xMin]] - $::env(MACRO_HALO)}]
+    set x0 [expr {$x1 - $::env(MACRO_PIN_BAND)}]
+  }
+  create_blockage -region [list $x0 [microns [$box yMin]] $x1 [microns [$box yMax]]] -soft
+}
+
 # LEGALITY
 # Every SRAM lies inside the core, apart from the others, in R0 or MY (its
 # pins are on M4, so a turned macro would put them on the wrong layer).
