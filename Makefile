@@ -49,7 +49,7 @@ synth: $(B)/synth/synth.done
 # LAYOUT STEPS
 # Each step reads the database of the step before it and saves its own, with a
 # DEF, in build/sechura_cfa/<step>/.
-STAGES := floorplan macros pins pdn scan gpl stitch dpl cts repair grt drt final
+STAGES := floorplan macros pins pdn scan gpl stitch dpl cts repair grt drt eco final
 
 previous_floorplan := synth
 previous_macros    := floorplan
@@ -63,7 +63,8 @@ previous_cts       := dpl
 previous_repair    := cts
 previous_grt       := repair
 previous_drt       := grt
-previous_final     := drt
+previous_eco       := drt
+previous_final     := eco
 
 settings_floorplan := FLOORPLAN_%
 settings_macros    := MACRO_%
@@ -77,6 +78,7 @@ settings_cts       := CTS_% PNR_CTS_OPTIONS DPL_% MACRO_MASTER MACRO_CLOCK_PIN R
 settings_repair    := REPAIR_% CTS_WIRE_LAYER DPL_% MACRO_CLOCK_PIN FAST_LIBS ROUTING_LAYERS CLOCK_ROUTING_LAYERS
 settings_grt       := GRT_% ROUTING_% CTS_WIRE_LAYER DPL_% MACRO_CLOCK_PIN FAST_LIBS CLOCK_ROUTING_LAYERS
 settings_drt       := DRT_% CTS_WIRE_LAYER FAST_LIBS ROUTING_LAYERS CLOCK_ROUTING_LAYERS
+settings_eco       := ECO_% DRT_% DPL_% CTS_WIRE_LAYER FAST_LIBS RCX_RULES ROUTING_LAYERS CLOCK_ROUTING_LAYERS
 settings_final     := FILL_CELLS RCX_RULES CTS_WIRE_LAYER MACRO_CLOCK_PIN FAST_LIBS ROUTING_LAYERS CLOCK_ROUTING_LAYERS
 
 input_synth        := $(B)/synth/synth.digest

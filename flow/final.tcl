@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-load_clocked_stage drt
+load_clocked_stage eco
 
 # FILL
 filler_placement $::env(FILL_CELLS)
