@@ -21,7 +21,7 @@ foreach inst [[block] getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(PNR_ECO_HOLD_OPTIONS)
 
 # Only new and resized cells move in legalization, so that the routes of the
 # rest stay where they are.
