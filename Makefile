@@ -8,7 +8,7 @@ TOP         := $(shell python3 -c 'import json; print(json.load(open("design.jso
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 B           := $(BUILD_DIR)
 
-.PHONY: test synth place route gds views signoff ci-flow equiv early check-floorplan picture congestion power-sources cell-counts clean-flow FORCE
+.PHONY: test synth place route gds views signoff ci-flow equiv early check-floorplan picture floorplan-picture congestion power-sources cell-counts clean-flow FORCE
 
 # CONTENT KEYS
 # Each step has a key file that holds the digests of its inputs and the values
@@ -122,6 +122,18 @@ $(B)/final/final.png: $(B)/final/final.done flow/picture.tcl
 	PICTURE_DEF=$(B)/final/final.def PICTURE_OUT=$@ PICTURE_WIDTH=600 PICTURE_LAYERS="M4 M5 M6 M7" \
 	  $(VIEWER) flow/picture.tcl > $(B)/final/picture.log 2>&1
 
+# FLOORPLAN PICTURE
+# The SRAMs and their pin edges, the cells coloured by unit, the pins and the
+# upper levels of the clock trees with the SRAM branch, drawn by KLayout's
+# Python module from the routed DEF. The log gives the cells of each unit.
+PYTHON_EXE ?= python3
+
+$(B)/final/floorplan.png: $(B)/final/final.done scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(B)/final/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --out $@ --width 800 > $(B)/final/floorplan.log 2>&1 || { tail -20 $(B)/final/floorplan.log; exit 1; }
+
+floorplan-picture: $(B)/final/floorplan.png
+
 # GDS
 # KLayout streams the final DEF and puts in the kit's cell layouts. Its
 # technology file is made at run time, since the platform's finds its LEFs
@@ -142,7 +154,7 @@ $(B)/final/final.gds: $(B)/final/final.done
 	mv $(B)/final/merging.gds $@
 
 gds: $(B)/final/final.gds
-route: gds $(B)/final/final.png
+route: gds $(B)/final/final.png $(B)/final/floorplan.png
 
 # HAND-OFF VIEWS
 # Timing views at SS and FF, each written in a session of its own, with the
