@@ -6,7 +6,16 @@ returns corrected 36-bit RGB two per cycle, four line slots and 24 cycles later.
 one flat block on ASAP7 at 1.0 GHz with seven fakeram7_64x256 SRAMs, and the ISP holds
 three copies of it. The specification is `doc/specification.rst`.
 
-![Routed layout of run r06](runs/layout.png)
+![Floorplan of run r06](runs/floorplan.png)
+
+*Floorplan of run r06, drawn from its routed DEF by `make floorplan-picture`.* Each
+standard cell has the colour of the unit that its instance name gives. A cell that
+synthesis left without a hierarchical name takes the unit of most of the cells it
+drives. Grey cells are clock tree buffers, timing repair and port buffers, and fill
+and taps are left out. The lighter strip on each SRAM is its pin edge. The clock lines
+are the routed nets up to four buffer or clock-gate stages from each clock port, with
+the SRAM branch in yellow. The whole routed layout, with the wiring on M4 to M7, is in
+[runs/layout.png](runs/layout.png).
 
 **Status: not signed off.** The routed layout of run r06 (commit c03b39b) gives
 SIGNOFF PASS from the sign-off command (run at commit d704d23), in both modes at
@@ -84,7 +93,8 @@ reset.
 | `make test` | everything CI runs |
 | `make synth` | synthesis into `build/sechura_cfa/synth/` |
 | `make place` | the layout flow through legalization, with its picture |
-| `make route` | clock trees, repair at SS and FF, routing, fill and the GDS, with a picture |
+| `make route` | clock trees, repair at SS and FF, routing, fill and the GDS, with the routed and floorplan pictures |
+| `make floorplan-picture` | the floorplan picture of the routed layout into `build/sechura_cfa/final/floorplan.png` |
 | `make views` | the hand-off views: timing views at SS and FF, abstract LEF, netlist, SPEF, GDS and SDC |
 | `make signoff` | the whole flow to GDS, every sign-off check (about 30 minutes), then the own checks |
 | `make checks` | stage balance, fan-out, Vt mix, clocks, utilization and the frozen latency |
@@ -103,7 +113,8 @@ The project needs the installed sign-off command `signoff`, which is its sign-of
 SIGNOFF PASS is signed off. Synthesis, place and route, simulation and equivalence use
 the tools that `tools/README.rst` lists, with their versions and the step each one runs.
 The layout scripts in `flow/` and the constraints in `constraints/` use OpenROAD's
-commands. Python 3.11 with NumPy and pytest runs the model and the case generator.
+commands. Python 3.11 with NumPy and pytest runs the model and the case generator, and
+KLayout's Python module draws the floorplan picture.
 
 ## Layout of the repository
 
