@@ -24,9 +24,42 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/${name}_$corner.spef
 read_spef $out/${name}_$corner.spef
 
+# CLOCK TREES
+# With ideal clocks the model's arcs leave out the tree, and its clock tree
+# paths read 0, so a top balanced to it would be off by the whole insertion.
+set_propagated_clock [all_clocks]
+
 # VIEWS
 write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$name.lef
   write_verilog $out/$name.v
 }
+
+# CLOCK INSERTION
+# From a sharp edge at the clock pin, as in the views, to each sink, the mean
+# of early and late. Registers are the rising-edge flops; SRAMs are listed
+# apart and clock gates left out.
+set file [open $out/clocks_$corner.txt w]
+puts $file [format "%-8s %-6s %-10s %6s %12s %8s %10s" clock corner sinks count earliest_ps mean_ps latest_ps]
+foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+  set registers [dict values [register_latencies $clock]]
+  if {[llength $registers] == 0} {
+    error "no register latency of $clock"
+  }
+  set srams {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set latency [pin_latency [get_pins "[$inst getName]/$::env(MACRO_CLOCK_PIN)"] $clock]
+    if {$latency ne ""} {
+      lappend srams $latency
+    }
+  }
+  foreach {sinks values} [list registers $registers srams $srams] {
+    if {[llength $values] == 0} continue
+    puts $file [format "%-8s %-6s %-10s %6d %12.1f %8.1f %10.1f" $clock $corner $sinks [llength $values] \
+      [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::max {*}$values]]
+  }
+}
+close $file
