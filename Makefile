@@ -8,7 +8,7 @@ TOP         := $(shell python3 -c 'import json; print(json.load(open("design.jso
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 B           := $(BUILD_DIR)
 
-.PHONY: test synth place route gds views signoff ci-flow equiv early check-floorplan picture congestion power-sources cell-counts clean-flow FORCE
+.PHONY: test synth place route gds views handoff signoff ci-flow equiv early check-floorplan picture congestion power-sources cell-counts clean-flow FORCE
 
 # CONTENT KEYS
 # Each step has a key file that holds the digests of its inputs and the values
@@ -144,28 +144,98 @@ $(B)/final/final.gds: $(B)/final/final.done
 gds: $(B)/final/final.gds
 route: gds $(B)/final/final.png
 
-# HAND-OFF VIEWS
-# Timing views at SS and FF, each written in a session of its own, with the
-# abstract LEF, the netlist, the extracted SPEF, the GDS and both modes' SDC.
-VIEWS    := $(B)/views
-VIEW_SDC := $(VIEWS)/views.sdc
+# HAND-OFF
+# Everything that a top takes from the block, made from the final database
+# into build/handoff/: the views, both modes' SDC, the pin order, the frozen
+# figures and a manifest of checksums. Work files and logs stay in
+# build/sechura_cfa/handoff/. Each made file names its target in a comment
+# line where its format has one, and in the manifest in any case.
+HANDOFF        := build/handoff
+HANDOFF_WORK   := $(B)/handoff
+VIEW_SDC       := $(HANDOFF_WORK)/views.sdc
+CORNER_LIBS_SS := $(SLOW_LIBS)
+CORNER_LIBS_FF := $(FAST_LIBS)
+
+made_by = made by make $(1) from $(B)/final/final.odb
+
+HANDOFF_VIEWS  := $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef .v .spef _SS.lib _FF.lib) \
+                  $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+HANDOFF_FILES  := $(HANDOFF_VIEWS) $(HANDOFF)/$(DESIGN_NAME)_pins.txt $(HANDOFF)/$(DESIGN_NAME)_figures.txt
 
 $(VIEW_SDC): $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/$(DESIGN_NAME)_SS.lib: $(B)/final/final.done $(VIEW_SDC) flow/views.tcl
-	VIEW_CORNER=SS VIEW_LIBS="$(SLOW_LIBS)" VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) \
-	  $(PNR) flow/views.tcl > $(VIEWS)/views_SS.log 2>&1 || { tail -20 $(VIEWS)/views_SS.log; exit 1; }
+# One session a corner. The SS session also writes the abstract LEF and the
+# netlist, and each writes the clock insertion of its corner.
+$(HANDOFF_WORK)/$(DESIGN_NAME)_%.lib: $(B)/final/final.done $(VIEW_SDC) flow/views.tcl flow/common.tcl
+	VIEW_CORNER=$* VIEW_LIBS="$(CORNER_LIBS_$*)" VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(HANDOFF_WORK) \
+	  $(PNR) flow/views.tcl > $(HANDOFF_WORK)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$*.log; exit 1; }
 
-$(VIEWS)/$(DESIGN_NAME)_FF.lib: $(B)/final/final.done $(VIEW_SDC) flow/views.tcl
-	VIEW_CORNER=FF VIEW_LIBS="$(FAST_LIBS)" VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) \
-	  $(PNR) flow/views.tcl > $(VIEWS)/views_FF.log 2>&1 || { tail -20 $(VIEWS)/views_FF.log; exit 1; }
+$(HANDOFF_WORK)/$(DESIGN_NAME).lef $(HANDOFF_WORK)/$(DESIGN_NAME).v $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.spef: \
+  $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.lib ;
 
-views: $(VIEWS)/$(DESIGN_NAME)_SS.lib $(VIEWS)/$(DESIGN_NAME)_FF.lib $(B)/final/final.gds
-	cp $(B)/final/final.gds $(VIEWS)/$(DESIGN_NAME).gds
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-	ls -l $(VIEWS)
+$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF_WORK)/$(DESIGN_NAME)_%.lib
+	@mkdir -p $(@D)
+	{ echo '/* $(call made_by,views) */'; cat $<; } > $@
+
+$(HANDOFF)/$(DESIGN_NAME).v: $(HANDOFF_WORK)/$(DESIGN_NAME).v
+	@mkdir -p $(@D)
+	{ echo '// $(call made_by,views)'; cat $<; } > $@
+
+$(HANDOFF)/$(DESIGN_NAME).lef: $(HANDOFF_WORK)/$(DESIGN_NAME).lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The extraction rules have one corner, so the SS session's SPEF serves both.
+$(HANDOFF)/$(DESIGN_NAME).spef: $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN_NAME).gds: $(B)/final/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	{ echo '# made by make views from $<'; cat $<; } > $@
+
+views: $(HANDOFF_VIEWS)
+
+# Pin order and outline, read from the final database.
+$(HANDOFF_WORK)/pins.txt: $(B)/final/final.done flow/pin_order.tcl
+	@mkdir -p $(@D)
+	PIN_ORDER_DIR=$(HANDOFF_WORK) $(PNR) flow/pin_order.tcl > $(HANDOFF_WORK)/pin_order.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/pin_order.log; exit 1; }
+
+$(HANDOFF_WORK)/outline.txt: $(HANDOFF_WORK)/pins.txt ;
+
+$(HANDOFF)/$(DESIGN_NAME)_pins.txt: $(HANDOFF_WORK)/pins.txt
+	@mkdir -p $(@D)
+	{ echo '# $(call made_by,handoff)'; cat $<; } > $@
+
+# The frozen latency comes from the specification, the outline and the clock
+# insertion from the final database, and the commit from git at the time of
+# the hand-off, so the figures and the manifest are made afresh every time.
+$(HANDOFF)/$(DESIGN_NAME)_figures.txt: $(HANDOFF_WORK)/outline.txt $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.lib \
+  $(HANDOFF_WORK)/$(DESIGN_NAME)_FF.lib doc/specification.rst scripts/handoff.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/handoff.py figures --spec doc/specification.rst --outline $(HANDOFF_WORK)/outline.txt \
+	  --clocks $(HANDOFF_WORK)/clocks_SS.txt $(HANDOFF_WORK)/clocks_FF.txt --made-by '$(call made_by,handoff)' --out $@
+
+handoff: $(HANDOFF_FILES)
+	python3 scripts/handoff.py manifest --dir $(HANDOFF) --made-by '$(call made_by,handoff)' --file \
+	  '$(DESIGN_NAME).gds=make gds, the final DEF streamed with the kit cell layouts; copied by make views' \
+	  '$(DESIGN_NAME).lef=make views, abstract written in the SS session' \
+	  '$(DESIGN_NAME).v=make views, netlist written in the SS session' \
+	  '$(DESIGN_NAME).spef=make views, extraction of the SS session' \
+	  '$(DESIGN_NAME)_SS.lib=make views, timing view written in a session with SS only' \
+	  '$(DESIGN_NAME)_FF.lib=make views, timing view written in a session with FF only' \
+	  'func.sdc=make views, copy of constraints/func.sdc' \
+	  'shift.sdc=make views, copy of constraints/shift.sdc' \
+	  '$(DESIGN_NAME)_pins.txt=make handoff, pin order of the final database' \
+	  '$(DESIGN_NAME)_figures.txt=make handoff, frozen figures'
+	@cat $(HANDOFF)/MANIFEST
 
 # SIGN-OFF
 # The whole flow to GDS, then every sign-off check in both modes at every
