@@ -8,7 +8,7 @@ TOP         := $(shell python3 -c 'import json; print(json.load(open("design.jso
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 B           := $(BUILD_DIR)
 
-.PHONY: test synth place route gds views handoff signoff ci-flow equiv early check-floorplan picture congestion power-sources cell-counts clean-flow FORCE
+.PHONY: test synth place route gds views handoff check-views signoff ci-flow equiv early check-floorplan picture congestion power-sources cell-counts clean-flow FORCE
 
 # CONTENT KEYS
 # Each step has a key file that holds the digests of its inputs and the values
@@ -237,14 +237,64 @@ handoff: $(HANDOFF_FILES)
 	  '$(DESIGN_NAME)_figures.txt=make handoff, frozen figures'
 	@cat $(HANDOFF)/MANIFEST
 
+# VIEW CHECK
+# The hand-off's LEF against the pin order of the integration notes, and the
+# ports of the LEF, both timing views and the netlist against each other. At
+# SS and FF each timing view is then timed in a harness that holds only the
+# block, and its port slacks must be those of the final layout, timed with the
+# same SDC, driver, load, derates and uncertainty, to within VIEW_TOLERANCE.
+# Both count the port budgets from the clock pin, where the views' arcs
+# start. VIEWS_DIR points the check at other views.
+VIEW_CHECK     := build/checks/views
+VIEWS_DIR      ?= $(HANDOFF)
+# Half the 10 ps hold margin that the block keeps for the top, so that a view
+# within it never hides more than half of that margin. Interpolation in the
+# views' tables and their lumped pin loads take a few picoseconds of it.
+VIEW_TOLERANCE := 5
+HARNESS_SDC    := $(VIEW_CHECK)/harness.sdc
+
+# rst_pix_n asserts asynchronously and is only bounded by a max delay that
+# ignores the clock, so no setup or hold arc of a view stands for it.
+VIEW_TIMING_SKIP := rst_pix_n
+
+# The harness keeps the SDC's clocks, port budgets and global derates, as a
+# top would. The exceptions and the SRAM derate name cells and pins inside the
+# block, which the harness does not have, so it leaves them out.
+$(HARNESS_SDC): $(SDC_FILE) Makefile
+	@mkdir -p $(@D)
+	grep -v -E '^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path) |\[get_(pins|cells|lib_cells) ' $< > $@
+
+define view_timing
+rm -f $(VIEW_CHECK)/layout_$(1).txt $(VIEW_CHECK)/view_$(1).txt; \
+( PORT_LIBS="$(CORNER_LIBS_$(1))" PORT_SDC=$(SDC_FILE) PORT_REPORT=$(VIEW_CHECK)/layout_$(1).txt \
+    $(PNR) scripts/port_timing.tcl > $(VIEW_CHECK)/layout_$(1).log 2>&1 \
+    || { tail -5 $(VIEW_CHECK)/layout_$(1).log; echo "check-views: the layout timing at $(1) stopped"; exit 1; } ) \
+  && ( PORT_LIBS="$(CORNER_LIBS_$(1))" PORT_VIEW=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).lib PORT_HARNESS=$(VIEW_CHECK)/harness_$(1).v \
+    PORT_SDC=$(HARNESS_SDC) PORT_REPORT=$(VIEW_CHECK)/view_$(1).txt $(PNR) scripts/port_timing.tcl > $(VIEW_CHECK)/view_$(1).log 2>&1 \
+    || { tail -5 $(VIEW_CHECK)/view_$(1).log; echo "check-views: the view timing at $(1) stopped"; exit 1; } ) \
+  && python3 scripts/check_views.py timing --corner $(1) --reference $(VIEW_CHECK)/layout_$(1).txt \
+    --view $(VIEW_CHECK)/view_$(1).txt --tolerance $(VIEW_TOLERANCE) --skip $(VIEW_TIMING_SKIP)
+endef
+
+check-views: $(HARNESS_SDC)
+	@mkdir -p $(VIEW_CHECK); rm -f $(VIEW_CHECK)/failed $(VIEW_CHECK)/harness_*.v
+	@python3 scripts/check_views.py ports --design $(DESIGN_NAME) --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
+	  --liberty SS=$(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib FF=$(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib \
+	  --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --notes doc/integration.rst --harness $(VIEW_CHECK) \
+	  || echo ports >> $(VIEW_CHECK)/failed
+	@( $(call view_timing,SS) ) || echo timing-SS >> $(VIEW_CHECK)/failed
+	@( $(call view_timing,FF) ) || echo timing-FF >> $(VIEW_CHECK)/failed
+	@if [ -s $(VIEW_CHECK)/failed ]; then echo "check-views failed: $$(tr '\n' ' ' < $(VIEW_CHECK)/failed)"; exit 1; fi
+
 # SIGN-OFF
 # The whole flow to GDS, then every sign-off check in both modes at every
 # corner. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
 
 # The sign-off command first, then the project's own checks on the routed
-# design, the final netlist and the sign-off run's bench figures. Every step
-# runs, and the target fails if any of them failed.
+# design, the final netlist and the sign-off run's bench figures, and last the
+# hand-off and the check of its views. Every step runs, and the target fails
+# if any of them failed.
 signoff: gds
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out build/signoff/full || status=1; \
@@ -252,6 +302,7 @@ signoff: gds
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final/final.v || status=1; \
 	$(MAKE) check-reset-tree RESET_NETLIST=$(B)/final/final.v || status=1; \
 	$(MAKE) x-check || status=1; \
+	{ $(MAKE) handoff && $(MAKE) check-views; } || status=1; \
 	exit $$status
 
 # POWER FEED POINTS

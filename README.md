@@ -86,6 +86,7 @@ reset.
 | `make place` | the layout flow through legalization, with its picture |
 | `make route` | clock trees, repair at SS and FF, routing, fill and the GDS, with a picture |
 | `make views` | the hand-off views: timing views at SS and FF, abstract LEF, netlist, SPEF, GDS and SDC |
+| `make handoff`, `make check-views` | the views with the pin order, the frozen figures and a manifest in `build/handoff/`, and the check of the views against the notes' pin order, each other and the layout's port timing |
 | `make signoff` | the whole flow to GDS, every sign-off check (about 30 minutes), then the own checks |
 | `make checks` | stage balance, fan-out, Vt mix, clocks, utilization and the frozen latency |
 | `make scan-shift`, `make x-check` | the scan shift simulation and the four-state check after reset |
