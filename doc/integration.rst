@@ -3,38 +3,63 @@ Sechura-CFA integration notes
 
 Sechura-CFA is hardened as one flat ASAP7 partition with seven
 fakeram7_64x256 SRAMs. Every signal pin is on the south edge, where the block
-meets the pixel spine, and the block's supply pins are M7 straps that the top
-joins from M8. The outline, the pin positions and the latency below are frozen
-with the RTL; the first routed pass (run r03) confirmed the utilization at
-53.2%.
+meets the pixel spine, and the supply pins are M7 straps that the top joins
+from M8. The outline, the pin order and the latency are frozen with the RTL.
 
-Outline
+``make handoff`` builds everything that a top takes from the block into
+``build/handoff/``, from the final database. The figures below come from run
+r06 (the layout of commit c03b39b). They will be refreshed from the closing
+layout, so each figure that the layout decides is given once, in the tables
+Figures and Clock insertion, with the run or check that made it.
+
+Figures
 -------
-
-The die is a 3:2 rectangle with the long edge south. The core is sized on the
-synthesized cell area, grown by 1.25 for scan flops, buffers, the clock tree
-and repair, plus the SRAM area, at 54% utilization. Rows come in even numbers
-and the core keeps 2.16 um (eight rows) to the die edge on every side.
 
 .. list-table::
    :header-rows: 1
 
-   * - Quantity
+   * - Figure
      - Value
-   * - Synthesized cell area (CAC_CANDIDATES = 17)
-     - 6,775 um2
-   * - SRAM area, 7 x 33.25 x 46.8 um
-     - 10,893 um2
-   * - Core target, (1.25 x 6,775 + 10,893) / 0.54
-     - 35,854 um2
-   * - Core, 572 rows of 0.27 um by 4,330 sites of 0.054 um
-     - 233.82 x 154.44 um
+     - Source
    * - Die
      - 238.14 x 158.76 um
-   * - Utilization after placement (cells, taps and SRAMs)
-     - 52 %
+     - final database, r06
+   * - Core
+     - 233.82 x 154.44 um, 2.16 um inside the die on every side
+     - final database, r06
+   * - Latency
+     - L = 24, so a pixel pair leaves 1,048 ``clk_pix`` cycles after it entered
+     - specification, section Frozen figures
+   * - Hold slack inside the block at FF
+     - +11.0 ps, both modes
+     - sign-off, r06
+   * - Least port hold slack at FF that sign-off lists
+     - 15.9 ps at an input (``scan_in[2]``), 51.4 ps at an output
+     - sign-off timing, r06
+   * - Static IR drop of the block, fed at the top's strap crossings
+     - 1.13% on VDD, 0.87% on VSS (limit 2.5% per rail)
+     - sign-off, r06
+   * - Power, workload at TT
+     - 65.6 mW, of which 10.5 mW is the SRAMs' estimate
+     - sign-off, r06
+   * - Scan chain lengths
+     - chains 0 to 6 and 8 to 13: 636 flops; chains 7 and 14: 635; chain 15: 167
+     - scan shift simulation of the final netlist, r06
+   * - Port timing of the views against the layout
+     - setup within 2.6 ps at SS and FF; hold within 4.0 ps, except
+       ``ahb_hrdata`` bits 4, 9, 10, 13, 14 and 15, which the views read up to
+       10.1 ps worse (bit 4 only at SS)
+     - ``make check-views``, r06
 
-With CAC_CANDIDATES = 9 the same rule gave a core of 224.10 x 147.96 um.
+Outline
+-------
+
+The die is a 3:2 rectangle with the long edge south. The core was sized at
+the RTL freeze on the synthesized cell area, grown by 1.25 for scan flops,
+buffers, the clock tree and repair, plus the SRAM area, at 54% utilization.
+Rows come in even numbers, and the core keeps eight rows to the die edge on
+every side. The die and core in the figures file of the hand-off are read
+from the final database.
 
 The SRAMs fill the north two thirds of the core in four columns, all pins on
 M4 and every pin edge on a channel:
@@ -45,128 +70,172 @@ M4 and every pin edge on a channel:
 - column 4, against the east edge: the fifth RGB SRAM, north tier only, pins
   west (R0).
 
-The free width is shared among the channels by the pin edges that face them
-(25.2, 50.4 and 25.2 um at this outline). The two SRAMs of a column stand
-1.08 um apart, so that the lowest pin of the upper one can be routed. The
-south band, 60 um high, holds the datapath and the port registers.
+The two SRAMs of a column stand 1.08 um apart, so that the lowest pin of the
+upper one can be routed. The south band, about 60 um high, holds the datapath
+and the port registers.
 
 Pins
 ----
 
-All 226 signal pins are on M5 at the south edge, 0.024 um wide and 0.5 um
-deep, on every eighth M5 track (0.384 um). No pin lies within 120 nm of the
-centre of an M5 supply strap of the core grid; where one would, the next free
-track is taken, so the spacing is not exactly uniform. The order from west to east is binding; buses run from bit 0
-upwards.
+All signal pins are on M5 at the south edge, 0.024 um wide and 0.5 um deep,
+on every eighth M5 track (0.384 um). A track within 120 nm of the centre of an
+M5 supply strap is skipped, so the spacing is not exactly uniform. The order
+from west to east is binding, and buses run from bit 0 upwards. The pin order
+file of the hand-off (``sechura_cfa_pins.txt``) lists every signal pin west to
+east with its index, direction, layer and centre, and then the supply pins.
+``make check-views`` holds the abstract LEF to the order of this table.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Pins, west to east
-     - x at this outline (um)
    * - Pixel input, from the west end
      - ``pix_in_data0[0..11]``, ``pix_in_data1[0..11]``, ``pix_in_valid``,
        ``pix_in_sof``, ``pix_in_eol``, ``clk_pix``, ``rst_pix_n``
-     - 2.12 to 13.98
    * - Pixel output, centred under the RGB channel
      - ``pix_out_data0[0..35]``, ``pix_out_data1[0..35]``, ``pix_out_valid``,
        ``pix_out_sof``, ``pix_out_eol``
-     - 103.74 to 134.32
    * - Scan
      - ``scan_en``, ``scan_mode``, ``scan_in[0..15]``, ``scan_out[0..15]``
-     - 185.53 to 199.45
    * - Fabric clock and reset
      - ``clk_fab``, ``rst_fab_n``
-     - 199.84 to 200.22
    * - AHB, to the east end
      - ``ahb_hsel``, ``ahb_haddr[0..11]``, ``ahb_htrans[0..1]``, ``ahb_hwrite``,
        ``ahb_hsize[0..2]``, ``ahb_hwdata[0..31]``, ``ahb_hready``,
        ``ahb_hreadyout``, ``ahb_hrdata[0..31]``, ``ahb_hresp``
-     - 200.60 to 235.98
 
-Power
------
-
-The block's supply pins are vertical M7 straps, 0.544 um wide, one VDD and one
-VSS every 10.8 um across the core (VSS at x = 4.86 + 10.8 k, VDD 0.704 um east
-of it). Under them the grid has M6 and M5 straps at 5.4 um and the M1 and M2
-rails of the rows; the SRAMs' M4 supply bars are joined from the M5 straps.
-
-The top must cross the block with horizontal M8 straps at a pitch of 21.6 um
-for each net, in block coordinates VSS on y = 21.6 k and VDD on
-y = 10.8 + 21.6 k, and join them to the M7 pins by vias at every crossing. The
-block's drop analysis is fed at exactly those crossings (308 points at this
-outline, listed by ``make power-sources``), never along the whole M7 pin, with
-each SRAM counted at 1.5 mW. The top's own drop on M8 and M9 adds to the
-block's.
-
-Clocks and resets
------------------
+Clocks and balancing
+--------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Kind
-     - Notes
+     - Period
+     - Clocks
    * - ``clk_pix``
-     - clock, 1.0 ns
+     - 1.0 ns
      - pixel pipeline and SRAMs
    * - ``clk_fab``
-     - clock, 2.0 ns
+     - 2.0 ns
      - register file, asynchronous to ``clk_pix``
-   * - ``rst_pix_n``
-     - reset, active low
-     - asserted asynchronously into a two-stage synchronizer and carried to the logic
-       by two plain flops, so outputs go to 0 at the third ``clk_pix`` edge
-   * - ``rst_fab_n``
-     - reset, active low
-     - synchronous to ``clk_fab``, timed like the bus; the bus must drive
-       ``ahb_hready`` high at least once during a power-on reset
 
-Port budgets count from the mean arrival of each clock at the block's
-registers: pixel inputs 400 ps, pixel outputs 450 ps, AHB ports and
-``rst_fab_n`` 1,000 ps. The block assumes a BUFx4_ASAP7_75t_L driving every
-input and 10 fF on every output.
+Each clock has its own tree from its pin. The port budgets count from the mean
+clock arrival at the block's registers, so the top must balance its spine so
+that its own registers at the block's ports are clocked at the arrival at the
+block's clock pin plus the mean insertion below. The SRAMs are clocked ahead
+of the registers on purpose and are not counted in the mean.
 
-Each clock has its own tree from its pin. The top must balance its spine to
-the mean arrival at the block's port registers below, which sign-off measured
-on the routed block of run r06, midway between early and late latency. The
-SRAMs are clocked about 80 ps ahead of the registers at SS and are not counted
-in it.
+The insertion is measured on the final database with its extracted wires, in
+a session for each corner, from a sharp edge at the clock pin, and is the
+mean of early and late arrival. A slower edge at the pin lengthens it. The
+timing views give the same delays against the slew at the pin (their
+``min_clock_tree_path`` and ``max_clock_tree_path``). Sign-off drives the
+clock pins with the BUFx4_ASAP7_75t_L of the port budgets, and its mean
+arrival counts that buffer's own delay too.
+
+Clock insertion (ps), run r06:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean at the port registers (ps)
-     - Worst port register from the mean (ps)
+     - Registers: earliest, mean, latest
+     - SRAM clock pins: earliest, mean, latest
+     - Sign-off's mean arrival, with the BUFx4
    * - ``clk_pix``
      - SS
-     - 230
-     - 3.9
-   * - ``clk_pix``
-     - TT
-     - 178
-     - 3.4
+     - 201.6, 206.5, 211.6
+     - 116.5, 119.1, 123.2
+     - 229.9
    * - ``clk_pix``
      - FF
-     - 150
-     - 3.8
+     - 134.6, 140.1, 146.8
+     - 85.6, 88.2, 92.4
+     - 150.3
    * - ``clk_fab``
      - SS
-     - 94
-     - 3.6
-   * - ``clk_fab``
-     - TT
-     - 71
-     - 1.8
+     - 69.7, 73.7, 77.0
+     - none
+     - 94.3
    * - ``clk_fab``
      - FF
-     - 59
-     - 2.5
+     - 47.4, 49.9, 51.4
+     - none
+     - 59.1
+
+Timing at the ports
+-------------------
+
+The port budgets, from the mean register arrival, are 400 ps for the pixel
+inputs, 450 ps for the pixel outputs and 1,000 ps for the AHB ports and
+``rst_fab_n``. In the functional mode the scan ports take the budgets of the
+functional ports of their chain's clock. The block assumes a
+BUFx4_ASAP7_75t_L driving every input and 10 fF on every output, clocks
+included.
+
+The block repairs hold with a 10 ps margin at SS and FF, and sign-off reads
++11.0 ps inside it at FF. The margin is left for the top, because flat timing
+at a top reads hold inside a block a few picoseconds worse than the block
+alone (4 to 6 ps on ASAP7, in the sign-off command's notes on closing). A top should therefore not count on
+more than about 5 ps of it. At the ports the least hold slack is larger (see
+Figures), with the top's registers at the mean arrival and no external hold
+time.
+
+``rst_pix_n`` asserts asynchronously. Inside the block it is bounded by a
+1 ns maximum delay from the pin that ignores clock latency, with no hold
+check, and the timing views have no arc for it, so the top must give it the
+same bound in its own constraints. The crossings between the two clocks are
+bounded the same way, inside the block only.
+
+Power
+-----
+
+The block's supply pins are vertical M7 straps, 0.544 um wide, one VDD and one
+VSS every 10.8 um across the core, VDD 0.704 um east of VSS. The pin order
+file lists each strap. Under them the grid has M6 and M5 straps at 5.4 um and
+the M1 and M2 rails of the rows, and the SRAMs' M4 supply bars are joined from
+the M5 straps.
+
+The top must cross the block with horizontal M8 straps at a pitch of 21.6 um
+for each net, in block coordinates VSS on y = 21.6 k and VDD on
+y = 10.8 + 21.6 k, and join them to the M7 pins by vias at every crossing.
+The block's drop analysis is fed at exactly those crossings (``make
+power-sources`` lists them), never along the whole M7 pin. The block's share of
+the IR drop and its workload power are in Figures. The top's own drop on M8
+and M9 adds to the block's share.
+
+Resets
+------
+
+Both resets are active low. The release of each is timed, and the rest of the
+sequence follows the specification (section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+     - From power-up
+   * - ``rst_pix_n``
+     - asynchronous into a two-stage synchronizer, carried to the logic by two
+       plain flops; outputs are 0 from the third ``clk_pix`` edge after it falls
+     - through the synchronizer; the logic runs again from the fifth
+       ``clk_pix`` edge after it rises, and an sof is taken once the settings
+       have been sent again (``T_REFRESH`` cycles)
+     - pixel outputs are defined from the third ``clk_pix`` edge with the
+       reset low
+   * - ``rst_fab_n``
+     - synchronous to ``clk_fab``, timed like the bus
+     - synchronous, within the AHB budget
+     - AHB outputs are defined from the second ``clk_fab`` edge; the bus must
+       drive ``ahb_hready`` high at least once during the reset
+
+Each clock must run while its reset is low, because every reset but the
+synchronizer's acts at a clock edge.
 
 Scan
 ----
@@ -175,31 +244,69 @@ Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold
 the ``clk_pix`` flops, within one flop of each other in length, and chain 15
 holds every ``clk_fab`` flop. Only the two flops of the pixel reset
 synchronizer, which have an asynchronous reset, are left out. In shift mode
-``scan_en`` and ``scan_mode`` are 1 and both clocks run at 10 ns.
+``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz, with
+2 ns budgets on the scan ports (``shift.sdc``). The chain lengths are in
+Figures.
 
 The scan flop of the kit has an inverted output only, so the data invert at
-every flop along a chain: a pattern shifted in arrives at ``scan_out[k]``
-inverted once for every flop of the chain, and a shift simulation must expect
-that.
+every flop along a chain. A pattern arrives at ``scan_out[k]`` inverted once
+for every flop of the chain, so chains of odd length (7, 14 and 15 in r06)
+invert it.
 
-Latency
--------
+Estimates
+---------
 
-A pixel pair leaves the block 1,024 + L cycles of ``clk_pix`` after it
-entered, for every setting and row. L = 24 is frozen with the RTL, so a pair
-leaves 1,048 cycles after it entered, and the top sizes its segmentation-mask
-delay line to that.
+The fakeram7_64x256 has one timing view, which serves every corner, and no
+layout. Figures that depend on it are estimates:
 
-Hand-off views
---------------
+- every path into or out of an SRAM is timed by that view, with a derate of
+  10% in place of 5%; no port path passes an SRAM;
+- the SRAM clock pins' insertion is the block's tree up to the pin, and the
+  SRAM's own clock path is only what its view says;
+- power and IR drop count each SRAM at 1.5 mW;
+- DRC and LVS take each SRAM as a black box at its LEF pins, and the GDS holds
+  an empty cell for it, which the top must fill with the memory's layout.
 
-``make views`` writes the views into ``build/sechura_cfa/views/`` from the final
-database: timing views at SS and FF (``sechura_cfa_SS.lib``,
-``sechura_cfa_FF.lib``), the abstract LEF, the netlist, the extracted SPEF, the
-GDS and the SDC of both modes. Each timing view is written in a session that
-holds only its own corner, so the FF view carries FF delays. They are written
-from the functional SDC without its driving cells, which would otherwise be
-counted into every arc from the clock ports. The timing models leave out the
-exceptions that use ``-through`` or ``-to`` (the crossings' bounded delays), so
-they are tighter than the block on those paths. The SPEF comes from the
-platform's extraction rules, which have one corner.
+Hand-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/handoff/``
+     - Holds
+   * - ``sechura_cfa.gds``
+     - the layout, with the kit's cell layouts and an empty SRAM cell
+   * - ``sechura_cfa.lef``
+     - the abstract, every used layer blocked over the die except at the pins
+   * - ``sechura_cfa.v``, ``sechura_cfa.spef``
+     - the final netlist and its extraction
+   * - ``sechura_cfa_SS.lib``, ``sechura_cfa_FF.lib``
+     - the timing views
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints of both modes
+   * - ``sechura_cfa_pins.txt``
+     - the pin order
+   * - ``sechura_cfa_figures.txt``
+     - the frozen latency, the outline and the clock insertion, with the commit
+   * - ``MANIFEST``
+     - the sha256 of every file, the commit and whether the work tree was clean,
+       and the make target that made each file
+
+Each timing view is written in a session that holds only its own corner, so
+the FF view carries FF delays, and with propagated clocks, so its arcs start at
+the clock pin and include the tree. They are written from the functional SDC
+without its driving cells, which would otherwise be counted into every arc
+from the clock pins. The views' clock-to-output delays are nominal and take the
+top's derates, while their setup and hold constraints already hold the
+block's, so the top must apply the same 5% global derates to the block
+instance. The timing models leave out the exceptions that use ``-through`` or
+``-to`` (the crossings' bounded delays), so they are tighter than the block on
+those paths. The extraction rules of the kit have one corner, so one SPEF
+serves SS and FF.
+
+``make check-views`` checks the hand-off: the LEF's pins against the table
+Pins, the same ports (names, directions, bus widths) in the LEF, both timing
+views and the netlist, and at SS and FF the port slacks of each timing view
+against those of the final layout. The run record Hand-off of r06 gives the
+results, with the ``ahb_hrdata`` bits that the check reports.
