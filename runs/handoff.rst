@@ -144,6 +144,9 @@ committed.
        swapped
      - ``FAIL pin order: 2 places differ, the first at index 3: the notes give
        pix_in_data0[3], the LEF has pix_in_data0[4] at x = 3.564 um``
+   * - LEF with ``pix_in_valid`` moved to the north edge
+     - ``FAIL south edge: 225 of 226 signal pins reach y = 0, not
+       pix_in_valid``
    * - SS view without the pin ``pix_out_eol``
      - ``pix_out_eol: LEF output, Liberty SS missing, Liberty FF output, netlist
        output`` and ``FAIL ports``, then ``pix_out_eol: no path in the view``

@@ -93,7 +93,7 @@ def read_liberty(path, cell_name):
 # LEF
 
 def read_lef(path, macro):
-    """Signal pins as {pin: (direction, layer, rectangles)}, and the supply pins."""
+    """Signal pins as {pin: (direction, [(layer, x0, y0, x1, y1)])}."""
     try:
         text = open(path).read()
     except OSError as error:
@@ -101,11 +101,8 @@ def read_lef(path, macro):
     body = re.search(rf'^\s*MACRO {re.escape(macro)}\s*$(.*?)^\s*END {re.escape(macro)}\s*$', text, re.S | re.M)
     if not body:
         raise Unreadable(f'{path} has no macro {macro}')
-    size = re.search(r'^\s*SIZE ([\d.]+) BY ([\d.]+) ;', body.group(1), re.M)
-    if not size:
-        raise Unreadable(f'{path}: macro {macro} has no SIZE')
 
-    signals, supplies = {}, {}
+    signals = {}
     for name, pin in re.findall(r'^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$', body.group(1), re.S | re.M):
         direction = re.search(r'DIRECTION (\w+) ;', pin)
         use = re.search(r'USE (\w+) ;', pin)
@@ -119,12 +116,9 @@ def read_lef(path, macro):
                 rectangles.append((layer, *map(float, words[1:5])))
         if not direction or not rectangles:
             raise Unreadable(f'{path}: pin {name} has no direction or no shape')
-        entry = (direction.group(1).lower(), rectangles)
-        if use and use.group(1) in ('POWER', 'GROUND'):
-            supplies[name] = entry
-        else:
-            signals[name] = entry
-    return (float(size.group(1)), float(size.group(2))), signals, supplies
+        if not use or use.group(1) not in ('POWER', 'GROUND'):
+            signals[name] = (direction.group(1).lower(), rectangles)
+    return signals
 
 
 def bused(pins):
@@ -220,8 +214,7 @@ def verdict(ok, text):
     return ok
 
 
-def check_pin_order(lef, notes):
-    _, signals, _ = lef
+def check_pin_order(signals, notes):
     expected = notes_pin_order(notes)
     results = []
 
@@ -376,9 +369,9 @@ def main():
     failed = False
     views = {}
     try:
-        lef = read_lef(args.lef, args.design)
-        views['LEF'] = bused({name: direction for name, (direction, _) in lef[1].items()})
-        failed |= not check_pin_order(lef, args.notes)
+        signals = read_lef(args.lef, args.design)
+        views['LEF'] = bused({name: direction for name, (direction, _) in signals.items()})
+        failed |= not check_pin_order(signals, args.notes)
     except Unreadable as error:
         failed |= unreadable(error)
     for entry in args.liberty:
