@@ -50,7 +50,7 @@ layout, not with sign-off's own figures, for two reasons:
   arrival, by ``-reference_pin``, and its slacks hold the pessimism removal
   between that register's clock path and the port register's. No top gets
   that credit through a view, and it depends on which register is picked.
-  The router's copy of the helper picks another one, and ``pix_out_valid``
+  The router's copy of ``at_mean_arrival`` picks another one, and ``pix_out_valid``
   then read 300.1 ps of setup slack at SS against sign-off's 330.5 ps.
 
 The reference run (``scripts/port_timing.tcl``) reads the final database, the
