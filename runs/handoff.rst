@@ -2,12 +2,12 @@ Hand-off of r06
 ===============
 
 We built the hand-off of run r06 with ``make handoff`` and checked it with
-``make check-views``, at commit 5a4c421 with a clean work tree. The layout
+``make check-views``, at commit 7a4313c with a clean work tree. The layout
 steps ran again first, with ``PNR_THREADS=4`` because the machine was
 shared, which changed their content keys. The final DEF came out with the
 digest of r06's, so the database is r06's.
 
-``make handoff`` took 29 s from an empty folder: the SS and FF view sessions,
+``make handoff`` took 28 s from an empty folder: the SS and FF view sessions,
 the pin order session and the copies. A second build from an empty folder gave
 the same checksums for every file but the figures file, which holds the
 commit. From the manifest:
@@ -15,7 +15,7 @@ commit. From the manifest:
 ::
 
     # made by make handoff from build/sechura_cfa/final/final.odb
-    # commit 5a4c42135fbc446dc4cf72c8ef3aca78dfaad258, work tree clean
+    # commit 7a4313c1a1931a1eaf262799bea43d56acd53c92, work tree clean
     # sechura_cfa_SS.lib       make views, timing view written in a session with SS only
     5beb74256c1f4f1f0f321480ed35d9e453ac237b1dfaa2369ba4fd1b0d956c82  sechura_cfa_SS.lib
 
@@ -103,7 +103,7 @@ Results
 ``scan_en`` and ``scan_mode`` under case analysis, the 17 unread inputs and
 the 16 constant outputs. ``rst_pix_n`` is left out, because it is bounded only
 by a maximum delay that ignores the clock, and the views have no arc for it.
-The check takes 15 s.
+The check takes 16 s.
 
 ::
 
