@@ -8,7 +8,7 @@ TOP         := $(shell python3 -c 'import json; print(json.load(open("design.jso
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 B           := $(BUILD_DIR)
 
-.PHONY: test synth place route gds views signoff ci-flow equiv early check-floorplan picture floorplan-picture congestion power-sources cell-counts clean-flow FORCE
+.PHONY: test synth place route gds views handoff check-views signoff ci-flow equiv early check-floorplan picture floorplan-picture congestion power-sources cell-counts clean-flow FORCE
 
 # CONTENT KEYS
 # Each step has a key file that holds the digests of its inputs and the values
@@ -158,28 +158,147 @@ $(B)/final/final.gds: $(B)/final/final.done
 gds: $(B)/final/final.gds
 route: gds $(B)/final/final.png $(B)/final/floorplan.png
 
-# HAND-OFF VIEWS
-# Timing views at SS and FF, each written in a session of its own, with the
-# abstract LEF, the netlist, the extracted SPEF, the GDS and both modes' SDC.
-VIEWS    := $(B)/views
-VIEW_SDC := $(VIEWS)/views.sdc
+# HAND-OFF
+# Everything that a top takes from the block, made from the final database
+# into build/handoff/: the views, both modes' SDC, the pin order, the frozen
+# figures and a manifest of checksums. Work files and logs stay in
+# build/sechura_cfa/handoff/. Each made file names its target in a comment
+# line where its format has one, and in the manifest in any case.
+HANDOFF        := build/handoff
+HANDOFF_WORK   := $(B)/handoff
+VIEW_SDC       := $(HANDOFF_WORK)/views.sdc
+CORNER_LIBS_SS := $(SLOW_LIBS)
+CORNER_LIBS_FF := $(FAST_LIBS)
+
+made_by = made by make $(1) from $(B)/final/final.odb
+
+HANDOFF_VIEWS  := $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef .v .spef _SS.lib _FF.lib) \
+                  $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+HANDOFF_FILES  := $(HANDOFF_VIEWS) $(HANDOFF)/$(DESIGN_NAME)_pins.txt $(HANDOFF)/$(DESIGN_NAME)_figures.txt
 
 $(VIEW_SDC): $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/$(DESIGN_NAME)_SS.lib: $(B)/final/final.done $(VIEW_SDC) flow/views.tcl
-	VIEW_CORNER=SS VIEW_LIBS="$(SLOW_LIBS)" VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) \
-	  $(PNR) flow/views.tcl > $(VIEWS)/views_SS.log 2>&1 || { tail -20 $(VIEWS)/views_SS.log; exit 1; }
+# One session a corner. The SS session also writes the abstract LEF and the
+# netlist, and each writes the clock insertion of its corner.
+$(HANDOFF_WORK)/$(DESIGN_NAME)_%.lib: $(B)/final/final.done $(VIEW_SDC) flow/views.tcl flow/common.tcl
+	VIEW_CORNER=$* VIEW_LIBS="$(CORNER_LIBS_$*)" VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(HANDOFF_WORK) \
+	  $(PNR) flow/views.tcl > $(HANDOFF_WORK)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$*.log; exit 1; }
 
-$(VIEWS)/$(DESIGN_NAME)_FF.lib: $(B)/final/final.done $(VIEW_SDC) flow/views.tcl
-	VIEW_CORNER=FF VIEW_LIBS="$(FAST_LIBS)" VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) \
-	  $(PNR) flow/views.tcl > $(VIEWS)/views_FF.log 2>&1 || { tail -20 $(VIEWS)/views_FF.log; exit 1; }
+$(HANDOFF_WORK)/$(DESIGN_NAME).lef $(HANDOFF_WORK)/$(DESIGN_NAME).v $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.spef: \
+  $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.lib ;
 
-views: $(VIEWS)/$(DESIGN_NAME)_SS.lib $(VIEWS)/$(DESIGN_NAME)_FF.lib $(B)/final/final.gds
-	cp $(B)/final/final.gds $(VIEWS)/$(DESIGN_NAME).gds
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-	ls -l $(VIEWS)
+$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF_WORK)/$(DESIGN_NAME)_%.lib
+	@mkdir -p $(@D)
+	{ echo '/* $(call made_by,views) */'; cat $<; } > $@
+
+$(HANDOFF)/$(DESIGN_NAME).v: $(HANDOFF_WORK)/$(DESIGN_NAME).v
+	@mkdir -p $(@D)
+	{ echo '// $(call made_by,views)'; cat $<; } > $@
+
+$(HANDOFF)/$(DESIGN_NAME).lef: $(HANDOFF_WORK)/$(DESIGN_NAME).lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The extraction rules have one corner, so the SS session's SPEF serves both.
+$(HANDOFF)/$(DESIGN_NAME).spef: $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN_NAME).gds: $(B)/final/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	{ echo '# made by make views from $<'; cat $<; } > $@
+
+views: $(HANDOFF_VIEWS)
+
+# Pin order and outline, read from the final database.
+$(HANDOFF_WORK)/pins.txt: $(B)/final/final.done flow/pin_order.tcl
+	@mkdir -p $(@D)
+	PIN_ORDER_DIR=$(HANDOFF_WORK) $(PNR) flow/pin_order.tcl > $(HANDOFF_WORK)/pin_order.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/pin_order.log; exit 1; }
+
+$(HANDOFF_WORK)/outline.txt: $(HANDOFF_WORK)/pins.txt ;
+
+$(HANDOFF)/$(DESIGN_NAME)_pins.txt: $(HANDOFF_WORK)/pins.txt
+	@mkdir -p $(@D)
+	{ echo '# $(call made_by,handoff)'; cat $<; } > $@
+
+# The frozen latency comes from the specification, the outline and the clock
+# insertion from the final database, and the commit from git at the time of
+# the hand-off, so the figures and the manifest are made afresh every time.
+$(HANDOFF)/$(DESIGN_NAME)_figures.txt: $(HANDOFF_WORK)/outline.txt $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.lib \
+  $(HANDOFF_WORK)/$(DESIGN_NAME)_FF.lib doc/specification.rst scripts/handoff.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/handoff.py figures --spec doc/specification.rst --outline $(HANDOFF_WORK)/outline.txt \
+	  --clocks $(HANDOFF_WORK)/clocks_SS.txt $(HANDOFF_WORK)/clocks_FF.txt --made-by '$(call made_by,handoff)' --out $@
+
+handoff: $(HANDOFF_FILES)
+	python3 scripts/handoff.py manifest --dir $(HANDOFF) --made-by '$(call made_by,handoff)' --file \
+	  '$(DESIGN_NAME).gds=make gds, the final DEF streamed with the kit cell layouts; copied by make views' \
+	  '$(DESIGN_NAME).lef=make views, abstract written in the SS session' \
+	  '$(DESIGN_NAME).v=make views, netlist written in the SS session' \
+	  '$(DESIGN_NAME).spef=make views, extraction of the SS session' \
+	  '$(DESIGN_NAME)_SS.lib=make views, timing view written in a session with SS only' \
+	  '$(DESIGN_NAME)_FF.lib=make views, timing view written in a session with FF only' \
+	  'func.sdc=make views, copy of constraints/func.sdc' \
+	  'shift.sdc=make views, copy of constraints/shift.sdc' \
+	  '$(DESIGN_NAME)_pins.txt=make handoff, pin order of the final database' \
+	  '$(DESIGN_NAME)_figures.txt=make handoff, frozen figures'
+	@cat $(HANDOFF)/MANIFEST
+
+# VIEW CHECK
+# The hand-off's LEF against the pin order of the integration notes, and the
+# ports of the LEF, both timing views and the netlist against each other. At
+# SS and FF each timing view is then timed in a harness that holds only the
+# block, and its port slacks must be those of the final layout, timed with the
+# same SDC, driver, load, derates and uncertainty, to within VIEW_TOLERANCE.
+# Both count the port budgets from the clock pin, where the views' arcs
+# start. VIEWS_DIR points the check at other views.
+VIEW_CHECK     := build/checks/views
+VIEWS_DIR      ?= $(HANDOFF)
+# Half the 10 ps hold margin that the block keeps for the top, so that a view
+# within it never hides more than half of that margin. Interpolation in the
+# views' tables and their lumped pin loads take a few picoseconds of it.
+VIEW_TOLERANCE := 5
+HARNESS_SDC    := $(VIEW_CHECK)/harness.sdc
+
+# rst_pix_n asserts asynchronously and is only bounded by a max delay that
+# ignores the clock, so no setup or hold arc of a view stands for it.
+VIEW_TIMING_SKIP := rst_pix_n
+
+# The harness keeps the SDC's clocks, port budgets and global derates, as a
+# top would. The exceptions and the SRAM derate name cells and pins inside the
+# block, which the harness does not have, so it leaves them out.
+$(HARNESS_SDC): $(SDC_FILE) Makefile
+	@mkdir -p $(@D)
+	grep -v -E '^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path) |\[get_(pins|cells|lib_cells) ' $< > $@
+
+define view_timing
+rm -f $(VIEW_CHECK)/layout_$(1).txt $(VIEW_CHECK)/view_$(1).txt; \
+( PORT_LIBS="$(CORNER_LIBS_$(1))" PORT_SDC=$(SDC_FILE) PORT_REPORT=$(VIEW_CHECK)/layout_$(1).txt \
+    $(PNR) scripts/port_timing.tcl > $(VIEW_CHECK)/layout_$(1).log 2>&1 \
+    || { tail -5 $(VIEW_CHECK)/layout_$(1).log; echo "check-views: the layout timing at $(1) stopped"; exit 1; } ) \
+  && ( PORT_LIBS="$(CORNER_LIBS_$(1))" PORT_VIEW=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).lib PORT_HARNESS=$(VIEW_CHECK)/harness_$(1).v \
+    PORT_SDC=$(HARNESS_SDC) PORT_REPORT=$(VIEW_CHECK)/view_$(1).txt $(PNR) scripts/port_timing.tcl > $(VIEW_CHECK)/view_$(1).log 2>&1 \
+    || { tail -5 $(VIEW_CHECK)/view_$(1).log; echo "check-views: the view timing at $(1) stopped"; exit 1; } ) \
+  && python3 scripts/check_views.py timing --corner $(1) --reference $(VIEW_CHECK)/layout_$(1).txt \
+    --view $(VIEW_CHECK)/view_$(1).txt --tolerance $(VIEW_TOLERANCE) --skip $(VIEW_TIMING_SKIP)
+endef
+
+check-views: $(HARNESS_SDC)
+	@mkdir -p $(VIEW_CHECK); rm -f $(VIEW_CHECK)/failed $(VIEW_CHECK)/harness_*.v
+	@python3 scripts/check_views.py ports --design $(DESIGN_NAME) --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
+	  --liberty SS=$(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib FF=$(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib \
+	  --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --notes doc/integration.rst --harness $(VIEW_CHECK) \
+	  || echo ports >> $(VIEW_CHECK)/failed
+	@( $(call view_timing,SS) ) || echo timing-SS >> $(VIEW_CHECK)/failed
+	@( $(call view_timing,FF) ) || echo timing-FF >> $(VIEW_CHECK)/failed
+	@if [ -s $(VIEW_CHECK)/failed ]; then echo "check-views failed: $$(tr '\n' ' ' < $(VIEW_CHECK)/failed)"; exit 1; fi
 
 # SIGN-OFF
 # The whole flow to GDS, then every sign-off check in both modes at every
@@ -187,8 +306,9 @@ views: $(VIEWS)/$(DESIGN_NAME)_SS.lib $(VIEWS)/$(DESIGN_NAME)_FF.lib $(B)/final/
 SIGNOFF_OPTIONS ?=
 
 # The sign-off command first, then the project's own checks on the routed
-# design, the final netlist and the sign-off run's bench figures. Every step
-# runs, and the target fails if any of them failed.
+# design, the final netlist and the sign-off run's bench figures, and last the
+# hand-off and the check of its views. Every step runs, and the target fails
+# if any of them failed.
 signoff: gds
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out build/signoff/full || status=1; \
@@ -196,6 +316,7 @@ signoff: gds
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final/final.v || status=1; \
 	$(MAKE) check-reset-tree RESET_NETLIST=$(B)/final/final.v || status=1; \
 	$(MAKE) x-check || status=1; \
+	{ $(MAKE) handoff && $(MAKE) check-views; } || status=1; \
 	exit $$status
 
 # POWER FEED POINTS
