@@ -163,6 +163,37 @@ committed.
      - ``FAIL check-views: ... cannot read 'foo input max abc x'`` and ``FAIL
        setup at SS: no port compared``
 
+Bounds of the port comparison
+-----------------------------
+
+On the closing layout of the new outline the check first ran with one bound
+of 5 ps either way and failed at FF on two ports, both on the pessimistic
+side:
+
+::
+
+    ahb_hrdata[14]: view 111.70 ps, layout 116.82 ps, -5.12 ps, the view pessimistic
+    ahb_hrdata[15]: view 109.49 ps, layout 114.81 ps, -5.32 ps, the view pessimistic
+    FAIL hold at FF: 188 ports timed in both, 2 apart by more than 5 ps or timed in one only
+
+The path reports show the cause. In the layout the earliest rising
+``ahb_hrdata[15]`` arrives at 123.69 ps, and in the harness the view's arc
+gives 117.49 ps. With the harness's early cell derate set to 1.0 on the block
+alone the view gives 123.52 ps, so that arc already holds the block's early
+derate and the harness counts it a second time. The other ports do not: with
+that setting, 109 ports at SS read up to 22.8 ps better than the layout. The
+view writer is not ours to change, so the bounds now follow what an error
+costs the top:
+
+- a view that reads a port better than the layout can hide a hold miss, and
+  may do so by at most 5 ps, half the block's hold margin;
+- a view that reads a port worse hides nothing and costs the top padding, and
+  may do so by at most 10 ps, one hold margin.
+
+With these bounds the closing layout's views pass at both corners, the worst
+being ``ahb_hrdata[15]`` at -5.32 ps at FF. The AHB read data is therefore
+read about 5% short by a top that times with the views.
+
 Not run or not checked
 ----------------------
 

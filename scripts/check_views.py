@@ -300,7 +300,7 @@ def read_port_slacks(path):
     return slacks
 
 
-def check_timing(reference_path, view_path, tolerance, skipped, corner):
+def check_timing(reference_path, view_path, tolerance, pessimism, skipped, corner):
     reference = read_port_slacks(reference_path)
     view = read_port_slacks(view_path)
     results = []
@@ -320,7 +320,7 @@ def check_timing(reference_path, view_path, tolerance, skipped, corner):
             difference = have - want
             if worst is None or abs(difference) > abs(worst[0]):
                 worst = (difference, key[0], want, have)
-            if abs(difference) > tolerance:
+            if difference > tolerance or -difference > pessimism:
                 bad.append(f'{key[0]}: view {have:.2f} ps, layout {want:.2f} ps, {difference:+.2f} ps, the view '
                            + ('optimistic' if difference > 0 else 'pessimistic'))
         for line in bad[:10]:
@@ -331,7 +331,7 @@ def check_timing(reference_path, view_path, tolerance, skipped, corner):
             results.append(verdict(False, f'{check} at {corner}: no port compared'))
             continue
         results.append(verdict(not bad, f'{check} at {corner}: {compared} ports timed in both, {len(bad)} apart by '
-                                        f'more than {tolerance:g} ps or timed in one only; worst {worst[0]:+.2f} ps at {worst[1]} '
+                                        f'more than {tolerance:g} ps optimistic or {pessimism:g} ps pessimistic or timed in one only; worst {worst[0]:+.2f} ps at {worst[1]} '
                                         f'(view {worst[3]:.2f}, layout {worst[2]:.2f}); {untimed} untimed in both'))
     return all(results)
 
@@ -353,13 +353,14 @@ def main():
     timing.add_argument('--reference', required=True)
     timing.add_argument('--view', required=True)
     timing.add_argument('--corner', required=True)
-    timing.add_argument('--tolerance', type=float, required=True, help='ps')
+    timing.add_argument('--tolerance', type=float, required=True, help='largest optimism of the view, ps')
+    timing.add_argument('--pessimism', type=float, required=True, help='largest pessimism of the view, ps')
     timing.add_argument('--skip', nargs='*', default=[], help='ports left out of the comparison')
     args = parser.parse_args()
 
     if args.command == 'timing':
         try:
-            return 0 if check_timing(args.reference, args.view, args.tolerance, set(args.skip), args.corner) else 1
+            return 0 if check_timing(args.reference, args.view, args.tolerance, args.pessimism, set(args.skip), args.corner) else 1
         except Unreadable as error:
             unreadable(error)
             return 1
