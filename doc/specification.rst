@@ -578,9 +578,94 @@ Clock gating
 ------------
 
 Clock gates are ICG cells behind ``cfa_clock_gate``, with ``scan_en`` on the test enable.
-They gate the CAC and resampler while the back end's copy has BYPASS_CAC set, the
-refinement while the front end's copy has BYPASS_REFINE set, the pipeline when no frame is
-in flight, and each register of the file by its write.
+Three gates divide ``clk_pix`` and seven divide ``clk_fab``. A gate samples its enable while
+its clock is low, so it passes edge k exactly when the enable was high in cycle k - 1. A
+closed gate's clock does not toggle at all. The SRAMs, the control flags and the output
+valid, sof and eol registers are on the ungated clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Passes edge k when, in cycle k - 1
+   * - ``u_gate_pipe``
+     - the data registers of the line buffers, gradient and interpolator, the CAC's taps at
+       s14 and s15, both delay lines and the output data
+     - an sof is in the port registers, the frame controller is busy, or an output pair is
+       valid
+   * - ``u_gate_refine``
+     - the refinement
+     - a pair of a line whose frame has BYPASS_REFINE clear is in s09 to s12
+   * - ``u_gate_cac``
+     - the CAC estimator from s16 on, and the resampler
+     - a pair of an output row whose frame has BYPASS_CAC clear is in s15 to s22
+   * - ``g_gate[i]`` of the register file
+     - register i, CTRL to HSZ
+     - an OKAY write to register i is in its data phase
+
+Every gate also passes every edge while its domain's reset holds the logic, and while
+``scan_en`` is high. For the pixel gates these are the edges from e + 2 to the fourth edge
+after ``rst_pix_n`` rises (section Resets), and for the register gates every ``clk_fab`` edge
+that sees ``rst_fab_n`` low. STATUS has no gate, because its write only clears flags.
+
+Windows at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+An input pair at cycle i is taken at edge i + 1, so it is in stage sNN of the front end in
+cycle i + NN. An output pair due at cycle d is in stage sNN of the back end in cycle
+d - 24 + NN. With t0 the cycle of a frame's sof and F its received lines, the table gives
+every edge that each gate passes for a frame that ends normally (at a slot start with
+``pix_in_valid`` low, or at the next sof on the grid). The gate is closed at every other
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Open
+     - Closed, in particular
+   * - Pipeline
+     - edges t0 + 2 and t0 + 3 for every sof taken, and for an accepted frame every edge up to
+       the later of t0 + 256 (F + 4) + 3, when its last line leaves the five line records,
+       and d_last + 2, two edges after its last output pair
+     - from then until the next sof, so whenever no frame is in flight, and after a refused
+       frame's two edges
+   * - Refinement
+     - for an accepted frame with BYPASS_REFINE clear, every edge from t0 + 522 to
+       t0 + 256 (F + 2) + 12, because line j is the centre row in slot j + 2 and a pair is in
+       s09 to s12 from 9 to 12 cycles after its input cycle
+     - through a frame with BYPASS_REFINE set or refused, and between frames. It stays open
+       between the lines of a frame, which are back to back with every pair processed.
+   * - CAC
+     - for every output pair of a frame with BYPASS_CAC clear, due at cycle d, the edges
+       d - 8 to d - 1
+     - in the part of each slot outside the window's columns, which is the blanking between
+       output rows, in the first four slots of a frame and on lines outside the window, and
+       through a frame with BYPASS_CAC set from the edge at which the last pair of the frames
+       before it is due
+   * - Register i
+     - edge k for a write to register i whose address phase was taken at edge k - 1 with an
+       OKAY response
+     - for reads, ERROR responses, transfers with no effect, writes to other registers and
+       idle cycles
+
+A contract violation at cycle v (section Input contract) drops rows whose pairs are already
+inside the pipeline. Edges that only those pairs would open are not specified, from edge
+v - 10 to edge v + ``K_ABORT`` + 16 for the CAC gate, and from edge v + 1 to 272 edges past
+the end given above for the pipeline and refinement gates of each frame that the violation
+cuts. An sof off the line grid cuts every earlier frame whose pipeline window is still open,
+because it also clears their line records. The rules hold everywhere else, also for the
+frames that the violation leaves alone.
+
+A pixel reset ends every window at edge e + 1, and nothing is in flight after it. Pairs
+that it drops still hold the CAC gate open up to that edge, so the CAC gate is not specified
+from edge e - 9 to edge e + 1.
+
+The testbench judges every edge of every gate against these rules in its gate-watch runs.
+It leaves out the edges above that are not specified, the first two ``clk_pix`` edges and
+the first ``clk_fab`` edge from power-up, and the edges at which the outcomes of a frame
+whose settings were written within ``T_SET`` differ.
 
 Frozen figures
 --------------
