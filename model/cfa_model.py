@@ -1,4 +1,4 @@
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 
 import numpy as np
 
@@ -445,6 +445,8 @@ class Output:
 class RunResult:
     outputs: list[Output]
     status: list[tuple[int, str]]
+    frames: list = field(default_factory=list)   # accepted frames, for the clock-gate windows
+    sofs: list[int] = field(default_factory=list)   # every sof taken, accepted or not
 
 
 @dataclass
@@ -490,6 +492,7 @@ class PortModel:
         frames = []
         current = None
         last_sof = None
+        taken = []
 
         for t in range(len(inputs) + LINE_CYCLES):
             if t in reset_starts:
@@ -532,6 +535,7 @@ class PortModel:
                 if current.accepted:
                     frames.append(current)
                 last_sof = t
+                taken.append(t)
 
             if current is None or not current.open:
                 continue
@@ -565,7 +569,7 @@ class PortModel:
         outputs = []
         for frame in frames:
             outputs += self._frame_outputs(frame)
-        return RunResult(outputs=outputs, status=status)
+        return RunResult(outputs=outputs, status=status, frames=frames, sofs=taken)
 
     # FRAME END
 

@@ -8,8 +8,9 @@ module sechura_cfa_tb;
   localparam int ExpWords = 1 << 16;
   localparam int SegWords = 128;
   localparam int ResetWords = 64;
+  localparam int GateWords = 1 << 13;
   localparam int Alts = 4;
-  localparam int FormatId = 32'h0000_CFA1;
+  localparam int FormatId = 32'h0000_CFA2;
   localparam int FlushCycles = 1024;
   localparam int LatencyMax = 29;
   localparam int ErrorLimit = 10;
@@ -103,6 +104,7 @@ module sechura_cfa_tb;
   logic [127:0] exp_words [ExpWords];
   logic [191:0] seg_words [SegWords];
   logic [63:0] reset_words [ResetWords];
+  logic [63:0] gate_words [GateWords];
 
   int latency_generated;
   int last_cycle;
@@ -111,6 +113,7 @@ module sechura_cfa_tb;
   int exp_count;
   int seg_count;
   int reset_count;
+  int gate_count;
   int throughput_start;
   int throughput_end;
   bit loaded = 1'b0;
@@ -143,8 +146,9 @@ module sechura_cfa_tb;
     reset_count = int'(run_words[8]);
     throughput_start = int'(run_words[9]);
     throughput_end = int'(run_words[10]);
+    gate_count = int'(run_words[11]);
     if (pix_count > PixWords || ahb_count > AhbWords || exp_count > ExpWords
-        || seg_count > SegWords || seg_count < 1 || reset_count > ResetWords) begin
+        || seg_count > SegWords || seg_count < 1 || reset_count > ResetWords || gate_count > GateWords) begin
       $display("ERROR case data of test '%s' exceed the bench's arrays", test_name);
       return 1'b0;
     end
@@ -157,6 +161,8 @@ module sechura_cfa_tb;
     $readmemh({case_dir, "/seg.hex"}, seg_words, 0, seg_count - 1);
     if (reset_count > 0)
       $readmemh({case_dir, "/rst.hex"}, reset_words, 0, reset_count - 1);
+    if (gate_count > 0)
+      $readmemh({case_dir, "/gate.hex"}, gate_words, 0, gate_count - 1);
     return 1'b1;
   endfunction
 
