@@ -10,6 +10,28 @@ gds = "build/sechura_cfa/final/final.gds"
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# GATE WATCH
+# The testbench again, with a probe bound into every ICG cell, so that each run also judges the
+# edges that each clock gate passes. The bench itself may not look inside the design.
+[[extra_bench]]
+top = "sechura_cfa_tb"
+files = ["tb/models/fakeram7_64x256.sv", "tb/sechura_cfa_tb.sv", "tb/clock_gate_watch.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload +gates",
+  "+test=stripes +gates",
+  "+test=bayer +gates",
+  "+test=windows +gates",
+  "+test=short_stripe +gates",
+  "+test=line_error +gates",
+  "+test=sof_grid +gates",
+  "+test=registers +gates",
+  "+test=settings +gates",
+  "+test=fabric_reset +gates",
+  "+test=pixel_reset +gates",
+  "+test=pixel_reset_phase +gates",
+]
+
 # MODES
 [[mode]]
 name = "func"

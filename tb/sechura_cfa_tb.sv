@@ -1,4 +1,43 @@
 // Self-checking testbench of sechura_cfa that replays one generated case per run.
+
+// Edges of each gated clock, counted by the probes that tb/clock_gate_watch.sv binds into the
+// ICG cells. The bench holds no reference into the design, which sign-off refuses in it.
+package clock_gate_watch;
+  localparam int Gates = 10;   // pipeline, refinement, CAC, then the register file's CTRL to HSZ
+
+  int rises [Gates];
+  int probes [Gates];
+  int strays = 0;
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Pixel gates by instance name, register gates by their index in the generate loop
+  function automatic int gate_of(string path);
+    byte digit;
+    if (contains(path, "u_gate_pipe"))
+      return 0;
+    if (contains(path, "u_gate_refine"))
+      return 1;
+    if (contains(path, "u_gate_cac"))
+      return 2;
+    for (int i = 0; i + 6 <= path.len(); i++) begin
+      if (path.substr(i, i + 5) == "g_gate") begin
+        for (int j = i + 6; j < path.len(); j++) begin
+          digit = path[j];
+          if (digit >= 8'd48 && digit <= 8'd54)
+            return 3 + int'(digit - 8'd48);
+        end
+      end
+    end
+    return -1;
+  endfunction
+endpackage
+
 module sechura_cfa_tb;
 
   // LIMITS
@@ -277,6 +316,91 @@ module sechura_cfa_tb;
     pix_in_data0 = word[11:0];
   endtask
 
+  // CLOCK GATES
+  // Each gate file span gives a gate's state from one edge of its clock on: open (the gated clock
+  // must rise with it), closed (it must not) or not judged. Fabric gates count clk_fab edges.
+  localparam logic [1:0] GateClosed = 2'd0;
+  localparam logic [1:0] GateOpen = 2'd1;
+  localparam logic [1:0] GateFree = 2'd2;
+  localparam int PixelGates = 3;
+
+  string gate_name [clock_gate_watch::Gates] = '{"pipeline", "refinement", "CAC", "CTRL", "CFG", "COL",
+                                                 "VPS", "VSZ", "HPS", "HSZ"};
+  bit gates_started = 1'b0;
+  bit gates_watched = 1'b0;
+  int gate_next [clock_gate_watch::Gates];
+  int gate_end [clock_gate_watch::Gates];
+  logic [1:0] gate_state [clock_gate_watch::Gates];
+  int gate_seen [clock_gate_watch::Gates];
+  int gate_open_edges [clock_gate_watch::Gates];
+  int gate_closed_edges [clock_gate_watch::Gates];
+
+  // The probes are bound only where tb/clock_gate_watch.sv is compiled, and +gates demands them.
+  function automatic void start_gates();
+    int found = 0;
+    int gate;
+    gates_started = 1'b1;
+    for (int g = 0; g < clock_gate_watch::Gates; g++) begin
+      found += clock_gate_watch::probes[g] > 0;
+      gate_next[g] = 0;
+      gate_end[g] = 0;
+      gate_state[g] = GateFree;
+      gate_seen[g] = clock_gate_watch::rises[g];
+      gate_open_edges[g] = 0;
+      gate_closed_edges[g] = 0;
+    end
+    if (found == 0 && clock_gate_watch::strays == 0 && !$test$plusargs("gates")) begin
+      $display("clock gates not watched: no probe is bound in this build");
+      return;
+    end
+    for (int g = 0; g < clock_gate_watch::Gates; g++)
+      if (clock_gate_watch::probes[g] != 1)
+        fail($sformatf("clock gates: %0d probes on the %s gate, expected one", clock_gate_watch::probes[g],
+                       gate_name[g]));
+    if (clock_gate_watch::strays > 0)
+      fail($sformatf("clock gates: %0d probes on ICG cells of no known gate", clock_gate_watch::strays));
+    if (gate_count == 0)
+      fail("clock gates: the case data have no gate spans");
+    for (int i = gate_count - 1; i >= 0; i--) begin
+      gate = int'(gate_words[i][63:60]);
+      if (gate < clock_gate_watch::Gates) begin
+        if (gate_end[gate] == 0)
+          gate_end[gate] = i + 1;
+        gate_next[gate] = i;
+      end
+    end
+    gates_watched = errors == 0;
+  endfunction
+
+  function automatic void judge_gate(int gate, int edge_number);
+    bit rose;
+    string where;
+    while (gate_next[gate] < gate_end[gate] && int'(gate_words[gate_next[gate]][31:0]) <= edge_number) begin
+      gate_state[gate] = gate_words[gate_next[gate]][57:56];
+      gate_next[gate]++;
+    end
+    rose = clock_gate_watch::rises[gate] != gate_seen[gate];
+    gate_seen[gate] = clock_gate_watch::rises[gate];
+    where = $sformatf("%s %0d: %s gate", gate < PixelGates ? "cycle" : "fabric cycle", edge_number, gate_name[gate]);
+    if (gate_state[gate] == GateOpen) begin
+      gate_open_edges[gate]++;
+      if (!rose)
+        fail($sformatf("%s passed no clock edge where it must be open", where));
+    end else if (gate_state[gate] == GateClosed) begin
+      gate_closed_edges[gate]++;
+      if (rose)
+        fail($sformatf("%s passed a clock edge where it must be closed", where));
+    end
+  endfunction
+
+  function automatic void judge_gates(int first, int last, int edge_number);
+    if (!gates_started)
+      start_gates();
+    if (gates_watched)
+      for (int g = first; g <= last; g++)
+        judge_gate(g, edge_number);
+  endfunction
+
   // EXPECTED OUTPUTS
   int latency = -1;
   int first_in = -1;
@@ -447,6 +571,7 @@ module sechura_cfa_tb;
 
   always @(negedge clk_pix) begin
     if (loaded && cycle >= 0 && !finished) begin
+      judge_gates(0, PixelGates - 1, cycle);
       if (cycle >= 2)
         check_outputs(cycle);
       drive_pixels();
@@ -556,6 +681,7 @@ module sechura_cfa_tb;
       // cycle after the first one is not judged.
       if (now > 0)
         check_response(now, !rst_fab_n);
+      judge_gates(PixelGates, clock_gate_watch::Gates - 1, now);
 
       // fabric reset, applied in the cycle it names
       for (int i = 0; i < reset_count; i++) begin
@@ -639,6 +765,10 @@ module sechura_cfa_tb;
       if (throughput < 2.0)
         fail($sformatf("throughput %.4f pixels per cycle over the full-rate lines", throughput));
     end
+    if (gates_watched)
+      for (int g = 0; g < clock_gate_watch::Gates; g++)
+        $display("clock gate %s: %0d open and %0d closed edges judged", gate_name[g], gate_open_edges[g],
+                 gate_closed_edges[g]);
     $display("%0d output pairs and %0d bus transfers checked, %0d errors", pairs_seen, transfers, errors);
     if (errors == 0)
       $display("BENCH PASS");
