@@ -244,7 +244,7 @@ cell-counts:
 # SIMULATION CHECKS
 # The cell models are the kit's RVT models under the names of the L and SL
 # cells that the netlists use, copied into the build folder.
-.PHONY: scan-shift x-check check-reset-tree
+.PHONY: scan-shift x-check check-reset-tree bench
 
 CHECKS             := build/checks
 CELL_MODEL_DIR     := $(PLATFORM_DIR)/verilog/stdcell
@@ -273,6 +273,22 @@ scan-shift: $(SCAN_NETLIST) $(CELL_MODELS)
 	  > $(CHECKS)/scan_shift/sim.log 2>&1 || { tail -30 $(CHECKS)/scan_shift/sim.log; exit 1; }
 	@sed -n '/^chain  clock/,$$p' $(CHECKS)/scan_shift/sim.log
 	@grep -q '^scan shift: passed' $(CHECKS)/scan_shift/sim.log || { echo "scan shift: no pass in the log"; exit 1; }
+
+# Every run of the testbench on the RTL, with the gate watch bound into the ICG
+# cells, so that each run also judges the edges that every clock gate passes.
+BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+bench: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/bench
+	@status=0; for test in $(BENCH_TESTS); do \
+	  timeout $(SIM_TIME_LIMIT) $(call SIMULATE,sechura_cfa_tb,$(RTL_FILES) $(MACRO_MODELS) tb/sechura_cfa_tb.sv tb/clock_gate_watch.sv,$(CELL_MODELS),+test=$$test +gates) \
+	    > $(CHECKS)/bench/$$test.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(CHECKS)/bench/$$test.log && ! grep -q '^BENCH FAIL' $(CHECKS)/bench/$$test.log; then \
+	    echo "bench $$test: passed"; \
+	  else \
+	    echo "bench $$test: failed"; grep -m 5 '^ERROR' $(CHECKS)/bench/$$test.log; status=1; \
+	  fi; \
+	done; exit $$status
 
 # The asynchronously cleared flops of the pixel reset synchronizer, and the
 # first plain flop after them, may drive flop data pins only, so that every

@@ -89,6 +89,7 @@ reset.
 | `make signoff` | the whole flow to GDS, every sign-off check (about 30 minutes), then the own checks |
 | `make checks` | stage balance, fan-out, Vt mix, clocks, utilization and the frozen latency |
 | `make scan-shift`, `make x-check` | the scan shift simulation and the four-state check after reset |
+| `make bench` | every testbench run on the RTL in the simulator, with the clock-gate watch |
 | `make check-reset-tree` | the pixel reset synchronizer and the first plain flop drive only flop data pins |
 | `make ci-flow` | CI's flow part |
 | `make cell-counts` | one synthesis for each allowed `CAC_CANDIDATES` |
