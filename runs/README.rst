@@ -216,3 +216,4 @@ Records
 - `SRAM clock lead at FF <sram_clock.rst>`_ (r04a and r04b, and a third try on r05, not kept)
 - `Pixel reset tree <reset_tree.rst>`_
 - `Routed runs of the second review <review_runs.rst>`_ (r05, r06)
+- `Mutant draw and the clock-gate checks <mutants.rst>`_
