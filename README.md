@@ -49,8 +49,12 @@ uncertainty. The own checks ran on the same database (`make signoff`).
 
 ## Known weaknesses
 
-- One mutant of the sign-off mutant draw survives the bench (30 of 30 and 19 of 20 are
-  caught): the CAC clock-gate enable stuck at 1, which changes only power.
+- The sign-off mutant draw catches 30 of 30 and 20 of 20 at commit 5f55612. The CAC
+  clock-gate enable stuck at 1, which changes only power, is caught by the clock-gate
+  checks of the second bench (its registers run, `test=registers,gates`), which binds a
+  probe into every ICG cell (run record Mutant draw and the clock-gate checks). A release
+  counts the testbench alone, which cannot look inside the design, so there the mutant
+  survives and the control draw is 19 of 20.
 - The CAC cost is anchored at the shifted centre, so a sub-pixel shift along the straight
   part of a ramp, which is a constant colour difference there, is not seen; the
   estimator finds a shift where the edge profile bends (model test
