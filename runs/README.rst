@@ -217,3 +217,4 @@ Records
 - `Pixel reset tree <reset_tree.rst>`_
 - `Routed runs of the second review <review_runs.rst>`_ (r05, r06)
 - `Hand-off of r06 <handoff.rst>`_ (the views, their check and the integration figures)
+- `Mutant draw and the clock-gate checks <mutants.rst>`_
