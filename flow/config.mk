@@ -132,7 +132,7 @@ export DRT_TOP_LAYER         := M7
 # Setup and hold margins on extracted wires, in ps. Hold at FF keeps 10 ps
 # for the top, whose flat timing reads hold a few ps worse than the block.
 export ECO_SETUP_MARGIN      := 10
-export ECO_HOLD_MARGIN       := 12
+export ECO_HOLD_MARGIN       := 14
 
 # FINISHING
 export FILL_CELLS            := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
