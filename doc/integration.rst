@@ -54,12 +54,16 @@ Figures
 Outline
 -------
 
-The die is a 3:2 rectangle with the long edge south. The core was sized at
-the RTL freeze on the synthesized cell area, grown by 1.25 for scan flops,
-buffers, the clock tree and repair, plus the SRAM area, at 54% utilization.
-Rows come in even numbers, and the core keeps eight rows to the die edge on
-every side. The die and core in the figures file of the hand-off are read
-from the final database.
+The die is a 3:2 rectangle with the long edge south, and the core keeps 2.16 um
+(eight rows) to the die edge on every side. The outline was derived from what
+a routed layout holds. Run r06 held 18,697 um2 of cells, taps and SRAMs, which
+needs a core of 34,624 um2 at 54% utilization. A 3:2 die round such a core
+with that margin has a core height h that solves 1.5 h^2 + 2.16 h = 34,624, so
+h = 151.2 um (560 rows) and the die is 233.28 x 155.52 um, or 36,280 um2. The
+core width is then 4,240 sites. The floorplan step computes the same outline
+from the synthesized cell area grown by the measured 1.207, and the flow
+settings hold its row and site counts. The die and core in the figures file of
+the hand-off are read from the final database.
 
 The SRAMs fill the north two thirds of the core in four columns, all pins on
 M4 and every pin edge on a channel:
@@ -71,8 +75,10 @@ M4 and every pin edge on a channel:
   west (R0).
 
 The two SRAMs of a column stand 1.08 um apart, so that the lowest pin of the
-upper one can be routed. The south band, about 60 um high, holds the datapath
-and the port registers.
+upper one can be routed. Placement keeps a 6 um band beside each pin edge,
+past the 2 um halo, free of logic, so that the
+pin wires have room to turn. The south band, about 55 um high, holds the
+datapath and the port registers.
 
 Pins
 ----

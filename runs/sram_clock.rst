@@ -110,3 +110,45 @@ south edge. A fix needs a per-column distribution of the SRAM branch or SRAMs ne
 the clock pin, both a floorplan change. Hold repair covers the SRAM inputs, and
 sign-off hold passes.
 
+
+The criterion restated
+----------------------
+
+The plan asked the lead alone to cover the SRAM's 50 ps hold at FF. That left
+out what every path into an SRAM adds to the lead: the launching flop's
+clock-to-output delay, at least 20 ps at FF, and the wire to the pin. The
+criterion was therefore stricter than its purpose, which is that the 1,720
+driven SRAM input pins meet hold at FF without hold padding (the other 128 are
+unused write data bits of the fifth RGB SRAM, tied to 0). The own checks now
+judge that purpose, as the specification's clocking section states:
+
+- ``make check-sram-hold`` reads the database after the clock tree and before
+  hold repair, at FF in the functional mode with the 5% OCV derates and the
+  8 ps hold uncertainty of the SDC, and passes when the worst hold slack over
+  every driven SRAM input pin is at least 0. A pin without a hold check fails
+  it.
+- ``make check-sram-hold-cells`` reads the routed database and counts the hold
+  repair cells (named ``hold<N>``) on the nets into SRAM inputs, following a
+  chain of them back to its start, and passes at 0.
+
+The lead is still printed by ``make check-clocks``, for the record, without a
+verdict. Both new checks are part of ``make checks`` and so of ``make signoff``.
+
+On the rebuilt r06 database (same digests as r06) both checks pass: the worst
+SRAM input hold before hold repair is +18.8 ps, at
+``u_rgb_mem4.u_macro/wd_in[11]``, and no hold cell sits on an SRAM input net
+(3,427 hold cells in the block). So on r06 the lead of 44.2 ps at FF already did
+its job.
+
+Seen to fail once: the clock tree step was run on a scratch copy of the r06
+placement with ``CTS_SRAM_LEAD=0``, which keeps the tap whose lead is least above
+0, and so clocks the SRAMs with the registers (the tree step printed ``SRAM tap
+kept: clknet_2_1_0_clk_pix, lead 1.2 ps``). The check then read:
+
+::
+
+    FAIL SRAM input hold at FF before hold repair: worst -31.2 ps at u_top.u_rgb_buffer.u_rgb_mem4.u_macro/wd_in[11], 1208 of 1720 pins below 0
+
+On the closing layout of the new outline both checks pass (run record
+`Closure on the 54% outline <closure.rst>`_), so ``sram_clock_lead_ff`` has left
+the pending list.
