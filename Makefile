@@ -359,13 +359,15 @@ ci-flow:
 
 # TESTS
 # The project's test command: model tests, the sign-off function checks
-# (lock, design, bench, coverage and mutants), CI's flow part, then the scan
-# shift simulation and the four-state check after reset.
+# (lock, design, bench, coverage and mutants), the testbench runs with the
+# clock-gate watch, CI's flow part, then the scan shift simulation and the
+# four-state check after reset.
 SIGNOFF_CORES ?= 8
 
 test:
 	python3 -m pytest -q model/tests
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(B)/signoff/function
+	$(MAKE) bench
 	$(MAKE) ci-flow
 	$(MAKE) scan-shift
 	$(MAKE) x-check
