@@ -8,9 +8,9 @@ from M8. The outline, the pin order and the latency are frozen with the RTL.
 
 ``make handoff`` builds everything that a top takes from the block into
 ``build/handoff/``, from the final database. The figures below come from run
-r06 (the layout of commit c03b39b). They will be refreshed from the closing
-layout, so each figure that the layout decides is given once, in the tables
-Figures and Clock insertion, with the run or check that made it.
+r09, the layout of commit 92993a0, and its whole sign-off run (``make
+signoff``) at commit 4b69164. Each figure that the layout decides is given
+once, in the tables Figures and Clock insertion, with the check that made it.
 
 Figures
 -------
@@ -22,34 +22,37 @@ Figures
      - Value
      - Source
    * - Die
-     - 238.14 x 158.76 um
-     - final database, r06
+     - 233.28 x 155.52 um, 36,280 um2
+     - final database, r09
    * - Core
-     - 233.82 x 154.44 um, 2.16 um inside the die on every side
-     - final database, r06
+     - 228.96 x 151.20 um, 2.16 um inside the die on every side
+     - final database, r09
+   * - Utilization, cells, taps and SRAMs over the core
+     - 54.1%
+     - own check, r09
    * - Latency
      - L = 24, so a pixel pair leaves 1,048 ``clk_pix`` cycles after it entered
      - specification, section Frozen figures
    * - Hold slack inside the block at FF
-     - +11.0 ps, both modes
-     - sign-off, r06
+     - +13.1 ps, both modes
+     - sign-off, r09
    * - Least port hold slack at FF that sign-off lists
-     - 15.9 ps at an input (``scan_in[2]``), 51.4 ps at an output
-     - sign-off timing, r06
+     - 14.8 ps at an input (``rst_fab_n``), 47.3 ps at an output
+       (``pix_out_data0[23]``)
+     - sign-off timing, r09
    * - Static IR drop of the block, fed at the top's strap crossings
-     - 1.13% on VDD, 0.87% on VSS (limit 2.5% per rail)
-     - sign-off, r06
+     - 1.15% on VDD, 1.10% on VSS (limit 2.5% per rail)
+     - sign-off, r09
    * - Power, workload at TT
-     - 65.6 mW, of which 10.5 mW is the SRAMs' estimate
-     - sign-off, r06
+     - 66.1 mW, of which sign-off counts 30.4 mW as the SRAMs' power
+     - sign-off, r09
    * - Scan chain lengths
      - chains 0 to 6 and 8 to 13: 636 flops; chains 7 and 14: 635; chain 15: 167
-     - scan shift simulation of the final netlist, r06
+     - scan shift simulation of the final netlist, r09
    * - Port timing of the views against the layout
-     - setup within 2.6 ps at SS and FF; hold within 4.0 ps, except
-       ``ahb_hrdata`` bits 4, 9, 10, 13, 14 and 15, which the views read up to
-       10.1 ps worse (bit 4 only at SS)
-     - ``make check-views``, r06
+     - setup within 2.2 ps at SS and 1.9 ps at FF; hold within 4.9 ps at SS and
+       5.3 ps at FF, the views reading ``ahb_hrdata`` worse than the layout
+     - ``make check-views``, r09
 
 Outline
 -------
@@ -141,7 +144,7 @@ timing views give the same delays against the slew at the pin (their
 clock pins with the BUFx4_ASAP7_75t_L of the port budgets, and its mean
 arrival counts that buffer's own delay too.
 
-Clock insertion (ps), run r06:
+Clock insertion (ps), run r09:
 
 .. list-table::
    :header-rows: 1
@@ -153,24 +156,24 @@ Clock insertion (ps), run r06:
      - Sign-off's mean arrival, with the BUFx4
    * - ``clk_pix``
      - SS
-     - 201.6, 206.5, 211.6
-     - 116.5, 119.1, 123.2
-     - 229.9
+     - 206.7, 215.7, 220.6
+     - 120.2, 123.4, 127.3
+     - 238.3
    * - ``clk_pix``
      - FF
-     - 134.6, 140.1, 146.8
-     - 85.6, 88.2, 92.4
-     - 150.3
+     - 142.9, 148.2, 154.0
+     - 88.6, 91.9, 95.7
+     - 158.4
    * - ``clk_fab``
      - SS
-     - 69.7, 73.7, 77.0
+     - 57.5, 63.3, 72.6
      - none
-     - 94.3
+     - 73.2
    * - ``clk_fab``
      - FF
-     - 47.4, 49.9, 51.4
+     - 37.5, 41.5, 45.3
      - none
-     - 59.1
+     - 46.4
 
 Timing at the ports
 -------------------
@@ -182,8 +185,9 @@ functional ports of their chain's clock. The block assumes a
 BUFx4_ASAP7_75t_L driving every input and 10 fF on every output, clocks
 included.
 
-The block repairs hold with a 10 ps margin at SS and FF, and sign-off reads
-+11.0 ps inside it at FF. The margin is left for the top, because flat timing
+The block repairs hold with a 10 ps margin at SS and FF on global routes, and
+again with 14 ps on the extracted routed design, and sign-off reads +13.1 ps
+inside it at FF. The margin is left for the top, because flat timing
 at a top reads hold inside a block a few picoseconds worse than the block
 alone (4 to 6 ps on ASAP7, in the sign-off command's notes on closing). A top should therefore not count on
 more than about 5 ps of it. At the ports the least hold slack is larger (see
@@ -256,7 +260,7 @@ Figures.
 
 The scan flop of the kit has an inverted output only, so the data invert at
 every flop along a chain. A pattern arrives at ``scan_out[k]`` inverted once
-for every flop of the chain, so chains of odd length (7, 14 and 15 in r06)
+for every flop of the chain, so chains of odd length (7, 14 and 15 in r09)
 invert it.
 
 Estimates
@@ -306,7 +310,9 @@ without its driving cells, which would otherwise be counted into every arc
 from the clock pins. The views' clock-to-output delays are nominal and take the
 top's derates, while their setup and hold constraints already hold the
 block's, so the top must apply the same 5% global derates to the block
-instance. The timing models leave out the exceptions that use ``-through`` or
+instance. The early arcs to ``ahb_hrdata`` already hold the early derate, so a
+top that derates them reads their hold about 5% short, which costs it padding
+only. The timing models leave out the exceptions that use ``-through`` or
 ``-to`` (the crossings' bounded delays), so they are tighter than the block on
 those paths. The extraction rules of the kit have one corner, so one SPEF
 serves SS and FF.
@@ -314,5 +320,6 @@ serves SS and FF.
 ``make check-views`` checks the hand-off: the LEF's pins against the table
 Pins, the same ports (names, directions, bus widths) in the LEF, both timing
 views and the netlist, and at SS and FF the port slacks of each timing view
-against those of the final layout. The run record Hand-off of r06 gives the
-results, with the ``ahb_hrdata`` bits that the check reports.
+against those of the final layout. A view may read a port at most 5 ps better
+and 10 ps worse than the layout. The run record Hand-off of r06 gives the
+results and the reasons for these bounds.

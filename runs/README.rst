@@ -12,8 +12,11 @@ The routed runs (r01 on) have their clock trees: WNS and TNS are at SS and
 hold at FF, on extracted wires after fill where the run got that far and on
 global routes otherwise. Up to r03 the flow's final report did not read its
 extraction back, so those figures are on estimated wires; from r05 on they are
-on the extracted ones. Overflow is that of the global route, and DRC counts
-the router's violations. Area is that of cells, taps and SRAMs.
+on the extracted ones. Overflow is the global router's count after its main
+rounds; its extra rounds cleared it in every run, so each final global route
+had none and detailed routing started clean (record Closure on the 54%
+outline). DRC counts the router's violations. Area is that of cells, taps and
+SRAMs. From r07 on the outline is the one derived at 54%.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +203,44 @@ the router's violations. Area is that of cells, taps and SRAMs.
      - 8
      - 0
      - 18,697
+   * - r07
+     - outline derived again at 54%: 560 rows by 4,240 sites (commit 2e499e6)
+     - GDS
+     - 32.5
+     - 0
+     - 9.9
+     - 9
+     - 0
+     - 18,709
+   * - r08
+     - soft blockage 6 um wide beside each SRAM pin edge (commit 121994f)
+     - detailed route
+     - 30.2
+     - 0
+     - 4.7
+     - 6
+     - 0
+     - not read
+   * - r09
+     - ECO stage on the routed design, hold margin 14 ps, padding only the
+       ends under it (commit 92993a0); the closing layout
+     - GDS
+     - 30.2
+     - 0
+     - 14.1
+     - 6
+     - 0
+     - 18,744
+   * - r10
+     - r09 with the pin-edge bands 4 um past each SRAM's ends; one hold cell
+       on an SRAM input, not kept
+     - GDS
+     - 45.1
+     - 0
+     - 14.1
+     - 4
+     - 0
+     - 18,732
 
 Records
 -------
@@ -216,5 +257,6 @@ Records
 - `SRAM clock lead at FF <sram_clock.rst>`_ (r04a and r04b, and a third try on r05, not kept)
 - `Pixel reset tree <reset_tree.rst>`_
 - `Routed runs of the second review <review_runs.rst>`_ (r05, r06)
+- `Closure on the 54% outline <closure.rst>`_ (r07 to r10, the ECO variants r09a to r09c)
 - `Hand-off of r06 <handoff.rst>`_ (the views, their check and the integration figures)
 - `Mutant draw and the clock-gate checks <mutants.rst>`_

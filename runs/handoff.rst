@@ -163,6 +163,39 @@ committed.
      - ``FAIL check-views: ... cannot read 'foo input max abc x'`` and ``FAIL
        setup at SS: no port compared``
 
+Hand-off of the closing layout r09
+----------------------------------
+
+The whole ``make signoff`` run at commit 4b69164, from a clean checkout, built
+the hand-off of r09 and checked it. The work tree read as dirty only because
+the run's own record of sign-off figures (``runs/signoff.csv``) was rewritten
+before the hand-off. The figures file of the hand-off:
+
+::
+
+    latency_L_cycles   24
+    pair_delay_cycles  1048
+    die_um             0.000 0.000 233.280 155.520  (233.280 x 155.520)
+    core_um            2.160 2.160 231.120 153.360  (228.960 x 151.200)
+    clock    corner sinks       count  earliest_ps  mean_ps  latest_ps
+    clk_pix  SS     registers    9540        206.7    215.7      220.6
+    clk_pix  SS     srams           7        120.2    123.4      127.3
+    clk_fab  SS     registers     167         57.5     63.3       72.6
+    clk_pix  FF     registers    9540        142.9    148.2      154.0
+    clk_pix  FF     srams           7         88.6     91.9       95.7
+    clk_fab  FF     registers     167         37.5     41.5       45.3
+
+and ``make check-views``:
+
+::
+
+    PASS pin order: 226 pins west to east as the notes give them, buses from bit 0 up
+    PASS ports: 28 ports and buses (LEF 28, Liberty SS 28, Liberty FF 28, netlist 28), 0 differ in name, direction or width
+    PASS setup at SS: 188 ports timed in both, ... worst -2.14 ps at pix_in_valid (view 498.70, layout 500.84)
+    PASS hold at SS: 188 ports timed in both, ... worst -4.88 ps at ahb_hrdata[14] (view 211.31, layout 216.19)
+    PASS setup at FF: 188 ports timed in both, ... worst -1.89 ps at scan_out[1] (view 215.81, layout 217.70)
+    PASS hold at FF: 188 ports timed in both, ... worst -5.32 ps at ahb_hrdata[15] (view 109.49, layout 114.81)
+
 Bounds of the port comparison
 -----------------------------
 

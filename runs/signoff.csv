@@ -1,17 +1,18 @@
 name,figure,value
 sechura_cfa,bench_latency_extra_cycles,24
 sechura_cfa,bench_throughput_ppc,2
-sechura_cfa,cell_area_um2,7690.16
-sechura_cfa,core_area_um2,36111.2
-sechura_cfa,die_area_um2,37807.1
+sechura_cfa,cell_area_um2,7739.31
+sechura_cfa,core_area_um2,34618.8
+sechura_cfa,die_area_um2,36279.7
 sechura_cfa,excepted_endpoints,1366
 sechura_cfa,exceptions,20
-sechura_cfa,hold_slack_ns,0.010993
+sechura_cfa,hold_slack_ns,0.013099
+sechura_cfa,latency_frozen_cycles,24
 sechura_cfa,latency_spread_cycles,0
 sechura_cfa,max_delays_ns,1
 sechura_cfa,period_ns,1
-sechura_cfa,power_mw,65.5781
-sechura_cfa,setup_slack_ns,0.037228
+sechura_cfa,power_mw,66.1481
+sechura_cfa,setup_slack_ns,0.037696
 sechura_cfa,synth_cells,44071
 sechura_cfa,timed_endpoints,42465
-sechura_cfa,wire_length_um,338034
+sechura_cfa,wire_length_um,358386

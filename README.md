@@ -6,9 +6,9 @@ returns corrected 36-bit RGB two per cycle, four line slots and 24 cycles later.
 one flat block on ASAP7 at 1.0 GHz with seven fakeram7_64x256 SRAMs, and the ISP holds
 three copies of it. The specification is `doc/specification.rst`.
 
-![Floorplan of run r06](runs/floorplan.png)
+![Floorplan of run r09](runs/floorplan.png)
 
-*Floorplan of run r06, drawn from its routed DEF by `make floorplan-picture`.* Each
+*Floorplan of run r09, drawn from its routed DEF by `make floorplan-picture`.* Each
 standard cell has the colour of the unit that its instance name gives. A cell that
 synthesis left without a hierarchical name takes the unit of most of the cells it
 drives. Grey cells are clock tree buffers, timing repair and port buffers, and fill
@@ -17,44 +17,45 @@ are the routed nets up to four buffer or clock-gate stages from each clock port,
 the SRAM branch in yellow. The whole routed layout, with the wiring on M4 to M7, is in
 [runs/layout.png](runs/layout.png).
 
-**Status: not signed off.** The routed layout of run r06 (commit c03b39b) gives
-SIGNOFF PASS from the sign-off command (run at commit d704d23), in both modes at
-SS, TT and FF. One of the project's own checks still misses, so
-the block is not signed off: the SRAM clock lead at FF is short of the SRAM hold (hold
-repair covers it, and sign-off hold passes). It stands in `signoff/pending` with its
-figure, after three tries. The list also holds `planned_cells_locked`: the locked
-limits plan 96,000 cells, twice the requirements' 48,000, and are kept as they are. The
-RTL is frozen with L = 24 (specification, section Frozen
-figures); the changes since freeze came from the second plan review and the stage
-balance report, and kept the frozen latency, candidate count and outline.
+**Status: signed off.** The routed layout of run r09 (commit 92993a0) gives SIGNOFF
+PASS from the sign-off command, in both modes at SS, TT and FF, and every own check of
+`make signoff` passes, run from a clean checkout at commit 4b69164. The pending list is
+empty. The locked limits' `cells = 96000` is the bound of sign-off's size check, twice
+the planned size because synthesis settings alone move the count by half; the
+specification's planned 48,000 cells is held by the project's own cell count. The RTL is
+frozen with L = 24 and the outline derived at 54% (specification, section Frozen
+figures).
 
 ## Targets
 
-The layout figures come from run r06, made at commit c03b39b; later commits change the
-testbench's judgement of the power-up cycles, tests, documents and records only.
-Timing is sign-off's, on the extracted routed layout with 5% OCV and the locked
-uncertainty. The own checks ran on the same database (`make signoff`).
+The layout figures come from run r09, made at commit 92993a0. Timing is sign-off's, on
+the extracted routed layout with 5% OCV and the locked uncertainty, from the whole
+`make signoff` run at commit 4b69164 (runs/signoff.csv). The own checks ran on the same
+database in that run.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +37.2 ps | sign-off, r06 |
-| Fabric clock | 500 MHz | setup slack +496 ps | sign-off, r06 |
-| Hold | no violation at SS and FF | +32.9 ps at SS, +11.0 ps at FF, both modes | sign-off, r06 |
+| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +37.7 ps | sign-off, r09 |
+| Fabric clock | 500 MHz | setup slack +617 ps | sign-off, r09 |
+| Hold | no violation at SS and FF, +10 ps kept at FF for the top | +31.6 ps at SS, +13.1 ps at FF, both modes | sign-off, r09 |
 | Throughput | 2 pixels per cycle | `throughput_ppc` = 2.0 | bench, workload run |
-| Latency | four lines plus at most 29 cycles, the same everywhere | L = 24 in all 12 runs, frozen | bench |
-| Size | about 48,000 placed cells | 49,319 standard cells after the tree and repair (44,071 synthesized), `CAC_CANDIDATES` = 17 | own check and sign-off, r06 |
-| Stage balance | every logic stage at least 600 ps | all 22 stages, the least s21 at 660.9 ps | own check, r06 |
-| Register fanout | at most 24 sinks | 22 at most | own check, r06 |
-| Vt mix | SLVT at most 28% of cells | 9.2% | own check, r06 |
-| Utilization | 54% | 51.8% on the frozen outline | own check, r06 |
-| Clock insertion and port skew | under 300 ps, under 30 ps at SS | 232.8 ps, 5.0 ps | own check, r06 |
-| SRAM clock lead | covers the 50 ps SRAM hold at FF | 79.3 ps at SS, 44.2 ps at FF | own check, r06 (open) |
-| Static IR drop | at most 2.5% per rail | 1.13% on VDD, 0.87% on VSS | sign-off, r06 |
-| DRC, LVS, routing | clean | clean | sign-off, r06 |
-| Scan | 16 chains, 15 pixel chains within 5% | 15 chains of 635 and 636 flops, one of 167; every chain shifts | scan shift simulation, r06 |
-| Pixel reset tree | synchronizer behind two plain flops | passes | own check, r06 |
-| Power | (no limit) | 65.6 mW, workload at TT | sign-off, r06 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make signoff` at commit d704d23, r06 |
+| Latency | four lines plus at most 29 cycles, the same everywhere | L = 24 in all 12 runs, frozen | bench and sign-off goal |
+| Size | about 48,000 placed cells | 49,794 standard cells after the tree, repair and ECO (44,071 synthesized), `CAC_CANDIDATES` = 17 | own check and sign-off, r09 |
+| Outline | die of 35,500 to 36,500 um2 | 233.28 x 155.52 um, 36,280 um2 | sign-off goal, r09 |
+| Utilization | 54%, within one point | 54.1% | own check, r09 |
+| Stage balance | every logic stage at least 600 ps | all 22 stages, the least s21 at 635.6 ps | own check, r09 |
+| Register fanout | at most 24 sinks | 18 at most | own check, r09 |
+| Vt mix | SLVT at most 28% of cells | 9.8% | own check, r09 |
+| Clock insertion and port skew | under 300 ps, under 30 ps at SS | 240.7 ps, 9.5 ps | own check, r09 |
+| SRAM input hold | met at FF before hold repair, no hold cell on an SRAM input | worst +26.1 ps over 1,720 pins, 0 hold cells | own checks, r09 |
+| Static IR drop | at most 2.5% per rail | 1.15% on VDD, 1.10% on VSS | sign-off, r09 |
+| DRC, LVS, routing | clean | clean, global routes with no overflow | sign-off, r09 |
+| Scan | 16 chains, 15 pixel chains within 5% | 15 chains of 635 and 636 flops, one of 167; every chain shifts | scan shift simulation, r09 |
+| Pixel reset tree | synchronizer behind two plain flops | passes | own check, r09 |
+| Hand-off views | pins in the notes' order, same ports, port timing of the views within 5 ps better and 10 ps worse than the layout | passes, worst 5.3 ps worse (`ahb_hrdata[15]` hold at FF) | own check, r09 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off |
+| Power | (no limit) | 66.1 mW, workload at TT | sign-off, r09 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make signoff` at commit 4b69164, r09 |
 
 ## Known weaknesses
 
@@ -76,8 +77,13 @@ uncertainty. The own checks ran on the same database (`make signoff`).
   pins, and its power is the 1.5 mW per SRAM of the configuration.
 - The sign-off DRC deck's stock markers, which stock ASAP7 blocks also raise, are not
   judged.
-- Hold at FF has 11.0 ps of slack, little for a top whose flat timing reads hold a few
-  picoseconds worse.
+- Hold at FF has 13.1 ps of slack inside the block, which leaves the top about 5 ps
+  once its flat timing reads hold a few picoseconds worse.
+- The timing views read the AHB read data's hold up to 5.3 ps short at FF, because
+  their early arcs to `ahb_hrdata` already hold the early derate that the top applies
+  again. This costs a top padding only.
+- The global router's main rounds leave six one-track overflows at SRAM corners and in
+  the gap between the middle RGB column's tiers, which its extra rounds clear.
 - From power-up the pixel outputs are defined from the third `clk_pix` edge in reset and
   the AHB outputs from the second `clk_fab` edge, because the reset reaches the pixel
   logic through two plain flops and the flop of an ERROR's second cycle is not reset.
@@ -85,8 +91,8 @@ uncertainty. The own checks ran on the same database (`make signoff`).
 ## Using it
 
 `make test` is the project's test command, and CI runs it (`.ci/run`). It runs the model
-tests, then the sign-off command's lock, design, bench, coverage and mutant checks, then
-CI's flow part: synthesis, floorplan, macros, pins, power grid, scan swap, global
+tests, then the sign-off command's lock, design, bench, coverage and mutant checks, the
+testbench runs with the clock-gate watch, then CI's flow part: synthesis, floorplan, macros, pins, power grid, scan swap, global
 placement, scan stitching and legalization, with the equivalence proof of the placed
 netlist, the early sign-off run on the placed DEF, the floorplan and scan check and the
 reset tree check, and last the scan shift simulation and the four-state check after
@@ -97,12 +103,12 @@ reset.
 | `make test` | everything CI runs |
 | `make synth` | synthesis into `build/sechura_cfa/synth/` |
 | `make place` | the layout flow through legalization, with its picture |
-| `make route` | clock trees, repair at SS and FF, routing, fill and the GDS, with the routed and floorplan pictures |
+| `make route` | clock trees, repair at SS and FF, routing, the ECO stage on the routed design, fill and the GDS, with the routed and floorplan pictures |
 | `make floorplan-picture` | the floorplan picture of the routed layout into `build/sechura_cfa/final/floorplan.png` |
 | `make views` | the hand-off views: timing views at SS and FF, abstract LEF, netlist, SPEF, GDS and SDC |
 | `make handoff`, `make check-views` | the views with the pin order, the frozen figures and a manifest in `build/handoff/`, and the check of the views against the notes' pin order, each other and the layout's port timing |
 | `make signoff` | the whole flow to GDS, every sign-off check (about 30 minutes), then the own checks |
-| `make checks` | stage balance, fan-out, Vt mix, clocks, utilization and the frozen latency |
+| `make checks` | stage balance, fan-out, Vt mix, clocks, utilization, SRAM input hold and the frozen latency |
 | `make scan-shift`, `make x-check` | the scan shift simulation and the four-state check after reset |
 | `make bench` | every testbench run on the RTL in the simulator, with the clock-gate watch |
 | `make check-reset-tree` | the pixel reset synchronizer and the first plain flop drive only flop data pins |
