@@ -258,5 +258,6 @@ Records
 - `Pixel reset tree <reset_tree.rst>`_
 - `Routed runs of the second review <review_runs.rst>`_ (r05, r06)
 - `Closure on the 54% outline <closure.rst>`_ (r07 to r10, the ECO variants r09a to r09c)
+- `Release 1.0 <release.rst>`_ (r09)
 - `Hand-off of r06 <handoff.rst>`_ (the views, their check and the integration figures)
 - `Mutant draw and the clock-gate checks <mutants.rst>`_

@@ -176,6 +176,7 @@ From sign-off's slack check of r09:
 ::
 
     setup/func/SS  0.037696 ns  u_top.u_cac_estimate.g_lane[0].g_channel[0].curve_s17[1][3] to ...cost_s18[5][7]
+    setup/shift/SS 0.279167 ns  rst_pix_n to u_top.u_frame_ctrl.rx_next[14]
     hold/func/SS   0.031557 ns  u_top.u_interpolate.g_lane[1].gv_s05[0] to ...centre_s05[11]/SI
     hold/func/FF   0.013099 ns  u_top.u_cac_estimate.g_lane[1].tap_m1_s16[3] to ...a_p1_s16[9]/SI
     output_hold/func/FF  0.047342 ns  u_top.pix_out_data0[23] to pix_out_data0[23]
@@ -183,6 +184,10 @@ From sign-off's slack check of r09:
     capacitance/func/FF  0 pins over; worst _052106_/Y 10.52 fF (at most 23.04)
 
 The setup path is the cost sum of the CAC estimator, stage s18, as in r06.
+The worst ``clk_fab`` path in sign-off's setup report at SS, into
+``u_regs.data_select[5]``, has 617 ps. In the shift mode the worst setup path
+is the pixel reset into the frame sequencer, with 279 ps against its 1 ns
+maximum delay, and hold is the same as in the functional mode.
 The worst hold paths are scan shift paths between neighbouring flops, where
 hold repair has left the 10 to 14 ps that its margins ask. No slew,
 capacitance or fanout limit is broken, in either mode at any corner.

@@ -1,0 +1,38 @@
+Release 1.0
+===========
+
+Release 1.0 is the layout of run r09 (commit 92993a0), signed off at commit
+7c85f5b. ``signoff run signoff/sechura_cfa.toml --release`` ran from a clean
+checkout of that commit, on the build of the whole ``make signoff`` run at
+commit 4b69164, whose sign-off figures are in runs/signoff.csv. The commits
+between the two change documents and records only. The run took 28 minutes
+on 8 cores and ended:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 398 s
+    PASS  slack        42 of 42 items passed, 422 s
+    PASS  lvs          7 of 7 items passed, 518 s
+    PASS  bench        16 of 16 items passed, 721 s
+    PASS  gatesim      24 of 24 items passed, 1258 s
+    PASS  ir           2 of 2 items passed, 1387 s
+    PASS  drc          3 of 3 items passed, 1645 s
+    PASS  mutants      2 of 2 items passed, 1689 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... die_area_um2=36280 ... power_mw=66.148 period_ns=1 setup_slack_ns=0.037696 hold_slack_ns=0.013099 ... latency_frozen_cycles=24
+    SIGNOFF PASS sechura_cfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release counts the testbench alone in the mutant draw, so the control
+draw is 19 of 20 there, against 20 of 20 with the clock-gate watch bench:
+
+::
+
+    mutants all      pass 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+    mutants control  pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The release run measured every figure of the record within its tolerance
+(``record``, 19 of 19). The own checks, the scan shift simulation, the reset
+tree check, the four-state check and the hand-off with its check ran in the
+``make signoff`` run at commit 4b69164 and all passed (records Closure on the
+54% outline and Hand-off of r06). The release run itself does not run them.

@@ -17,21 +17,22 @@ are the routed nets up to four buffer or clock-gate stages from each clock port,
 the SRAM branch in yellow. The whole routed layout, with the wiring on M4 to M7, is in
 [runs/layout.png](runs/layout.png).
 
-**Status: signed off.** The routed layout of run r09 (commit 92993a0) gives SIGNOFF
-PASS from the sign-off command, in both modes at SS, TT and FF, and every own check of
-`make signoff` passes, run from a clean checkout at commit 4b69164. The pending list is
-empty. The locked limits' `cells = 96000` is the bound of sign-off's size check, twice
-the planned size because synthesis settings alone move the count by half; the
-specification's planned 48,000 cells is held by the project's own cell count. The RTL is
-frozen with L = 24 and the outline derived at 54% (specification, section Frozen
-figures).
+**Status: release 1.0, signed off.** The routed layout of run r09 (commit 92993a0) gives
+SIGNOFF PASS from the sign-off command's release run at commit 7c85f5b (tag `v1.0`), in
+both modes at SS, TT and FF, and every own check of `make signoff` passes, run from a
+clean checkout at commit 4b69164. The pending list is empty. The locked limits' `cells =
+96000` is the bound of sign-off's size check, twice the planned size because synthesis
+settings alone move the count by half; the specification's planned 48,000 cells is held
+by the project's own cell count. The RTL is frozen with L = 24 and the outline derived at
+54% (specification, section Frozen figures).
 
 ## Targets
 
 The layout figures come from run r09, made at commit 92993a0. Timing is sign-off's, on
-the extracted routed layout with 5% OCV and the locked uncertainty, from the whole
-`make signoff` run at commit 4b69164 (runs/signoff.csv). The own checks ran on the same
-database in that run.
+the extracted routed layout with 5% OCV and the locked uncertainty, from the release run
+at commit 7c85f5b (runs/release.rst), which measured the same figures as the whole `make
+signoff` run at commit 4b69164 (runs/signoff.csv). The own checks ran on the same
+database in that `make signoff` run.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -53,9 +54,27 @@ database in that run.
 | Scan | 16 chains, 15 pixel chains within 5% | 15 chains of 635 and 636 flops, one of 167; every chain shifts | scan shift simulation, r09 |
 | Pixel reset tree | synchronizer behind two plain flops | passes | own check, r09 |
 | Hand-off views | pins in the notes' order, same ports, port timing of the views within 5 ps better and 10 ps worse than the layout | passes, worst 5.3 ps worse (`ahb_hrdata[15]` hold at FF) | own check, r09 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 19 of 20 control at the release, which counts the testbench alone | sign-off |
 | Power | (no limit) | 66.1 mW, workload at TT | sign-off, r09 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make signoff` at commit 4b69164, r09 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 29 checks at the release, 28 in `make signoff` | release run at commit 7c85f5b, `make signoff` at 4b69164, r09 |
+
+## Hand-off
+
+`make handoff` builds what chip integration takes into `build/handoff/` from the final
+database, and `make check-views` checks it. The integration notes
+(`doc/integration.rst`) give the outline, pin order, clock insertion, hold margin,
+power grid connection, resets, scan chains and the figures that are estimates.
+
+| File | Holds |
+| --- | --- |
+| `sechura_cfa.gds` | the layout, with the kit's cell layouts and an empty SRAM cell |
+| `sechura_cfa.lef` | the abstract, pins on M5 along the south edge |
+| `sechura_cfa.v`, `sechura_cfa.spef` | the final netlist and its extraction |
+| `sechura_cfa_SS.lib`, `sechura_cfa_FF.lib` | timing views, each written in a session of its own corner |
+| `func.sdc`, `shift.sdc` | the constraints of both modes |
+| `sechura_cfa_pins.txt` | every signal pin west to east with index, direction, layer and centre, then the supply straps |
+| `sechura_cfa_figures.txt` | L = 24 (1,048 cycles from pair in to pair out), the outline and the clock insertion at SS and FF, with the commit |
+| `MANIFEST` | the sha256 of every file, the commit and the target that made each file |
 
 ## Known weaknesses
 
