@@ -118,8 +118,8 @@ Global route overflow
 ---------------------
 
 The overflow of 8 that the run table gave for r05 and r06 is the router's
-count after its main rounds (``GRT-9038 Overflow``), not the final one. Its
-extra rounds removed it each time, and the final congestion report of every
+count after its main rounds, not the final one. Its extra rounds removed it
+each time, and the final congestion report of every
 run had 0 on every layer, so detailed routing always started from a clean
 global route. The 8 edges were still a sign of where the wiring was tight. To
 see them we ran the global route of r06's database once more with
