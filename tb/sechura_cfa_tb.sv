@@ -49,11 +49,13 @@ module sechura_cfa_tb;
   localparam int ResetWords = 64;
   localparam int GateWords = 1 << 13;
   localparam int Alts = 4;
-  localparam int FormatId = 32'h0000_CFA2;
+  localparam int FormatId = 32'h0000_CFA3;
   localparam int FlushCycles = 1024;
   localparam int LatencyMax = 29;
   localparam int ErrorLimit = 10;
   localparam int Tail = 4096;               // watchdog slack past the last case cycle
+  localparam real RatioTolerance = 0.005;   // picks a case set by the clock ratio
+  localparam real DriftLimit = 0.01;        // clk_pix cycles over a run
 
   // AHB EXPECTATION CODES
   localparam logic [3:0] ExpectOkay = 4'd0;
@@ -63,6 +65,7 @@ module sechura_cfa_tb;
 
   // CLOCKS AND RESETS
   real period_ns;
+  real fab_period_ns;
   real fab_phase_ns;
   logic clk_pix = 1'b0;
   logic clk_fab = 1'b0;
@@ -135,7 +138,11 @@ module sechura_cfa_tb;
   );
 
   // CASE DATA
+  // One case set per clk_fab to clk_pix ratio, each timed for exactly the periods in its run.hex
+  string case_sets [2] = '{"2.0", "2.2"};
+  real case_ratios [2] = '{2.0, 2.2};
   string test_name;
+  string case_set;
   string case_dir;
   logic [31:0] run_words [RunWords];
   logic [31:0] pix_words [PixWords];
@@ -167,6 +174,42 @@ module sechura_cfa_tb;
       $display("ERROR %s", text);
   endfunction
 
+  // CLOCK RATIO
+  function automatic bit pick_case_set();
+    real ratio = fab_period_ns / period_ns;
+    for (int i = 0; i < $size(case_sets); i++) begin
+      if (ratio > case_ratios[i] * (1.0 - RatioTolerance) && ratio < case_ratios[i] * (1.0 + RatioTolerance)) begin
+        case_set = case_sets[i];
+        return 1'b1;
+      end
+    end
+    $display("ERROR no case set for clk_fab %.4f ns on clk_pix %.4f ns, a ratio of %.4f: the sets are for 2.0 and 2.2",
+             fab_period_ns, period_ns, ratio);
+    return 1'b0;
+  endfunction
+
+  // The cases place bus transfers against pixel events for the periods of their set, so the
+  // fabric edges of the bench must not drift from them by more than a fraction of a cycle.
+  function automatic bit clocks_match();
+    real ratio = fab_period_ns / period_ns;
+    real expected;
+    real drift;
+    if (run_words[12] == 0 || run_words[13] == 0) begin
+      $display("ERROR case data of test '%s' give no clock periods", test_name);
+      return 1'b0;
+    end
+    expected = real'(run_words[13]) / real'(run_words[12]);
+    drift = (ratio - expected) / ratio * real'(last_cycle);
+    if (drift < 0.0)
+      drift = -drift;
+    if (drift > DriftLimit) begin
+      $display("ERROR case set %s is timed for clk_fab %0d ps on clk_pix %0d ps, a ratio of %.6f; the bench runs %.6f, so the fabric edges drift %.3f clk_pix cycles over the run",
+               case_set, run_words[13], run_words[12], expected, ratio, drift);
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // LOADING
   function automatic bit load_cases();
     for (int i = 0; i < RunWords; i++)
@@ -176,6 +219,8 @@ module sechura_cfa_tb;
       $display("ERROR no case data for test '%s' in %s", test_name, case_dir);
       return 1'b0;
     end
+    if (!clocks_match())
+      return 1'b0;
     latency_generated = int'(run_words[1]);
     last_cycle = int'(run_words[3]);
     pix_count = int'(run_words[4]);
@@ -210,9 +255,16 @@ module sechura_cfa_tb;
     period_ns = 1.0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
+    fab_period_ns = 2.0;
+    if (!$value$plusargs("fab_period_ns=%f", fab_period_ns))
+      fab_period_ns = 2.0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    case_dir = {"tests/cases/", test_name};
+    if (!pick_case_set()) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+    case_dir = {"tests/cases/", case_set, "/", test_name};
     if (!load_cases()) begin
       $display("BENCH FAIL");
       $finish;
@@ -221,6 +273,7 @@ module sechura_cfa_tb;
     loaded = 1'b1;
     $display("test %s: %0d cycles, %0d output pairs in %0d segments, %0d bus transfers, L %0d in the cases",
              test_name, last_cycle, exp_count, seg_count, ahb_count, latency_generated);
+    $display("clk_pix %.4f ns, clk_fab %.4f ns, case set %s", period_ns, fab_period_ns, case_set);
     fork
       // The pixel reset falls before the first clk_pix edge. From power-up it acts at the third
       // edge, behind the synchronizer's two plain flops, so outputs are judged from cycle 2.
@@ -228,16 +281,22 @@ module sechura_cfa_tb;
         #(period_ns / 4.0);
         rst_pix_n = 1'b0;
       end
-      forever begin
-        #(period_ns / 2.0) clk_pix = ~clk_pix;
+      // Each edge is placed at its own time from 0, so that a period the time step cannot hold
+      // (0.909 ns) does not add up its rounding from edge to edge.
+      begin
+        longint half = 0;
+        forever begin
+          half++;
+          #(period_ns * real'(half) / 2.0 - $realtime);
+          clk_pix = ~clk_pix;
+        end
       end
       begin
-        #(fab_phase_ns);
+        longint half = 0;
         forever begin
-          clk_fab = 1'b1;
-          #(period_ns);
-          clk_fab = 1'b0;
-          #(period_ns);
+          #(fab_phase_ns + fab_period_ns * real'(half) / 2.0 - $realtime);
+          clk_fab = half % 2 == 0;
+          half++;
         end
       end
     join_none
