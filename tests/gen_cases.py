@@ -447,6 +447,11 @@ class Case:
             self.read(STATUS, at + 2 + STATUS_DELAY + 2)
         return at + 2 + STATUS_DELAY + 3
 
+    def write_bound(self, offset, value, sof, inside=False):
+        """A write that ends at the last fabric edge T_SET or more before the sof, or at the first one after it."""
+        last = (self.pix_edge(sof + 1) - SETTLE - self.phase) // FAB_PERIOD
+        return self.write(offset, value, last + int(inside) - 2)
+
     def write_lead(self, offset, value, sof, lead):
         """A write whose data phase ends about lead units before the edge that samples the sof."""
         target = self.pix_edge(sof + 1) - lead
@@ -1409,15 +1414,14 @@ def run_settings():
     def frame(settings, note=""):
         return case.frame(case.image(8, settings), settings=settings, note=note)
 
-    # a write T_SET and a cycle before the sof applies to it
+    # A write at T_SET before the sof applies to it. One a fabric cycle later, just inside T_SET,
+    # applies to this frame or the next, and one just after the sof to the next.
     frame(base, "base")
     nxt = replace_settings(base, hps=160)
-    case.write_lead(HPS, 160, case.now, SETTLE + 1000)
+    case.write_bound(HPS, 160, case.now)
     frame(nxt, "HPS 160 at T_SET")
-
-    # a write inside T_SET applies to this frame or the next, and one just after the sof to the next
-    case.write_lead(HPS, 192, case.now, SETTLE - 6000)
-    sof = frame(replace_settings(nxt, hps=192), "HPS 192 inside T_SET")
+    case.write_bound(HPS, 192, case.now, inside=True)
+    sof = frame(replace_settings(nxt, hps=192), "HPS 192 just inside T_SET")
     case.write(CFG, 1, case.fab(sof + 1) + 1)
     nxt = replace_settings(nxt, hps=192, bypass_cac=1)
 
