@@ -547,11 +547,41 @@ frame therefore keeps its set whatever arrives in the pending set after its sof,
 the next sof follows one slot later, and rows of an older frame still in flight keep
 their own settings.
 
-A write of a shadowed register that completes, with HOLD 0, at least ``T_SET`` = 64
-``clk_pix`` cycles before an sof applies to that frame. One that completes within
-``T_SET`` applies to that frame or to the next one; the order is free. A group written
-under HOLD applies as a whole from the first sof that is ``T_SET`` or more after HOLD is
-cleared.
+A write of a shadowed register that completes, with HOLD 0, at least ``T_SET`` ``clk_pix``
+cycles before an sof applies to that frame. One that completes within ``T_SET`` applies to
+that frame or to the next one; the order is free. A group written under HOLD applies as a
+whole from the first sof that is ``T_SET`` or more after HOLD is cleared. ``T_SET`` and
+``T_REFRESH`` (section Resets) depend on the speed grade, because part of each is counted
+in ``clk_fab`` cycles, and both are given in ``clk_pix`` cycles of the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_pix``
+     - ``clk_fab``
+     - ``T_SET``
+     - ``T_REFRESH``
+   * - 1.0
+     - 1.0 ns
+     - 2.0 ns
+     - 64
+     - 26
+   * - 1100
+     - 0.909 ns
+     - 2.0 ns
+     - 66
+     - 27
+
+Each crossing of the request or the acknowledge takes at most three cycles of the receiving
+clock: up to one to its first edge, one through the second synchronizer stage and one for
+the logic behind it (the capture, the acknowledge or the next load). In the worst case a
+transfer loaded with the old set leaves at the edge that completes the write, and the
+write's own transfer follows it, so the pending set is loaded at most 9 ``clk_pix`` and 6
+``clk_fab`` cycles after the write. It may be loaded at the edge that starts the sof's cycle,
+which leaves 8 ``clk_pix`` and 6 ``clk_fab`` cycles, 20 at the 1.0 grade and 21.2 at the 1100
+grade. ``T_SET`` is this path rounded up with 44 cycles above it, the margin that the 1.0
+grade's 64 holds, in both grades.
 
 Resets
 ------
@@ -570,8 +600,21 @@ Resets
   the settings-valid flag is cleared. After the reset the pixel domain asks for a refresh,
   and the fabric side sends its transfer copy again, whatever HOLD is. An sof is refused
   (the frame is dropped, and NOT_READY is set once the reset has released) until the
-  refresh has arrived. With ``rst_fab_n`` high, an sof that comes ``T_REFRESH`` = 26 or
-  more ``clk_pix`` cycles after ``rst_pix_n`` rises is accepted.
+  refresh has arrived. With ``rst_fab_n`` high, an sof that comes ``T_REFRESH`` or more
+  ``clk_pix`` cycles after ``rst_pix_n`` rises is accepted (table in section Settings
+  transfer).
+
+``T_REFRESH`` is made up as follows. The release takes four ``clk_pix`` edges after the
+rise, at most 4 cycles, and a refresh captured at or before the fourth edge leaves the
+settings-valid flag low. The worst case then waits for one whole handshake:
+the acknowledge rising, the request falling, the acknowledge falling and the next request,
+four crossings of at most three cycles each (section Settings transfer), or 6 ``clk_pix``
+and 6 ``clk_fab`` cycles. The flag is therefore high at most 10 ``clk_pix`` and 6 ``clk_fab``
+cycles after the rise. The sof is sampled half a cycle after it comes and must find the
+flag set at an earlier edge, so it must come 9.5 ``clk_pix`` and 6 ``clk_fab`` cycles after
+the rise: 21.5 cycles at the 1.0 grade and 22.7 at the 1100 grade. ``T_REFRESH`` is this
+path rounded up with 4 cycles above it, the margin that the 1.0 grade's 26 holds, in both
+grades.
 
 ``rst_pix_n`` clears the two flops of the reset synchronizer at once. Two plain flops follow
 them, and the second drives every synchronous reset and clock-gate enable of the pixel
