@@ -8,7 +8,14 @@ TOP         := $(shell python3 -c 'import json; print(json.load(open("design.jso
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 B           := $(BUILD_DIR)
 
-.PHONY: test synth place route gds views handoff check-views signoff ci-flow equiv early check-floorplan picture floorplan-picture congestion power-sources cell-counts clean-flow FORCE
+.PHONY: test synth place route gds views handoff check-views signoff signoff-grade ci-flow equiv early check-floorplan picture \
+        floorplan-picture congestion power-sources cell-counts design-descriptions check-design-descriptions clean-flow FORCE
+
+ifeq ($(PIXEL_PERIOD_PS),)
+$(error constraints/grade_$(GRADE).sdc gives no pixel period)
+endif
+
+CHECKS      := $(B)/checks
 
 # CONTENT KEYS
 # Each step has a key file that holds the digests of its inputs and the values
@@ -27,13 +34,34 @@ define write_digest
 	@if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); fi
 endef
 
+# CONSTRAINTS
+# Each mode's constraints behind the grade's pixel period, in one file that
+# synthesis, the layout steps and the hand-off read.
+$(B)/constraints/%.sdc: constraints/grade_$(GRADE).sdc constraints/%.sdc
+	@mkdir -p $(@D)
+	@{ echo '# made by make from $^'; cat $^; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; echo "constraints made: $@"; fi
+
+# SPEED GRADE DESCRIPTIONS
+# design.json describes the 1.0 grade. Each other grade's description is made
+# from it with the pixel period of the grade's constraints.
+OTHER_GRADES := $(filter-out sechura_cfa,$(GRADES))
+
+design-descriptions:
+	for grade in $(OTHER_GRADES); do \
+	  python3 scripts/grade_design.py --grade $$grade --out signoff/$$grade.design.json; done
+
+check-design-descriptions:
+	for grade in $(OTHER_GRADES); do \
+	  python3 scripts/grade_design.py --grade $$grade --out signoff/$$grade.design.json --check; done
+
 COMMON_KEYS := DESIGN_NAME TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS DONT_USE_CELLS \
                PNR_THREADS SDC_FILE TRACKS_TCL RC_TCL
 
 # SYNTHESIS
 SYNTH_KEYS := SYNTH_PARAMS SYNTH_THREADS SYNTH_LATE_DERATE SLOW_LIBS MACRO_LIBS DONT_USE_CELLS
 
-$(B)/synth/synth.key: FORCE
+$(B)/synth/synth.key: $(SDC_FILE) FORCE
 	$(call write_key,$(RTL_FILES) tools/synth.tcl $(SDC_FILE),$(SYNTH_KEYS))
 
 $(B)/synth/synth.done: $(B)/synth/synth.key
@@ -85,7 +113,7 @@ input_synth        := $(B)/synth/synth.digest
 define stage_rules
 input_$(1) := $(B)/$(1)/$(1).digest
 
-$(B)/$(1)/$(1).key: $(B)/$(previous_$(1))/$(previous_$(1)).done FORCE
+$(B)/$(1)/$(1).key: $(B)/$(previous_$(1))/$(previous_$(1)).done $(SDC_FILE) FORCE
 	$$(call write_key,flow/$(1).tcl flow/common.tcl $$(SDC_FILE) $$(input_$(previous_$(1))),$$(COMMON_KEYS) $$(sort $$(filter $(settings_$(1)),$$(.VARIABLES))))
 
 $(B)/$(1)/$(1).done: $(B)/$(1)/$(1).key
@@ -160,11 +188,11 @@ route: gds $(B)/final/final.png $(B)/final/floorplan.png
 
 # HAND-OFF
 # Everything that a top takes from the block, made from the final database
-# into build/handoff/: the views, both modes' SDC, the pin order, the frozen
+# into build/handoff/GRADE/: the views, both modes' SDC, the pin order, the frozen
 # figures and a manifest of checksums. Work files and logs stay in
 # build/sechura_cfa/handoff/. Each made file names its target in a comment
 # line where its format has one, and in the manifest in any case.
-HANDOFF        := build/handoff
+HANDOFF        := build/handoff/$(GRADE)
 HANDOFF_WORK   := $(B)/handoff
 VIEW_SDC       := $(HANDOFF_WORK)/views.sdc
 CORNER_LIBS_SS := $(SLOW_LIBS)
@@ -210,7 +238,7 @@ $(HANDOFF)/$(DESIGN_NAME).gds: $(B)/final/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
+$(HANDOFF)/%.sdc: $(B)/constraints/%.sdc
 	@mkdir -p $(@D)
 	{ echo '# made by make views from $<'; cat $<; } > $@
 
@@ -245,8 +273,8 @@ handoff: $(HANDOFF_FILES)
 	  '$(DESIGN_NAME).spef=make views, extraction of the SS session' \
 	  '$(DESIGN_NAME)_SS.lib=make views, timing view written in a session with SS only' \
 	  '$(DESIGN_NAME)_FF.lib=make views, timing view written in a session with FF only' \
-	  'func.sdc=make views, copy of constraints/func.sdc' \
-	  'shift.sdc=make views, copy of constraints/shift.sdc' \
+	  'func.sdc=make views, copy of the functional constraints with the pixel period of constraints/grade_$(GRADE).sdc' \
+	  'shift.sdc=make views, copy of the shift constraints with the pixel period of constraints/grade_$(GRADE).sdc' \
 	  '$(DESIGN_NAME)_pins.txt=make handoff, pin order of the final database' \
 	  '$(DESIGN_NAME)_figures.txt=make handoff, frozen figures'
 	@cat $(HANDOFF)/MANIFEST
@@ -259,7 +287,7 @@ handoff: $(HANDOFF_FILES)
 # same SDC, driver, load, derates and uncertainty, to within the bounds below.
 # Both count the port budgets from the clock pin, where the views' arcs
 # start. VIEWS_DIR points the check at other views.
-VIEW_CHECK     := build/checks/views
+VIEW_CHECK     := $(CHECKS)/views
 VIEWS_DIR      ?= $(HANDOFF)
 # A view may read a port up to half the 10 ps hold margin that the block keeps
 # for the top better than the layout, so that it never hides more than half of
@@ -307,17 +335,31 @@ check-views: $(HARNESS_SDC)
 
 # SIGN-OFF
 # The whole flow to GDS, then every sign-off check in both modes at every
-# corner. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
+# corner, for each grade in turn. SIGNOFF_OPTIONS=--record renews the grade's
+# rows of runs/signoff.csv, and SIGNOFF_GRADES picks the grades. The last lines
+# give each grade's verdict.
 SIGNOFF_OPTIONS ?=
+SIGNOFF_GRADES  ?= $(GRADES)
+VERDICTS        := build/signoff_verdicts.txt
+
+signoff:
+	@mkdir -p $(dir $(VERDICTS)); rm -f $(VERDICTS); status=0; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  if $(MAKE) signoff-grade GRADE=$$grade; then checks=passed; else checks=failed; status=1; fi; \
+	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	    build/$$grade/signoff/full/report.json 2>/dev/null || echo "no verdict"); \
+	  echo "$$grade: $$verdict from the sign-off command, own checks and hand-off $$checks" >> $(VERDICTS); \
+	done; \
+	cat $(VERDICTS); exit $$status
 
 # The sign-off command first, then the project's own checks on the routed
 # design, the final netlist and the sign-off run's bench figures, and last the
 # hand-off and the check of its views. Every step runs, and the target fails
 # if any of them failed.
-signoff: gds
+signoff-grade: gds
 	status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out build/signoff/full || status=1; \
-	$(MAKE) checks CHECK_DB=$(B)/final/final.odb LATENCY_REPORT=build/signoff/full/report.json || status=1; \
+	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(B)/signoff/full || status=1; \
+	$(MAKE) checks CHECK_DB=$(B)/final/final.odb LATENCY_REPORT=$(B)/signoff/full/report.json || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final/final.v || status=1; \
 	$(MAKE) check-reset-tree RESET_NETLIST=$(B)/final/final.v || status=1; \
 	$(MAKE) x-check || status=1; \
@@ -340,12 +382,12 @@ equiv: $(B)/equiv/equiv.done
 
 # EARLY SIGN-OFF
 early: $(B)/dpl/dpl.done
-	signoff run signoff/$(DESIGN_NAME).toml --early $(B)/dpl/dpl.def
+	signoff run signoff/$(GRADE).toml --early $(B)/dpl/dpl.def --out $(B)/signoff/early
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(B)/dpl/dpl.done
 	python3 scripts/check_floorplan.py --def $(B)/dpl/dpl.def --config flow/config.mk \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --toml signoff/$(DESIGN_NAME).toml
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --toml signoff/$(GRADE).toml
 
 # CI
 # The flow through global placement, scan stitching and legalization, then the
@@ -359,22 +401,25 @@ ci-flow:
 
 # TESTS
 # The project's test command: model tests, the sign-off function checks
-# (lock, design, bench, coverage and mutants), the testbench runs with the
-# clock-gate watch, CI's flow part, then the scan shift simulation and the
-# four-state check after reset.
+# (lock, design, bench, coverage and mutants) and the testbench runs with the
+# clock-gate watch, then CI's flow part, the scan shift simulation and the
+# four-state check, for each grade.
 SIGNOFF_CORES ?= 8
 
-test:
+test: check-design-descriptions
 	python3 -m pytest -q model/tests
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(B)/signoff/function
-	$(MAKE) bench
-	$(MAKE) ci-flow
-	$(MAKE) scan-shift
-	$(MAKE) x-check
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	    --out build/$$grade/signoff/function || exit 1; \
+	  $(MAKE) bench GRADE=$$grade || exit 1; \
+	done
+	for grade in $(GRADES); do \
+	  $(MAKE) ci-flow GRADE=$$grade && $(MAKE) scan-shift GRADE=$$grade && $(MAKE) x-check GRADE=$$grade || exit 1; \
+	done
 
 # CELL COUNTS
 # One synthesis for each CAC_CANDIDATES value, in folders of their own.
-cell-counts:
+cell-counts: $(SDC_FILE)
 	for candidates in 5 9 17; do \
 	  out=$(B)/counts/cac$$candidates; mkdir -p $$out; \
 	  SYNTH_OUT=$$out SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
@@ -388,7 +433,6 @@ cell-counts:
 # cells that the netlists use, copied into the build folder.
 .PHONY: scan-shift x-check check-reset-tree bench
 
-CHECKS             := build/checks
 CELL_MODEL_DIR     := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODEL_SOURCES := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(CELL_MODEL_DIR)/empty.v
 CELL_MODELS        := $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
@@ -418,17 +462,18 @@ scan-shift: $(SCAN_NETLIST) $(CELL_MODELS)
 
 # Every run of the testbench on the RTL, with the gate watch bound into the ICG
 # cells, so that each run also judges the edges that every clock gate passes.
+BENCH_PERIOD_NS := $(shell python3 -c 'print($(PIXEL_PERIOD_PS) / 1000)')
 BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 bench: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/bench
 	@status=0; for test in $(BENCH_TESTS); do \
-	  timeout $(SIM_TIME_LIMIT) $(call SIMULATE,sechura_cfa_tb,$(RTL_FILES) $(MACRO_MODELS) tb/sechura_cfa_tb.sv tb/clock_gate_watch.sv,$(CELL_MODELS),+test=$$test +gates) \
+	  timeout $(SIM_TIME_LIMIT) $(call SIMULATE,sechura_cfa_tb,$(RTL_FILES) $(MACRO_MODELS) tb/sechura_cfa_tb.sv tb/clock_gate_watch.sv,$(CELL_MODELS),+test=$$test +gates +period_ns=$(BENCH_PERIOD_NS)) \
 	    > $(CHECKS)/bench/$$test.log 2>&1; \
 	  if grep -q '^BENCH PASS' $(CHECKS)/bench/$$test.log && ! grep -q '^BENCH FAIL' $(CHECKS)/bench/$$test.log; then \
-	    echo "bench $$test: passed"; \
+	    echo "bench $$test at $(BENCH_PERIOD_NS) ns: passed"; \
 	  else \
-	    echo "bench $$test: failed"; grep -m 5 '^ERROR' $(CHECKS)/bench/$$test.log; status=1; \
+	    echo "bench $$test at $(BENCH_PERIOD_NS) ns: failed"; grep -m 5 '^ERROR' $(CHECKS)/bench/$$test.log; status=1; \
 	  fi; \
 	done; exit $$status
 

@@ -81,6 +81,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/grade_sechura_cfa.sdc",
       "constraints/func.sdc"
     ]
   },

@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk_pix -period 1000 [get_ports clk_pix]
+create_clock -name clk_pix -period $pixel_period [get_ports clk_pix]
 create_clock -name clk_fab -period 2000 [get_ports clk_fab]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -60,19 +60,19 @@ set_output_delay {*}[at_mean_arrival clk_fab] -min 0 [get_ports {scan_out[15]}]
 # have no phase relation.
 
 # rst_pix_n asserts asynchronously into the two-stage reset synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_pix_n]
+set_max_delay $pixel_period -ignore_clock_latency -from [get_ports rst_pix_n]
 set_false_path -hold -from [get_ports rst_pix_n]
 
 # Request, acknowledge, settings-valid, status-flag and status-clear levels
 # each enter the first stage of a two-flop synchronizer.
 set sync_inputs [get_pins {*sync_stage1*/D}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to $sync_inputs
+set_max_delay $pixel_period -ignore_clock_latency -from [get_clocks clk_fab] -to $sync_inputs
 set_false_path -hold -from [get_clocks clk_fab] -to $sync_inputs
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_pix] -to $sync_inputs
+set_max_delay $pixel_period -ignore_clock_latency -from [get_clocks clk_pix] -to $sync_inputs
 set_false_path -hold -from [get_clocks clk_pix] -to $sync_inputs
 
 # The transfer copy is held stable while the request is high, and the pending
 # set takes it only on the synchronized request edge.
 set pending_set [get_cells {u_settings_rx.pending*}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to $pending_set
+set_max_delay $pixel_period -ignore_clock_latency -from [get_clocks clk_fab] -to $pending_set
 set_false_path -hold -from [get_clocks clk_fab] -to $pending_set

@@ -61,18 +61,18 @@ set_output_delay {*}[at_mean_arrival clk_fab] -min 0 $fabric_outputs
 
 # scan_mode takes rst_pix_n past its synchronizer to the pixel flops. The
 # tester holds it inactive while shifting, so it keeps the functional bound.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_pix_n]
+set_max_delay $pixel_period -ignore_clock_latency -from [get_ports rst_pix_n]
 set_false_path -hold -from [get_ports rst_pix_n]
 
 # Request, acknowledge, settings-valid, status-flag and status-clear levels
 # each enter the first stage of a two-flop synchronizer.
 set sync_inputs [get_pins {*sync_stage1*/D}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to $sync_inputs
+set_max_delay $pixel_period -ignore_clock_latency -from [get_clocks clk_fab] -to $sync_inputs
 set_false_path -hold -from [get_clocks clk_fab] -to $sync_inputs
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_pix] -to $sync_inputs
+set_max_delay $pixel_period -ignore_clock_latency -from [get_clocks clk_pix] -to $sync_inputs
 set_false_path -hold -from [get_clocks clk_pix] -to $sync_inputs
 
 # The pending set takes the held transfer copy on the synchronized request edge.
 set pending_set [get_cells {u_settings_rx.pending*}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to $pending_set
+set_max_delay $pixel_period -ignore_clock_latency -from [get_clocks clk_fab] -to $pending_set
 set_false_path -hold -from [get_clocks clk_fab] -to $pending_set

@@ -1,6 +1,16 @@
 FLOW_HOME             ?= /opt/orfs/flow
 export DESIGN_NAME     := sechura_cfa
-export BUILD_DIR       := build/$(DESIGN_NAME)
+
+# SPEED GRADE
+# A grade is a sign-off configuration and its build folder: sechura_cfa at
+# 1.0 GHz and sechura_cfa_1100 at 1.1 GHz. Its pixel clock period stands once,
+# in constraints/grade_$(GRADE).sdc, and the flow's constraints are made from
+# that file and the constraints of each mode.
+GRADE                  ?= sechura_cfa
+GRADES                 := sechura_cfa sechura_cfa_1100
+export GRADE
+export BUILD_DIR       := build/$(GRADE)
+export PIXEL_PERIOD_PS := $(shell sed -n 's/^set pixel_period \([0-9.]*\).*/\1/p' constraints/grade_$(GRADE).sdc)
 export PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
 
 # KIT VIEWS
@@ -12,7 +22,8 @@ export MACRO_LEFS      := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export MACRO_LIBS      := $(LIB_DIR)/fakeram7_64x256.lib
 export TRACKS_TCL      := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export RC_TCL          := $(PLATFORM_DIR)/setRC.tcl
-export SDC_FILE        := constraints/func.sdc
+export SDC_FILE        := $(BUILD_DIR)/constraints/func.sdc
+export SHIFT_SDC_FILE  := $(BUILD_DIR)/constraints/shift.sdc
 
 # Cell libraries at one corner, LVT ahead of SLVT; the SRAM view is added last.
 vt_libs = $(foreach vt,$(2),\

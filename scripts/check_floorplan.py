@@ -440,9 +440,18 @@ def check_chains(design, lefs, settings, report):
                  'no chain ends on a synchronizer first stage' if not ends else f'chains {ends} do')
 
 
-def check_sources(design, toml_path, settings, report):
+def power_sources(toml_path):
+    """The [power] sources of a sign-off configuration or of the files it includes."""
     config = tomllib.load(open(toml_path, 'rb'))
-    sources = config.get('power', {}).get('sources', {})
+    sources = dict(config.get('power', {}).get('sources', {}))
+    included = config.get('include', [])
+    for path in [included] if isinstance(included, str) else included:
+        sources.update(power_sources(path))
+    return sources
+
+
+def check_sources(design, toml_path, settings, report):
+    sources = power_sources(toml_path)
     rectangles = {}
     for pin in design['pins'].values():
         if pin['use'] in ('POWER', 'GROUND'):

@@ -2,21 +2,21 @@
         check-sram-hold check-sram-hold-cells
 
 # The layout checks read the legalized placement unless told otherwise, such
-# as CHECK_DB=build/sechura_cfa/final/final.odb after routing.
+# as CHECK_DB=build/GRADE/final/final.odb after routing.
 CHECK_DB       ?= $(BUILD_DIR)/dpl/dpl.odb
 # SRAM input hold is judged after the clock tree and before hold repair.
 SRAM_HOLD_DB   ?= $(BUILD_DIR)/cts/cts.odb
-OWN_CHECKS     := build/checks/own
-LATENCY_REPORT ?= build/signoff/$(DESIGN_NAME)/report.json
+OWN_CHECKS     := $(CHECKS)/own
+LATENCY_REPORT ?= $(BUILD_DIR)/signoff/full/report.json
 LATENCY_SPEC   ?= doc/specification.rst
 
 # LIMITS
 # Logic stages of the pixel path. s00 and s01 hold the input port registers
 # and the raw SRAM rows, and the output port registers after s23 carry no
-# stage number.
+# stage number. Every stage keeps 60% of the grade's pixel period.
 export STAGE_FIRST    := 2
 export STAGE_LAST     := 23
-export STAGE_FLOOR_PS := 600
+export STAGE_FLOOR_PS := $(shell echo $$(( $(PIXEL_PERIOD_PS) * 60 / 100 )))
 
 export FANOUT_LIMIT   := 24
 export SLVT_LIMIT_PCT := 28
