@@ -180,6 +180,7 @@ module sechura_cfa_tb;
     for (int i = 0; i < $size(case_sets); i++) begin
       if (ratio > case_ratios[i] * (1.0 - RatioTolerance) && ratio < case_ratios[i] * (1.0 + RatioTolerance)) begin
         case_set = case_sets[i];
+        case_dir = {"tests/cases/", case_set, "/", test_name};
         return 1'b1;
       end
     end
@@ -199,7 +200,7 @@ module sechura_cfa_tb;
       return 1'b0;
     end
     expected = real'(run_words[13]) / real'(run_words[12]);
-    drift = (ratio - expected) / ratio * real'(last_cycle);
+    drift = (ratio - expected) / ratio * real'(run_words[3]);
     if (drift < 0.0)
       drift = -drift;
     if (drift > DriftLimit) begin
@@ -260,46 +261,43 @@ module sechura_cfa_tb;
       fab_period_ns = 2.0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if (!pick_case_set()) begin
+    // $finish lets this block run on, so nothing below may start after a failed load
+    if (!pick_case_set() || !load_cases()) begin
       $display("BENCH FAIL");
       $finish;
-    end
-    case_dir = {"tests/cases/", case_set, "/", test_name};
-    if (!load_cases()) begin
-      $display("BENCH FAIL");
-      $finish;
-    end
-    fab_phase_ns = period_ns * real'(run_words[2]) / 1000.0;
-    loaded = 1'b1;
-    $display("test %s: %0d cycles, %0d output pairs in %0d segments, %0d bus transfers, L %0d in the cases",
-             test_name, last_cycle, exp_count, seg_count, ahb_count, latency_generated);
-    $display("clk_pix %.4f ns, clk_fab %.4f ns, case set %s", period_ns, fab_period_ns, case_set);
-    fork
-      // The pixel reset falls before the first clk_pix edge. From power-up it acts at the third
-      // edge, behind the synchronizer's two plain flops, so outputs are judged from cycle 2.
-      begin
-        #(period_ns / 4.0);
-        rst_pix_n = 1'b0;
-      end
-      // Each edge is placed at its own time from 0, so that a period the time step cannot hold
-      // (0.909 ns) does not add up its rounding from edge to edge.
-      begin
-        longint half = 0;
-        forever begin
-          half++;
-          #(period_ns * real'(half) / 2.0 - $realtime);
-          clk_pix = ~clk_pix;
+    end else begin
+      fab_phase_ns = period_ns * real'(run_words[2]) / 1000.0;
+      loaded = 1'b1;
+      $display("test %s: %0d cycles, %0d output pairs in %0d segments, %0d bus transfers, L %0d in the cases",
+               test_name, last_cycle, exp_count, seg_count, ahb_count, latency_generated);
+      $display("clk_pix %.4f ns, clk_fab %.4f ns, case set %s", period_ns, fab_period_ns, case_set);
+      fork
+        // The pixel reset falls before the first clk_pix edge. From power-up it acts at the third
+        // edge, behind the synchronizer's two plain flops, so outputs are judged from cycle 2.
+        begin
+          #(period_ns / 4.0);
+          rst_pix_n = 1'b0;
         end
-      end
-      begin
-        longint half = 0;
-        forever begin
-          #(fab_phase_ns + fab_period_ns * real'(half) / 2.0 - $realtime);
-          clk_fab = half % 2 == 0;
-          half++;
+        // Each edge is placed at its own time from 0, so that a period the time step cannot hold
+        // (0.909 ns) does not add up its rounding from edge to edge.
+        begin
+          longint half = 0;
+          forever begin
+            half++;
+            #(period_ns * real'(half) / 2.0 - $realtime);
+            clk_pix = ~clk_pix;
+          end
         end
-      end
-    join_none
+        begin
+          longint half = 0;
+          forever begin
+            #(fab_phase_ns + fab_period_ns * real'(half) / 2.0 - $realtime);
+            clk_fab = half % 2 == 0;
+            half++;
+          end
+        end
+      join_none
+    end
   end
 
   initial begin
