@@ -1414,11 +1414,13 @@ def run_settings():
     def frame(settings, note=""):
         return case.frame(case.image(8, settings), settings=settings, note=note)
 
-    # A write at T_SET before the sof applies to it. One a fabric cycle later, just inside T_SET,
-    # applies to this frame or the next, and one just after the sof to the next.
+    # A write at T_SET before the sof applies to it, even behind a transfer that leaves at the edge
+    # that ends it. One a fabric cycle later, just inside T_SET, applies to this frame or the next,
+    # and one just after the sof to the next.
     frame(base, "base")
     nxt = replace_settings(base, hps=160)
-    case.write_bound(HPS, 160, case.now)
+    write = case.write_bound(HPS, 160, case.now)
+    case.write(HSZ, base.hsz, write.request - 1)
     frame(nxt, "HPS 160 at T_SET")
     case.write_bound(HPS, 192, case.now, inside=True)
     sof = frame(replace_settings(nxt, hps=192), "HPS 192 just inside T_SET")
