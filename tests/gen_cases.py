@@ -42,9 +42,9 @@ PERIOD = 1000
 
 
 def use_grade(name):
-    global GRADE, PIX_PS, FAB_PS, FAB_PERIOD, T_SET, T_REFRESH, SETTLE, REFRESH, SHOWN
+    global PIX_PS, FAB_PS, FAB_PERIOD, T_SET, T_REFRESH, SETTLE, REFRESH, SHOWN
     grade = GRADES[name]
-    GRADE, PIX_PS, FAB_PS = name, grade["pix_ps"], grade["fab_ps"]
+    PIX_PS, FAB_PS = grade["pix_ps"], grade["fab_ps"]
     FAB_PERIOD = Fraction(grade["fab_ps"] * PERIOD, grade["pix_ps"])
     if FAB_PERIOD.denominator == 1:
         FAB_PERIOD = int(FAB_PERIOD)
