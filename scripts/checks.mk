@@ -1,4 +1,4 @@
-.PHONY: checks check-stages check-fanout check-vt check-clocks check-utilization check-latency \
+.PHONY: stage-paths hold-cells checks check-stages check-fanout check-vt check-clocks check-utilization check-latency \
         check-sram-hold check-sram-hold-cells
 
 # The layout checks read the legalized placement unless told otherwise, such
@@ -71,6 +71,19 @@ check-sram-hold-cells:
 
 check-latency:
 	@$(LATENCY_CHECK)
+
+# REPORTS
+# The worst path of every pixel stage with its clocks, cell and wire delay,
+# fanout and SLVT cells. A report, not a check.
+stage-paths:
+	@mkdir -p $(OWN_CHECKS)
+	CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(OWN_CHECKS)/stage_paths.rpt $(PNR) scripts/stage_paths.tcl \
+	  > $(OWN_CHECKS)/stage_paths.log 2>&1 || { tail -5 $(OWN_CHECKS)/stage_paths.log; exit 1; }
+	@cat $(OWN_CHECKS)/stage_paths.rpt
+
+# Hold cells of the final netlist, by whether they pad scan inputs only.
+hold-cells: $(BUILD_DIR)/final/final.done
+	python3 scripts/hold_cells.py --netlist $(BUILD_DIR)/final/final.v
 
 # Every check runs, and the target fails after the last one if any failed.
 checks:
