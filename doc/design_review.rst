@@ -194,3 +194,85 @@ changes to the RTL, the model and the specification.
        the reset ends and then gets ERROR. An ERROR in progress completes, and a STATUS
        clear whose data phase ends at the reset's first edge acts.
      - bench run ``fabric_reset``
+
+Speed grade 1100
+----------------
+
+The plan's section on the 1.1 GHz grade was reviewed in the same way, and the
+testbench was read before it is locked for the grade. Six findings followed. Part of
+what covers them is in place now (the grade's configuration, constraints, testbench
+and first layout), and the rest comes with the grade's closure and hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - A chip holds two 1.0 GHz pipes and one 1.1 GHz pipe. Both hand-offs name the
+       LEF macro, Liberty cell, netlist module and GDS top ``sechura_cfa`` and write the
+       same file names, so the top keeps one definition and the fast pipe can get the
+       1.0 GHz layout, which misses 909 ps inside the block where port-only views
+       cannot show it. The top also takes the wrong clock insertion and ``rst_pix_n``
+       bound.
+     - high
+     - The grade is handed off as ``sechura_cfa_1100`` in every view and structure of
+       its own, in a folder of its own, with its own insertion and a 909 ps crossing
+       bound in its figures file.
+     - The grade's hand-off folder (``build/handoff/sechura_cfa_1100/``) is in place.
+       The renamed views, both grades' hand-offs read into one harness, and the view
+       check on each come with the grade's hand-off and are not written yet.
+   * - SG-2
+     - The grade closes at commit A and commit B changes the s18 adder. ``make
+       signoff`` at B rebuilds and passes the 1.0 grade only, while the grade's
+       database and views still come from A, and CI runs the default grade only.
+     - medium
+     - ``make signoff`` runs every grade from one checkout and names each verdict,
+       and CI's flow part covers both grades.
+     - ``make signoff`` (verdict per grade in ``build/signoff_verdicts.txt``), CI
+       (``make test`` runs the function checks and the flow part for both grades)
+   * - SG-3
+     - A faster s18 sum that wraps or saturates at 13 bits changes the CAC winner only
+       when a cost passes 8,191, which image-like cases rarely give. The bench passes
+       and the function has changed.
+     - medium
+     - Every RTL change for the grade is proved equivalent to the RTL of release 1.0,
+       sequentially where register contents move between stages, and the locked bench
+       still runs.
+     - No RTL change has been made. The first layout at 909 ps needed none (runs
+       record Speed grade 1100, first layout). A change, if one is made, gets the
+       proof against tag ``v1.0``.
+   * - SG-4
+     - r09 is at 54.1%, so 55% leaves 296 um2. Upsizing the 333 endpoints under 91 ps
+       of slack by 350 um2 reaches 55.15%, outside the one-point window.
+     - medium
+     - The grade keeps the 53% to 55% window, and the scan shift hold padding is named
+       as where room can be found.
+     - own check ``make check-utilization`` with the grade's layout (54.8% on the
+       first trial route), and on the grade's final layout
+   * - SG-5
+     - The plan's 760 ps of logic per stage counted clock-to-output twice and ignored
+       skew and CRPR. With r09's clocks the worst path must arrive within 839 ps of its
+       launch edge, 53 ps short of its 892 ps, and seven stages go negative, not the
+       CAC estimator alone.
+     - low
+     - The plan gives the required arrival from r09's clocks and lists the failing
+       stages.
+     - stage table of the grade's placement and trial route beside r09 (runs record
+       Speed grade 1100, first layout), and the own check ``make check-stages`` at
+       545 ps
+   * - SG-6
+     - The testbench drove ``clk_fab`` at twice the pixel period, so the grade's bench
+       at 0.909 ns would run the fabric at 1.818 ns, faster than its 2.0 ns
+       constraint, and every case would test only the 2:1 ratio.
+     - high
+     - ``clk_fab`` runs at its own 2.0 ns period in both grades, the cases are valid at
+       both ratios (2.0 and 2.2), and the settings and refresh bounds are derived for
+       each grade.
+     - the bench at 1.0 and 0.909 ns with ``clk_fab`` at 2.0 ns, on the RTL
+       (``make bench`` for each grade, sign-off's bench and mutant checks on both
+       configurations), and in the grade's sign-off (gate simulation and power)

@@ -20,7 +20,7 @@ Clocks, resets and modes
      - Kind
      - Notes
    * - ``clk_pix``
-     - clock, 1.0 ns
+     - clock, 1.0 ns (0.909 ns in the 1100 grade)
      - pixel pipeline, SRAMs, pending settings, status flags
    * - ``clk_fab``
      - clock, 2.0 ns
@@ -50,6 +50,40 @@ clock-to-output delay and the wire to the pin, not alone against the 50 ps:
 - on the routed layout, no hold repair cell sits on a net into an SRAM input.
 
 The unused write data bits of the fifth RGB SRAM are tied to 0 and have no path.
+
+Speed grades
+------------
+
+One RTL is hardened in two grades, which differ only in the ``clk_pix`` period that
+synthesis and layout close. Ports, pin order, outline, grid, modes, scan chains,
+``clk_fab`` and the frozen latency are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_pix``
+     - ``clk_fab``
+     - Crossing bound
+     - Least stage
+   * - ``sechura_cfa`` (1.0 grade)
+     - 1.0 ns
+     - 2.0 ns
+     - 1,000 ps
+     - 600 ps
+   * - ``sechura_cfa_1100``
+     - 0.909 ns
+     - 2.0 ns
+     - 909 ps
+     - 545 ps
+
+Every crossing, and ``rst_pix_n`` into its synchronizer, is bounded to one ``clk_pix``
+period of the grade. The pixel ports keep their absolute budgets (400 ps behind each
+input, 450 ps ahead of each output), so the block gets what is left of the shorter
+period. The worst path of every logic stage of the pixel path, SRAM reads and port
+registers aside, must be at least 60% of the grade's period. With ``clk_fab`` at 2.0 ns in both grades, a fabric cycle is
+2.0 ``clk_pix`` cycles in the 1.0 grade and 2.2 in the 1100 grade, and every bound below
+that counts fabric cycles is given for each grade.
 
 Ports
 -----

@@ -16,7 +16,8 @@ on the extracted ones. Overflow is the global router's count after its main
 rounds; its extra rounds cleared it in every run, so each final global route
 had none and detailed routing started clean (record Closure on the 54%
 outline). DRC counts the router's violations. Area is that of cells, taps and
-SRAMs. From r07 on the outline is the one derived at 54%.
+SRAMs. From r07 on the outline is the one derived at 54%. Runs named g are of the
+1.1 GHz grade, timed at 909 ps, on the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +242,24 @@ SRAMs. From r07 on the outline is the one derived at 54%.
      - 4
      - 0
      - 18,732
+   * - g01
+     - 1.1 GHz grade: synthesis at 909 ps, the settings of r09 (commit acfe840); placement
+     - legalized
+     - 21.0
+     - 0
+     - -8.4
+     - not run
+     - not routed
+     - 18,646
+   * - g01
+     - the same, trial route through the whole flow
+     - GDS
+     - 30.9
+     - 0
+     - 14.0
+     - 5
+     - 0
+     - 18,984
 
 Records
 -------
@@ -258,6 +277,7 @@ Records
 - `Pixel reset tree <reset_tree.rst>`_
 - `Routed runs of the second review <review_runs.rst>`_ (r05, r06)
 - `Closure on the 54% outline <closure.rst>`_ (r07 to r10, the ECO variants r09a to r09c)
+- `Speed grade 1100, first layout <grade_1100.rst>`_ (g01)
 - `Release 1.0 <release.rst>`_ (r09)
 - `Hand-off of r06 <handoff.rst>`_ (the views, their check and the integration figures)
 - `Mutant draw and the clock-gate checks <mutants.rst>`_
