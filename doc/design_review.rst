@@ -223,9 +223,10 @@ and first layout), and the rest comes with the grade's closure and hand-off.
      - The grade is handed off as ``sechura_cfa_1100`` in every view and structure of
        its own, in a folder of its own, with its own insertion and a 909 ps crossing
        bound in its figures file.
-     - The grade's hand-off folder (``build/handoff/sechura_cfa_1100/``) is in place.
+     - Not covered yet. ``make handoff GRADE=sechura_cfa_1100`` writes into a folder of
+       its own (``build/handoff/sechura_cfa_1100/``), but still under the module name.
        The renamed views, both grades' hand-offs read into one harness, and the view
-       check on each come with the grade's hand-off and are not written yet.
+       check on each come with the grade's hand-off.
    * - SG-2
      - The grade closes at commit A and commit B changes the s18 adder. ``make
        signoff`` at B rebuilds and passes the 1.0 grade only, while the grade's

@@ -7,7 +7,7 @@ meets the pixel spine, and the supply pins are M7 straps that the top joins
 from M8. The outline, the pin order and the latency are frozen with the RTL.
 
 ``make handoff`` builds everything that a top takes from the block into
-``build/handoff/``, from the final database. The figures below come from run
+``build/handoff/sechura_cfa/``, from the final database. The figures below come from run
 r09, the layout of commit 92993a0, and its whole sign-off run (``make
 signoff``) at commit 4b69164. Each figure that the layout decides is given
 once, in the tables Figures and Clock insertion, with the check that made it.
@@ -195,9 +195,9 @@ Figures), with the top's registers at the mean arrival and no external hold
 time.
 
 ``rst_pix_n`` asserts asynchronously. Inside the block it is bounded by a
-1 ns maximum delay from the pin that ignores clock latency, with no hold
-check, and the timing views have no arc for it, so the top must give it the
-same bound in its own constraints. The crossings between the two clocks are
+maximum delay of one ``clk_pix`` period (1 ns in this grade) from the pin that
+ignores clock latency, with no hold check, and the timing views have no arc for
+it, so the top must give it the same bound in its own constraints. The crossings between the two clocks are
 bounded the same way, inside the block only.
 
 Power
@@ -283,7 +283,7 @@ Hand-off
 .. list-table::
    :header-rows: 1
 
-   * - File in ``build/handoff/``
+   * - File in ``build/handoff/sechura_cfa/``
      - Holds
    * - ``sechura_cfa.gds``
      - the layout, with the kit's cell layouts and an empty SRAM cell
@@ -323,3 +323,15 @@ views and the netlist, and at SS and FF the port slacks of each timing view
 against those of the final layout. A view may read a port at most 5 ps better
 and 10 ps worse than the layout. The run record Hand-off of r06 gives the
 results and the reasons for these bounds.
+
+Speed grade 1100
+----------------
+
+A second grade of the same RTL, ``sechura_cfa_1100``, is closed with ``clk_pix`` at
+0.909 ns for a pipe whose spine runs at 1.1 GHz. It keeps the outline, pins, grid, feed
+points, scan chains, ``clk_fab`` and the latency of this grade, and bounds ``rst_pix_n``
+and the crossings to 909 ps. Its closure is in progress (run record Speed grade 1100,
+first layout), and it has no hand-off yet. Its hand-off will name every view and
+structure ``sechura_cfa_1100``, in ``build/handoff/sechura_cfa_1100/``, with its own clock
+insertion and crossing bound, so that one chip can hold both grades. Until then, nothing
+in ``build/handoff/sechura_cfa/`` is valid for a 1.1 GHz pipe.

@@ -26,6 +26,16 @@ settings alone move the count by half; the specification's planned 48,000 cells 
 by the project's own cell count. The RTL is frozen with L = 24 and the outline derived at
 54% (specification, section Frozen figures).
 
+**Speed grade 1100: in progress.** The same RTL is being closed with `clk_pix` at
+0.909 ns (1.1 GHz) as `sechura_cfa_1100` (specification, section Speed grades). Its
+configuration, constraints and flow are in place, `make test` runs the testbench, the
+function checks and CI's flow part for both grades, and `make signoff` signs off both.
+Its first layout g01, a trial route at commit acfe840, reads +40.3 ps of setup and
++13.2 ps of hold at FF in the sign-off command's timing groups, at 54.8% utilization,
+and passes every own check (runs record Speed grade 1100, first layout). Open in this
+grade: its closure and whole sign-off run, its hand-off under its own name (design
+review SG-1) and its release.
+
 ## Targets
 
 The layout figures come from run r09, made at commit 92993a0. Timing is sign-off's, on
@@ -60,8 +70,8 @@ database in that `make signoff` run.
 
 ## Hand-off
 
-`make handoff` builds what chip integration takes into `build/handoff/` from the final
-database, and `make check-views` checks it. The integration notes
+`make handoff` builds what chip integration takes into `build/handoff/sechura_cfa/` from
+the final database, and `make check-views` checks it. The integration notes
 (`doc/integration.rst`) give the outline, pin order, clock insertion, hold margin,
 power grid connection, resets, scan chains and the figures that are estimates.
 
@@ -109,30 +119,38 @@ power grid connection, resets, scan chains and the figures that are estimates.
 
 ## Using it
 
-`make test` is the project's test command, and CI runs it (`.ci/run`). It runs the model
-tests, then the sign-off command's lock, design, bench, coverage and mutant checks, the
-testbench runs with the clock-gate watch, then CI's flow part: synthesis, floorplan, macros, pins, power grid, scan swap, global
-placement, scan stitching and legalization, with the equivalence proof of the placed
-netlist, the early sign-off run on the placed DEF, the floorplan and scan check and the
-reset tree check, and last the scan shift simulation and the four-state check after
-reset.
+`make test` is the project's test command, and CI runs it (`.ci/run`). It checks that
+the 1100 grade's design description follows `design.json` and runs the model tests. Then,
+for each grade, it runs the sign-off command's lock, design, bench, coverage and mutant
+checks and the testbench runs with the clock-gate watch at the grade's pixel period,
+with `clk_fab` at 2.0 ns in both. Last, for each grade, it runs CI's flow part
+(synthesis, floorplan, macros, pins, power grid, scan swap, global placement, scan
+stitching and legalization, with the equivalence proof of the placed netlist, the early
+sign-off run on the placed DEF, the floorplan and scan check and the reset tree check),
+the scan shift simulation and the four-state check after reset.
 
 | Target | Does |
 | --- | --- |
 | `make test` | everything CI runs |
-| `make synth` | synthesis into `build/sechura_cfa/synth/` |
+| `make synth` | synthesis into `build/GRADE/synth/` |
 | `make place` | the layout flow through legalization, with its picture |
 | `make route` | clock trees, repair at SS and FF, routing, the ECO stage on the routed design, fill and the GDS, with the routed and floorplan pictures |
-| `make floorplan-picture` | the floorplan picture of the routed layout into `build/sechura_cfa/final/floorplan.png` |
+| `make floorplan-picture` | the floorplan picture of the routed layout into `build/GRADE/final/floorplan.png` |
 | `make views` | the hand-off views: timing views at SS and FF, abstract LEF, netlist, SPEF, GDS and SDC |
-| `make handoff`, `make check-views` | the views with the pin order, the frozen figures and a manifest in `build/handoff/`, and the check of the views against the notes' pin order, each other and the layout's port timing |
-| `make signoff` | the whole flow to GDS, every sign-off check (about 30 minutes), then the own checks |
+| `make handoff`, `make check-views` | the views with the pin order, the frozen figures and a manifest in `build/handoff/GRADE/`, and the check of the views against the notes' pin order, each other and the layout's port timing |
+| `make signoff` | for each grade, the whole flow to GDS, every sign-off check (about 30 minutes), the own checks and the hand-off, with each grade's verdict in `build/signoff_verdicts.txt`; `SIGNOFF_GRADES=sechura_cfa` runs one |
 | `make checks` | stage balance, fan-out, Vt mix, clocks, utilization, SRAM input hold and the frozen latency |
 | `make scan-shift`, `make x-check` | the scan shift simulation and the four-state check after reset |
 | `make bench` | every testbench run on the RTL in the simulator, with the clock-gate watch |
 | `make check-reset-tree` | the pixel reset synchronizer and the first plain flop drive only flop data pins |
 | `make ci-flow` | CI's flow part |
 | `make cell-counts` | one synthesis for each allowed `CAC_CANDIDATES` |
+| `make stage-paths`, `make hold-cells` | reports of the worst path of every pixel stage and of the hold cells by what they pad |
+| `make design-descriptions` | the 1100 grade's design description, made from `design.json` |
+
+Every target takes `GRADE=sechura_cfa` (the 1.0 grade, the default) or
+`GRADE=sechura_cfa_1100`, and builds in `build/GRADE/`. The pixel period of each grade
+stands once, in `constraints/grade_GRADE.sdc`.
 
 Make `build/` a link to a folder under `/var/cache` before building; every stage keeps
 its database and DEF in a folder of its own and reruns only when the content of its
@@ -155,10 +173,10 @@ KLayout's Python module draws the floorplan picture.
 | `tb/` | the self-checking testbench and the SRAM model |
 | `model/` | the bit-exact Python model and its tests |
 | `tests/` | the case generator and the generated cases |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, and the pixel period of each grade |
 | `flow/` | one Tcl script per layout stage, and the flow settings |
 | `scripts/` | the own checks, the floorplan and scan check and the power feed points |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configuration of each grade and their shared part, the locked limits, the 1100 grade's design description and the open items |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the run table, run records and pictures |
 | `tools/` | tool commands, the synthesis script, versions and log excerpts |
