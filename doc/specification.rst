@@ -585,25 +585,20 @@ A write of a shadowed register that completes, with HOLD 0, at least ``T_SET`` `
 cycles before an sof applies to that frame. One that completes within ``T_SET`` applies to
 that frame or to the next one; the order is free. A group written under HOLD applies as a
 whole from the first sof that is ``T_SET`` or more after HOLD is cleared. ``T_SET`` and
-``T_REFRESH`` (section Resets) depend on the speed grade, because part of each is counted
-in ``clk_fab`` cycles, and both are given in ``clk_pix`` cycles of the grade.
+``T_REFRESH`` (section Resets) depend on the speed grade (section Speed grades), because
+part of each is counted in ``clk_fab`` cycles, and both are given in ``clk_pix`` cycles of
+the grade.
 
 .. list-table::
    :header-rows: 1
 
    * - Grade
-     - ``clk_pix``
-     - ``clk_fab``
      - ``T_SET``
      - ``T_REFRESH``
-   * - 1.0
-     - 1.0 ns
-     - 2.0 ns
+   * - ``sechura_cfa`` (1.0 grade)
      - 64
      - 26
-   * - 1100
-     - 0.909 ns
-     - 2.0 ns
+   * - ``sechura_cfa_1100``
      - 66
      - 27
 
