@@ -5,7 +5,8 @@ Sechura-CFA is the demosaic and chromatic-aberration correction (CAC) partition 
 camera pipe. It takes white-balanced Bayer pixels from the pixel spine, two per cycle, and
 returns corrected RGB two per cycle, four line slots and L cycles later. The level and top
 module is ``sechura_cfa``. It is one flat block on ASAP7 at 1.0 GHz with seven
-fakeram7_64x256 SRAMs, and the ISP holds three copies of it.
+fakeram7_64x256 SRAMs, and the ISP holds three copies of it. A second speed grade closes
+the same RTL at 1.1 GHz (section Speed grades).
 
 This document is the reference for the RTL, the Python model in ``model/`` and the
 testbench. Where the RTL and this document disagree, the RTL is wrong.
@@ -81,9 +82,9 @@ Every crossing, and ``rst_pix_n`` into its synchronizer, is bounded to one ``clk
 period of the grade. The pixel ports keep their absolute budgets (400 ps behind each
 input, 450 ps ahead of each output), so the block gets what is left of the shorter
 period. The worst path of every logic stage of the pixel path, SRAM reads and port
-registers aside, must be at least 60% of the grade's period. With ``clk_fab`` at 2.0 ns in both grades, a fabric cycle is
-2.0 ``clk_pix`` cycles in the 1.0 grade and 2.2 in the 1100 grade, and every bound below
-that counts fabric cycles is given for each grade.
+registers aside, must be at least 60% of the grade's period. With ``clk_fab`` at 2.0 ns
+in both grades, a fabric cycle is 2.0 ``clk_pix`` cycles in the 1.0 grade and 2.2 in the
+1100 grade, and every bound below that counts fabric cycles is given for each grade.
 
 Ports
 -----
