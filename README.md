@@ -113,6 +113,15 @@ power grid connection, resets, scan chains and the figures that are estimates.
   again. This costs a top padding only.
 - The global router's main rounds leave six one-track overflows at SRAM corners and in
   the gap between the middle RGB column's tiers, which its extra rounds clear.
+- The testbench runs two clock ratios only, 2.0 and 2.2 `clk_pix` cycles per `clk_fab`
+  cycle, each with a case set of its own, and tests each bound at the cases' own clock
+  phases. At 2.2 some fabric and pixel edges fall within a picosecond of each other, so
+  the simulator's order decides what a synchronizer samples there; the bounds cover
+  either order (run record Testbench at both clock ratios).
+- `T_SET` (64 and 66 cycles) and `T_REFRESH` (26 and 27) sit 44 and 4 cycles above the
+  paths derived from the handshake, so a slower handshake in the RTL would pass the
+  testbench until it used up that margin. An sof one cycle inside `T_REFRESH` is
+  accepted by the RTL, and the testbench allows either outcome there.
 - From power-up the pixel outputs are defined from the third `clk_pix` edge in reset and
   the AHB outputs from the second `clk_fab` edge, because the reset reaches the pixel
   logic through two plain flops and the flop of an ERROR's second cycle is not reset.
