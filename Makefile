@@ -404,15 +404,23 @@ ci-flow:
 # (lock, design, bench, coverage and mutants) and the testbench runs with the
 # clock-gate watch, then CI's flow part, the scan shift simulation and the
 # four-state check, for each grade.
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES  ?= 8
+FUNCTION_CORES ?= 7
 
+# The function checks of the grades run side by side, each on FUNCTION_CORES,
+# and each prints its log once both have ended.
 test: check-design-descriptions
 	python3 -m pytest -q model/tests
+	status=0; pids=""; \
 	for grade in $(GRADES); do \
-	  signoff run signoff/$$grade.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
-	    --out build/$$grade/signoff/function || exit 1; \
-	  $(MAKE) bench GRADE=$$grade || exit 1; \
-	done
+	  mkdir -p build/$$grade/signoff; \
+	  signoff run signoff/$$grade.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) \
+	    --out build/$$grade/signoff/function > build/$$grade/signoff/function.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do cat build/$$grade/signoff/function.log; done; \
+	exit $$status
+	for grade in $(GRADES); do $(MAKE) bench GRADE=$$grade || exit 1; done
 	for grade in $(GRADES); do \
 	  $(MAKE) ci-flow GRADE=$$grade && $(MAKE) scan-shift GRADE=$$grade && $(MAKE) x-check GRADE=$$grade || exit 1; \
 	done
