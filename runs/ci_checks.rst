@@ -56,3 +56,27 @@ A whole ``make ci-flow`` in a fresh clone, from an empty build, took 3 minutes
 9 seconds at CAC_CANDIDATES = 9 and 3 minutes 57 seconds at 17: about 20 s of
 synthesis, 40 s of layout, 30 s of proof and 2.5 minutes of the early sign-off
 run, with the floorplan check taking 4 s.
+
+Speed grade checks
+------------------
+
+The checks that came with the 1.1 GHz grade were each run once on a bad input, at
+commit d5c1f30 on run g01. The testbench's new checks of its clock ratio are in the
+run record Testbench at both clock ratios.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Check
+     - What it printed
+   * - ``clk_pix`` of the 1100 grade's design description edited to 0.91 ns
+     - ``make check-design-descriptions`` (in ``make test``)
+     - ``signoff/sechura_cfa_1100.design.json is not what design.json and
+       constraints/grade_sechura_cfa_1100.sdc give: run make design-descriptions``
+   * - A grade with no pixel period file (``GRADE=sechura_cfa_1200``)
+     - every target
+     - ``constraints/grade_sechura_cfa_1200.sdc gives no pixel period.  Stop.``
+   * - Stage floor raised to 620 ps on g01, whose floor is 545 ps
+     - ``make check-stages``
+     - ``FAIL s02  618.5 ps`` and ``FAIL s21  612.6 ps``; at 545 ps every stage passes
