@@ -254,7 +254,8 @@ and first layout), and the rest comes with the grade's closure and hand-off.
      - The grade keeps the 53% to 55% window, and the scan shift hold padding is named
        as where room can be found.
      - own check ``make check-utilization`` with the grade's layout (54.8% on the
-       first trial route), and on the grade's final layout
+       first layout g01, in the grade's ``make signoff``), and on the grade's final
+       layout
    * - SG-5
      - The plan's 760 ps of logic per stage counted clock-to-output twice and ignored
        skew and CRPR. With r09's clocks the worst path must arrive within 839 ps of its

@@ -245,6 +245,38 @@ to the RTL, the early sign-off run passes, the floorplan and scan check passes a
 and the reset tree check passes. The rest of sign-off (function on the netlists,
 crossings, routing, DRC, LVS, power, IR drop) was not run on g01.
 
+Whole sign-off of g01
+---------------------
+
+Since g01 looked closed, the grade's part of ``make signoff`` (``SIGNOFF_GRADES=
+sechura_cfa_1100``) ran on it from the clean checkout at commit d5aeace, in 30 minutes on
+8 cores. Every check of the sign-off command passed but ``record``, which is open
+because the run record has no row of this grade yet (the pending list says so):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 801 s
+   PASS  ir           2 of 2 items passed, 1231 s
+   PASS  gatesim      24 of 24 items passed, 1357 s
+   PASS  drc          3 of 3 items passed, 1684 s
+   PASS  mutants      2 of 2 items passed, 1690 s
+   OPEN  record       0 of 1 items passed, 0 s
+   figures: ... synth_cells=46748 ... cell_area_um2=7980.1 ... power_mw=72.328 period_ns=0.909
+            setup_slack_ns=0.040345 hold_slack_ns=0.013216 ... max_delays_ns=0.909 ...
+   SIGNOFF OPEN sechura_cfa_1100 (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   sechura_cfa_1100: OPEN from the sign-off command, own checks and hand-off passed
+
+The own checks, the scan shift simulation (15 chains of 635 and 636 flops and one of
+167, all shifting), the reset tree and four-state checks passed. The hand-off was
+written into ``build/handoff/sechura_cfa_1100/`` and its views passed the view check
+(worst 7.05 ps pessimistic, ``ahb_hrdata[12]`` hold at FF), but every view still carries
+the name ``sechura_cfa``, so this hand-off is not one that a chip holding both grades can
+take (design review SG-1). Power at the grade's clock is 72.3 mW against 66.1 mW in the
+1.0 grade, 9.4% more.
+
+The grade's figures are not recorded yet: the record is written by the closure's sign-off
+run, with ``--record``, on the layout that the grade's release takes.
+
 What limits each stage
 ----------------------
 
@@ -331,7 +363,8 @@ What the closure will do
 ------------------------
 
 No stage fails on g01, so the closure of the grade starts from a layout with 30.9 ps in
-the flow and 40.3 ps in sign-off, and needs no RTL change so far. By stage:
+the flow and 40.3 ps in sign-off, and needs no RTL change so far. Where the closure
+wants more margin than g01 has, by stage:
 
 - s18 and s22 (the least margin, logic depth): sizing and SLVT on the adder chains,
   which have room (15 of 23 and 13 of 25 cells are SLVT).
@@ -361,7 +394,8 @@ delay for the area. ``make hold-cells`` counts the scan-only padding after each 
 Not run
 -------
 
-The whole sign-off of g01 was not run; the grade's closure, its hand-off under the name
-``sechura_cfa_1100`` and its release follow. No detailed-route DRC count was read beyond
+The grade's figures were not recorded, and its hand-off under the name
+``sechura_cfa_1100``, the reading of both grades' hand-offs into one harness, and its
+release follow with the grade's closure. No detailed-route DRC count was read beyond
 the router's own, and no picture of the placement alone was kept; the floorplan picture
 of the trial route is ``runs/g01_floorplan.png``.

@@ -33,10 +33,12 @@ by the project's own cell count. The RTL is frozen with L = 24 and the outline d
 configuration, constraints and flow are in place, `make test` runs the testbench, the
 function checks and CI's flow part for both grades, and `make signoff` signs off both.
 Its first layout g01, a trial route at commit acfe840, reads +40.3 ps of setup and
-+13.2 ps of hold at FF in the sign-off command's timing groups, at 54.8% utilization,
-and passes every own check (runs record Speed grade 1100, first layout). Open in this
-grade: its closure and whole sign-off run, its hand-off under its own name (design
-review SG-1) and its release.
++13.2 ps of hold at FF at 54.8% utilization. The grade's part of `make signoff`, from a
+clean checkout at commit d5aeace, gives SIGNOFF OPEN on g01: 28 checks pass and only
+`record` is open, since the grade's figures are not recorded yet, and every own check
+passes (runs record Speed grade 1100, first layout). Open in this grade: its closure
+with the recorded figures, its hand-off under its own name (design review SG-1) and its
+release.
 
 ## Targets
 
