@@ -22,10 +22,11 @@ SIGNOFF PASS from the sign-off command's release run at commit 7c85f5b (tag `v1.
 both modes at SS, TT and FF, and every own check of `make signoff` passes, run from a
 clean checkout at commit 4b69164. After the speed grade changes, the 1.0 grade's part of
 `make signoff`, from a clean checkout at commit d5aeace, rebuilt r09 and gave SIGNOFF
-PASS with 29 checks and the same figures (run record Speed grade 1100, first layout). The pending list is empty. The locked limits' `cells =
-96000` is the bound of sign-off's size check, twice the planned size because synthesis
-settings alone move the count by half; the specification's planned 48,000 cells is held
-by the project's own cell count. The RTL is frozen with L = 24 and the outline derived at
+PASS with 29 checks and the same figures (run record Speed grade 1100, first layout).
+The pending list holds no item of this grade. The locked limits' `cells = 96000` is the
+bound of sign-off's size check, twice the planned size because synthesis settings alone
+move the count by half; the specification's planned 48,000 cells is held by the
+project's own cell count. The RTL is frozen with L = 24 and the outline derived at
 54% (specification, section Frozen figures).
 
 **Speed grade 1100: in progress.** The same RTL is being closed with `clk_pix` at
