@@ -8,7 +8,7 @@ TOP         := $(shell python3 -c 'import json; print(json.load(open("design.jso
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 B           := $(BUILD_DIR)
 
-.PHONY: test synth place route gds views handoff check-views signoff signoff-grade ci-flow equiv early check-floorplan picture \
+.PHONY: test synth place route gds views handoff check-views check-harness signoff signoff-grade ci-flow equiv early check-floorplan picture \
         floorplan-picture congestion power-sources cell-counts design-descriptions check-design-descriptions clean-flow FORCE
 
 ifeq ($(PIXEL_PERIOD_PS),)
@@ -37,6 +37,7 @@ endef
 # CONSTRAINTS
 # Each mode's constraints behind the grade's pixel period, in one file that
 # synthesis, the layout steps and the hand-off read.
+.PRECIOUS: $(B)/constraints/%.sdc
 $(B)/constraints/%.sdc: constraints/grade_$(GRADE).sdc constraints/%.sdc
 	@mkdir -p $(@D)
 	@{ echo '# made by make from $^'; cat $^; } > $@.new
@@ -188,21 +189,25 @@ route: gds $(B)/final/final.png $(B)/final/floorplan.png
 
 # HAND-OFF
 # Everything that a top takes from the block, made from the final database
-# into build/handoff/GRADE/: the views, both modes' SDC, the pin order, the frozen
-# figures and a manifest of checksums. Work files and logs stay in
-# build/sechura_cfa/handoff/. Each made file names its target in a comment
-# line where its format has one, and in the manifest in any case.
-HANDOFF        := build/handoff/$(GRADE)
+# into build/handoff/GRADE/: the views, both modes' SDC, the pin order, the
+# figures and a manifest of checksums. Every view and file carries the grade's
+# master name, so that one chip can hold both grades. Work files and logs stay
+# in build/GRADE/handoff/. Each made file names its target in a comment line
+# where its format has one, and in the manifest in any case.
+HANDOFF_NAME   ?= $(GRADE)
+HANDOFF        ?= build/handoff/$(GRADE)
 HANDOFF_WORK   := $(B)/handoff
 VIEW_SDC       := $(HANDOFF_WORK)/views.sdc
 CORNER_LIBS_SS := $(SLOW_LIBS)
 CORNER_LIBS_FF := $(FAST_LIBS)
+H              := $(HANDOFF)/$(HANDOFF_NAME)
 
 made_by = made by make $(1) from $(B)/final/final.odb
+rename  = python3 scripts/rename_views.py text --old $(DESIGN_NAME) --new $(HANDOFF_NAME)
 
-HANDOFF_VIEWS  := $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef .v .spef _SS.lib _FF.lib) \
+HANDOFF_VIEWS  := $(addprefix $(H),.gds .lef .v .def .spef _SS.lib _FF.lib) \
                   $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
-HANDOFF_FILES  := $(HANDOFF_VIEWS) $(HANDOFF)/$(DESIGN_NAME)_pins.txt $(HANDOFF)/$(DESIGN_NAME)_figures.txt
+HANDOFF_FILES  := $(HANDOFF_VIEWS) $(H)_pins.txt $(H)_figures.txt
 
 $(VIEW_SDC): $(SDC_FILE)
 	@mkdir -p $(@D)
@@ -217,26 +222,31 @@ $(HANDOFF_WORK)/$(DESIGN_NAME)_%.lib: $(B)/final/final.done $(VIEW_SDC) flow/vie
 $(HANDOFF_WORK)/$(DESIGN_NAME).lef $(HANDOFF_WORK)/$(DESIGN_NAME).v $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.spef: \
   $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.lib ;
 
-$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF_WORK)/$(DESIGN_NAME)_%.lib
+$(H)_%.lib: $(HANDOFF_WORK)/$(DESIGN_NAME)_%.lib scripts/rename_views.py
 	@mkdir -p $(@D)
-	{ echo '/* $(call made_by,views) */'; cat $<; } > $@
+	$(rename) --kind liberty --input $< --output $@ --header '/* $(call made_by,views) */'
 
-$(HANDOFF)/$(DESIGN_NAME).v: $(HANDOFF_WORK)/$(DESIGN_NAME).v
+$(H).v: $(HANDOFF_WORK)/$(DESIGN_NAME).v scripts/rename_views.py
 	@mkdir -p $(@D)
-	{ echo '// $(call made_by,views)'; cat $<; } > $@
+	$(rename) --kind verilog --input $< --output $@ --header '// $(call made_by,views)'
 
-$(HANDOFF)/$(DESIGN_NAME).lef: $(HANDOFF_WORK)/$(DESIGN_NAME).lef
+$(H).lef: $(HANDOFF_WORK)/$(DESIGN_NAME).lef scripts/rename_views.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(rename) --kind lef --input $< --output $@
+
+$(H).def: $(B)/final/final.done scripts/rename_views.py
+	@mkdir -p $(@D)
+	$(rename) --kind def --input $(B)/final/final.def --output $@
 
 # The extraction rules have one corner, so the SS session's SPEF serves both.
-$(HANDOFF)/$(DESIGN_NAME).spef: $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.spef
+$(H).spef: $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.spef scripts/rename_views.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(rename) --kind spef --input $< --output $@
 
-$(HANDOFF)/$(DESIGN_NAME).gds: $(B)/final/final.gds
+$(H).gds: $(B)/final/final.gds scripts/rename_views.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(PYTHON_EXE) scripts/rename_views.py gds --old $(DESIGN_NAME) --new $(HANDOFF_NAME) --kit $(GDS_CELLS) \
+	  --keep $(GDS_EMPTY_CELLS) --input $< --output $@
 
 $(HANDOFF)/%.sdc: $(B)/constraints/%.sdc
 	@mkdir -p $(@D)
@@ -252,31 +262,37 @@ $(HANDOFF_WORK)/pins.txt: $(B)/final/final.done flow/pin_order.tcl
 
 $(HANDOFF_WORK)/outline.txt: $(HANDOFF_WORK)/pins.txt ;
 
-$(HANDOFF)/$(DESIGN_NAME)_pins.txt: $(HANDOFF_WORK)/pins.txt
+$(H)_pins.txt: $(HANDOFF_WORK)/pins.txt
 	@mkdir -p $(@D)
 	{ echo '# $(call made_by,handoff)'; cat $<; } > $@
 
-# The frozen latency comes from the specification, the outline and the clock
-# insertion from the final database, and the commit from git at the time of
-# the hand-off, so the figures and the manifest are made afresh every time.
-$(HANDOFF)/$(DESIGN_NAME)_figures.txt: $(HANDOFF_WORK)/outline.txt $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.lib \
+# The frozen latency comes from the specification, the bounds from the
+# grade's constraints, the outline and the clock insertion from the final
+# database, the power and the hold margin from the grade's last whole sign-off
+# run, and the commit from git at the time of the hand-off, so the figures and
+# the manifest are made afresh every time.
+SIGNOFF_REPORT := $(B)/signoff/full/report.json
+
+$(H)_figures.txt: $(HANDOFF_WORK)/outline.txt $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.lib \
   $(HANDOFF_WORK)/$(DESIGN_NAME)_FF.lib doc/specification.rst scripts/handoff.py FORCE
 	@mkdir -p $(@D)
 	python3 scripts/handoff.py figures --spec doc/specification.rst --outline $(HANDOFF_WORK)/outline.txt \
-	  --clocks $(HANDOFF_WORK)/clocks_SS.txt $(HANDOFF_WORK)/clocks_FF.txt --made-by '$(call made_by,handoff)' --out $@
+	  --clocks $(HANDOFF_WORK)/clocks_SS.txt $(HANDOFF_WORK)/clocks_FF.txt --master $(HANDOFF_NAME) \
+	  --sdc $(SDC_FILE) --report $(SIGNOFF_REPORT) --layout $(B)/final/final.gds --made-by '$(call made_by,handoff)' --out $@
 
 handoff: $(HANDOFF_FILES)
 	python3 scripts/handoff.py manifest --dir $(HANDOFF) --made-by '$(call made_by,handoff)' --file \
-	  '$(DESIGN_NAME).gds=make gds, the final DEF streamed with the kit cell layouts; copied by make views' \
-	  '$(DESIGN_NAME).lef=make views, abstract written in the SS session' \
-	  '$(DESIGN_NAME).v=make views, netlist written in the SS session' \
-	  '$(DESIGN_NAME).spef=make views, extraction of the SS session' \
-	  '$(DESIGN_NAME)_SS.lib=make views, timing view written in a session with SS only' \
-	  '$(DESIGN_NAME)_FF.lib=make views, timing view written in a session with FF only' \
+	  '$(HANDOFF_NAME).gds=make gds, the final DEF streamed with the kit cell layouts; top and own structures renamed by make views' \
+	  '$(HANDOFF_NAME).lef=make views, abstract written in the SS session' \
+	  '$(HANDOFF_NAME).v=make views, netlist written in the SS session' \
+	  '$(HANDOFF_NAME).def=make views, the final DEF under the master name' \
+	  '$(HANDOFF_NAME).spef=make views, extraction of the SS session' \
+	  '$(HANDOFF_NAME)_SS.lib=make views, timing view written in a session with SS only' \
+	  '$(HANDOFF_NAME)_FF.lib=make views, timing view written in a session with FF only' \
 	  'func.sdc=make views, copy of the functional constraints with the pixel period of constraints/grade_$(GRADE).sdc' \
 	  'shift.sdc=make views, copy of the shift constraints with the pixel period of constraints/grade_$(GRADE).sdc' \
-	  '$(DESIGN_NAME)_pins.txt=make handoff, pin order of the final database' \
-	  '$(DESIGN_NAME)_figures.txt=make handoff, frozen figures'
+	  '$(HANDOFF_NAME)_pins.txt=make handoff, pin order of the final database' \
+	  '$(HANDOFF_NAME)_figures.txt=make handoff, figures of the grade'
 	@cat $(HANDOFF)/MANIFEST
 
 # VIEW CHECK
@@ -316,7 +332,7 @@ rm -f $(VIEW_CHECK)/layout_$(1).txt $(VIEW_CHECK)/view_$(1).txt; \
 ( PORT_LIBS="$(CORNER_LIBS_$(1))" PORT_SDC=$(SDC_FILE) PORT_REPORT=$(VIEW_CHECK)/layout_$(1).txt \
     $(PNR) scripts/port_timing.tcl > $(VIEW_CHECK)/layout_$(1).log 2>&1 \
     || { tail -5 $(VIEW_CHECK)/layout_$(1).log; echo "check-views: the layout timing at $(1) stopped"; exit 1; } ) \
-  && ( PORT_LIBS="$(CORNER_LIBS_$(1))" PORT_VIEW=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).lib PORT_HARNESS=$(VIEW_CHECK)/harness_$(1).v \
+  && ( PORT_LIBS="$(CORNER_LIBS_$(1))" PORT_VIEW=$(VIEWS_DIR)/$(HANDOFF_NAME)_$(1).lib PORT_MASTER=$(HANDOFF_NAME) PORT_HARNESS=$(VIEW_CHECK)/harness_$(1).v \
     PORT_SDC=$(HARNESS_SDC) PORT_REPORT=$(VIEW_CHECK)/view_$(1).txt $(PNR) scripts/port_timing.tcl > $(VIEW_CHECK)/view_$(1).log 2>&1 \
     || { tail -5 $(VIEW_CHECK)/view_$(1).log; echo "check-views: the view timing at $(1) stopped"; exit 1; } ) \
   && python3 scripts/check_views.py timing --corner $(1) --reference $(VIEW_CHECK)/layout_$(1).txt \
@@ -325,19 +341,65 @@ endef
 
 check-views: $(HARNESS_SDC)
 	@mkdir -p $(VIEW_CHECK); rm -f $(VIEW_CHECK)/failed $(VIEW_CHECK)/harness_*.v
-	@python3 scripts/check_views.py ports --design $(DESIGN_NAME) --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
-	  --liberty SS=$(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib FF=$(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib \
-	  --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --notes doc/integration.rst --harness $(VIEW_CHECK) \
+	@python3 scripts/check_views.py ports --design $(HANDOFF_NAME) --lef $(VIEWS_DIR)/$(HANDOFF_NAME).lef \
+	  --liberty SS=$(VIEWS_DIR)/$(HANDOFF_NAME)_SS.lib FF=$(VIEWS_DIR)/$(HANDOFF_NAME)_FF.lib \
+	  --netlist $(VIEWS_DIR)/$(HANDOFF_NAME).v --notes doc/integration.rst --harness $(VIEW_CHECK) \
 	  || echo ports >> $(VIEW_CHECK)/failed
+	@python3 scripts/check_views.py netlist --view $(VIEWS_DIR)/$(HANDOFF_NAME).v --layout $(B)/final/final.v \
+	  --master $(HANDOFF_NAME) --design $(DESIGN_NAME) || echo netlist >> $(VIEW_CHECK)/failed
+	@$(PYTHON_EXE) scripts/gds_names.py equal --signed $(B)/final/final.gds --handoff $(VIEWS_DIR)/$(HANDOFF_NAME).gds \
+	  --old $(DESIGN_NAME) --new $(HANDOFF_NAME) --kit $(GDS_CELLS) --keep $(GDS_EMPTY_CELLS) || echo gds >> $(VIEW_CHECK)/failed
 	@( $(call view_timing,SS) ) || echo timing-SS >> $(VIEW_CHECK)/failed
 	@( $(call view_timing,FF) ) || echo timing-FF >> $(VIEW_CHECK)/failed
 	@if [ -s $(VIEW_CHECK)/failed ]; then echo "check-views failed: $$(tr '\n' ' ' < $(VIEW_CHECK)/failed)"; exit 1; fi
 
+# HARNESS
+# A chip that holds two instances of the 1.0 grade and one of the 1100 grade,
+# made from the grades' hand-offs as a top would take them. Its netlist must
+# link down to the kit's cells with each instance on its own hand-off netlist.
+# One timing session reads both grades' LEF and their SS and FF views, and
+# times each instance's ports at its own pixel clock, which must give the
+# port slacks of that grade's view check. The GDS must merge with no
+# structure name that carries two different contents. HARNESS_HANDOFFS points
+# the check at other hand-offs.
+HARNESS          ?= build/harness
+HARNESS_TOP      := sechura_chip
+HARNESS_HANDOFFS ?= $(foreach grade,$(GRADES),$(grade)=build/handoff/$(grade))
+HARNESS_INSTANCES := u_cfa0=sechura_cfa u_cfa1=sechura_cfa u_cfa2=sechura_cfa_1100
+HARNESS_FOLDERS  := $(foreach entry,$(HARNESS_HANDOFFS),$(lastword $(subst =, ,$(entry))))
+HARNESS_REFERENCE := build/{grade}/checks/views/view_{corner}.txt
+# The chip's ports carry the same views and budgets as the view check's
+# harness, so its slacks can differ only by rounding.
+HARNESS_TOLERANCE := 0.5
+
+check-harness:
+	@mkdir -p $(HARNESS); rm -f $(HARNESS)/failed $(HARNESS)/chip.v $(HARNESS)/link.txt $(HARNESS)/ports_*.txt
+	@python3 scripts/harness.py chip --handoff $(HARNESS_HANDOFFS) --instance $(HARNESS_INSTANCES) --top $(HARNESS_TOP) \
+	  --out $(HARNESS)/chip.v --listing $(HARNESS)/instances.txt --sdc-out $(HARNESS)/chip.sdc || echo chip >> $(HARNESS)/failed
+	@HARNESS_CHIP=$(HARNESS)/chip.v HARNESS_TOP=$(HARNESS_TOP) HARNESS_REPORT=$(HARNESS)/link.txt \
+	  HARNESS_NETLISTS="$(foreach folder,$(HARNESS_FOLDERS),$(wildcard $(folder)/*.v))" \
+	  $(PNR) scripts/harness_link.tcl > $(HARNESS)/link.log 2>&1 || { tail -5 $(HARNESS)/link.log; echo "check-harness: the link stopped"; }; \
+	  python3 scripts/harness.py link --listing $(HARNESS)/instances.txt --report $(HARNESS)/link.txt || echo link >> $(HARNESS)/failed
+	@HARNESS_CHIP=$(HARNESS)/chip.v HARNESS_TOP=$(HARNESS_TOP) HARNESS_SDC=$(HARNESS)/chip.sdc HARNESS_REPORT=$(HARNESS)/ports \
+	  HARNESS_CLOCKS=$(HARNESS)/clocks.txt HARNESS_LEFS="$(foreach folder,$(HARNESS_FOLDERS),$(wildcard $(folder)/*.lef))" \
+	  HARNESS_KIT_SS="$(SLOW_LIBS)" HARNESS_KIT_FF="$(FAST_LIBS)" \
+	  HARNESS_VIEWS_SS="$(foreach folder,$(HARNESS_FOLDERS),$(wildcard $(folder)/*_SS.lib))" \
+	  HARNESS_VIEWS_FF="$(foreach folder,$(HARNESS_FOLDERS),$(wildcard $(folder)/*_FF.lib))" \
+	  $(PNR) scripts/harness_timing.tcl > $(HARNESS)/timing.log 2>&1 || { tail -5 $(HARNESS)/timing.log; echo "check-harness: the timing stopped"; }; \
+	  cat $(HARNESS)/clocks.txt 2>/dev/null || true; \
+	  for corner in SS FF; do python3 scripts/harness.py timing --listing $(HARNESS)/instances.txt \
+	    --chip $(HARNESS)/ports_$$corner.txt --reference '$(HARNESS_REFERENCE)' --corner $$corner \
+	    --tolerance $(HARNESS_TOLERANCE) || echo timing-$$corner >> $(HARNESS)/failed; done
+	@$(PYTHON_EXE) scripts/gds_names.py merge --gds $(foreach folder,$(HARNESS_FOLDERS),$(wildcard $(folder)/*.gds)) \
+	  --kit $(GDS_CELLS) --keep $(GDS_EMPTY_CELLS) --instance $(HARNESS_INSTANCES) --top $(HARNESS_TOP) \
+	  --out $(HARNESS)/chip.gds || echo gds >> $(HARNESS)/failed
+	@if [ -s $(HARNESS)/failed ]; then echo "check-harness failed: $$(tr '\n' ' ' < $(HARNESS)/failed)"; exit 1; fi
+
 # SIGN-OFF
 # The whole flow to GDS, then every sign-off check in both modes at every
-# corner, for each grade in turn. SIGNOFF_OPTIONS=--record renews the grade's
-# rows of runs/signoff.csv, and SIGNOFF_GRADES picks the grades. The last lines
-# give each grade's verdict.
+# corner, for each grade in turn, and the harness of both grades' hand-offs.
+# SIGNOFF_OPTIONS=--record renews the grade's rows of runs/signoff.csv, and
+# SIGNOFF_GRADES picks the grades. The last lines give each grade's verdict.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_GRADES  ?= $(GRADES)
 VERDICTS        := build/signoff_verdicts.txt
@@ -350,6 +412,12 @@ signoff:
 	    build/$$grade/signoff/full/report.json 2>/dev/null || echo "no verdict"); \
 	  echo "$$grade: $$verdict from the sign-off command, own checks and hand-off $$checks" >> $(VERDICTS); \
 	done; \
+	if [ "$(sort $(SIGNOFF_GRADES))" = "$(sort $(GRADES))" ]; then \
+	  if $(MAKE) check-harness; then harness=passed; else harness=failed; status=1; fi; \
+	  echo "harness of both grades' hand-offs: $$harness" >> $(VERDICTS); \
+	else \
+	  echo "harness of both grades' hand-offs: not run, since this run made the hand-off of $(SIGNOFF_GRADES) only" >> $(VERDICTS); \
+	fi; \
 	cat $(VERDICTS); exit $$status
 
 # The sign-off command first, then the project's own checks on the routed

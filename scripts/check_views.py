@@ -336,6 +336,28 @@ def check_timing(reference_path, view_path, tolerance, pessimism, skipped, corne
     return all(results)
 
 
+# NETLIST
+# The hand-off netlist is the final database's, written in the SS session
+# under the master name. Back under the design's name and without its comment
+# lines, it must equal the final netlist line for line.
+
+def check_netlist(view_path, layout_path, master, design):
+    try:
+        view = [line for line in open(view_path).read().splitlines() if not line.startswith('//')]
+        layout = [line for line in open(layout_path).read().splitlines() if not line.startswith('//')]
+    except OSError as error:
+        raise Unreadable(f'cannot read a netlist: {error}')
+    declared = [index for index, line in enumerate(view) if re.match(r'\s*module\s', line)]
+    if len(declared) != 1 or not re.match(rf'module {re.escape(master)}\s*\(', view[declared[0]]):
+        raise Unreadable(f'{view_path} declares {len(declared)} modules, not the one module {master}')
+    view[declared[0]] = re.sub(rf'^module {re.escape(master)}', f'module {design}', view[declared[0]])
+    differing = next((index for index, (one, other) in enumerate(zip(view, layout)) if one != other), None)
+    if differing is None and len(view) != len(layout):
+        differing = min(len(view), len(layout))
+    detail = 'equal' if differing is None else f'first differs at line {differing + 1}'
+    return verdict(differing is None, f'netlist: module {master}, {len(view)} lines against {layout_path}, {detail}')
+
+
 # MAIN
 
 def main():
@@ -356,7 +378,19 @@ def main():
     timing.add_argument('--tolerance', type=float, required=True, help='largest optimism of the view, ps')
     timing.add_argument('--pessimism', type=float, required=True, help='largest pessimism of the view, ps')
     timing.add_argument('--skip', nargs='*', default=[], help='ports left out of the comparison')
+    netlist = commands.add_parser('netlist', help='the hand-off netlist against the final netlist')
+    netlist.add_argument('--view', required=True)
+    netlist.add_argument('--layout', required=True)
+    netlist.add_argument('--master', required=True)
+    netlist.add_argument('--design', required=True)
     args = parser.parse_args()
+
+    if args.command == 'netlist':
+        try:
+            return 0 if check_netlist(args.view, args.layout, args.master, args.design) else 1
+        except Unreadable as error:
+            unreadable(error)
+            return 1
 
     if args.command == 'timing':
         try:

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import json
 import os
 import re
 import subprocess
@@ -57,22 +58,67 @@ def read_clocks(path):
     return lines
 
 
+def read_bounds(path):
+    """The pixel period and the max delay bounds of a made SDC, in ps: the
+    bound from rst_pix_n and those of the crossings."""
+    text = open(path).read()
+    period = re.search(r'^set pixel_period ([\d.]+)', text, re.MULTILINE)
+    if not period:
+        raise Unreadable(f'{path} gives no pixel period')
+    reset, crossings = set(), set()
+    for line in re.findall(r'^set_max_delay .*$', text, re.MULTILINE):
+        value = line.split()[1]
+        bound = float(period.group(1)) if value == '$pixel_period' else float(value)
+        (reset if '[get_ports rst_pix_n]' in line else crossings).add(bound)
+    if len(reset) != 1 or len(crossings) != 1:
+        raise Unreadable(f'{path}: rst_pix_n bounds {sorted(reset)} and crossing bounds {sorted(crossings)}, '
+                         'not one of each')
+    return float(period.group(1)), reset.pop(), crossings.pop()
+
+
+def read_signoff(path, layout):
+    """Power, margins and verdict of the grade's whole sign-off run, which
+    must have judged the layout that is handed off."""
+    try:
+        report = json.load(open(path))
+        figures = report['figures']
+        judged = report['inputs'].get(layout)
+    except (OSError, ValueError, KeyError, AttributeError) as error:
+        raise Unreadable(f'cannot read the sign-off run {path}: {error!r}')
+    if judged is None:
+        raise Unreadable(f'the sign-off run {path} did not judge {layout}')
+    if judged != sha256(layout):
+        raise Unreadable(f'the sign-off run {path} judged another {layout} than the one handed off')
+    return report['verdict'], figures
+
+
 def figures(args):
     latency, frozen = read_frozen_latency(args.spec)
     if not frozen:
         raise Unreadable(f'the latency of {args.spec} is not frozen')
     cycles = pair_delay(args.spec, latency)
     outline = read_outline(args.outline)
+    period, reset, crossing = read_bounds(args.sdc)
+    verdict, run = read_signoff(args.report, args.layout)
     head, state = commit()
 
     lines = [f'# {args.made_by}',
+             f'master             {args.master}',
              f'commit             {head}',
              f'work_tree          {state}',
+             f'pixel_period_ps    {period:g}',
+             f'crossing_bound_ps  {crossing:g}',
+             f'rst_pix_n_bound_ps {reset:g}',
              f'latency_L_cycles   {latency}',
              f'pair_delay_cycles  {cycles}']
     for name in ('die', 'core'):
         x0, y0, x1, y1 = outline[name]
         lines.append(f'{name + "_um":<19}{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}  ({x1 - x0:.3f} x {y1 - y0:.3f})')
+    lines += ['', f'# whole sign-off run of this layout ({args.report}), verdict {verdict}',
+              f'setup_slack_SS_ps  {run["setup_slack_ns"] * 1000:.1f}',
+              f'hold_slack_FF_ps   {run["hold_slack_func_FF_ns"] * 1000:.1f}',
+              f'hold_slack_ps      {run["hold_slack_ns"] * 1000:.1f}',
+              f'power_mw           {run["power_mw"]:.1f}  (at the pixel period above, the workload of the testbench)']
     lines += ['', '# clock insertion from a sharp edge at the clock pin, mean of early and late, '
                   'extracted wires, one session a corner']
     for index, path in enumerate(args.clocks):
@@ -119,6 +165,10 @@ def main():
     table.add_argument('--spec', required=True, help='the specification, with its Frozen figures')
     table.add_argument('--outline', required=True)
     table.add_argument('--clocks', nargs='+', required=True, help='clock insertion tables, one a corner')
+    table.add_argument('--master', required=True)
+    table.add_argument('--sdc', required=True, help="the grade's functional constraints")
+    table.add_argument('--report', required=True, help="report.json of the grade's whole sign-off run")
+    table.add_argument('--layout', required=True, help='the GDS that is handed off')
     table.add_argument('--made-by', required=True)
     table.add_argument('--out', required=True)
     files = commands.add_parser('manifest')

@@ -5,7 +5,6 @@ source flow/common.tcl
 # harness that joins its ports to the top's and holds nothing else. Both read
 # the SDC with the port budgets counted from the clock pin, which is where the
 # views' arcs start.
-set name $::env(DESIGN_NAME)
 foreach lib $::env(PORT_LIBS) {
   read_liberty $lib
 }
@@ -13,7 +12,7 @@ foreach lib $::env(PORT_LIBS) {
 if {[info exists ::env(PORT_VIEW)]} {
   read_liberty $::env(PORT_VIEW)
   read_verilog $::env(PORT_HARNESS)
-  link_design ${name}_harness
+  link_design $::env(PORT_MASTER)_harness
   read_sdc $::env(PORT_SDC)
 } else {
   read_lef $::env(TECH_LEF)
