@@ -118,7 +118,7 @@ def figures(args):
               f'setup_slack_SS_ps  {run["setup_slack_ns"] * 1000:.1f}',
               f'hold_slack_FF_ps   {run["hold_slack_func_FF_ns"] * 1000:.1f}',
               f'hold_slack_ps      {run["hold_slack_ns"] * 1000:.1f}',
-              f'power_mw           {run["power_mw"]:.1f}  (at the pixel period above, the workload of the testbench)']
+              f'power_mw           {run["power_mw"]:.1f}  (testbench workload at TT, at the pixel period above)']
     lines += ['', '# clock insertion from a sharp edge at the clock pin, mean of early and late, '
                   'extracted wires, one session a corner']
     for index, path in enumerate(args.clocks):
