@@ -199,9 +199,9 @@ Speed grade 1100
 ----------------
 
 The plan's section on the 1.1 GHz grade was reviewed in the same way, and the
-testbench was read before it is locked for the grade. Six findings followed. Part of
-what covers them is in place now (the grade's configuration, constraints, testbench
-and first layout), and the rest comes with the grade's closure and hand-off.
+testbench was read before it was locked for the grade. Six findings followed. Each is
+now covered by the grade's configuration, constraints, testbench, closing layout g01,
+its hand-off under its own name and the harness that holds both grades.
 
 .. list-table::
    :header-rows: 1
@@ -223,10 +223,11 @@ and first layout), and the rest comes with the grade's closure and hand-off.
      - The grade is handed off as ``sechura_cfa_1100`` in every view and structure of
        its own, in a folder of its own, with its own insertion and a 909 ps crossing
        bound in its figures file.
-     - Not covered yet. ``make handoff GRADE=sechura_cfa_1100`` writes into a folder of
-       its own (``build/handoff/sechura_cfa_1100/``), but still under the module name.
-       The renamed views, both grades' hand-offs read into one harness, and the view
-       check on each come with the grade's hand-off.
+     - ``make handoff GRADE=sechura_cfa_1100`` names every view, file and own GDS
+       structure ``sechura_cfa_1100``; ``make check-views`` holds its netlist and GDS
+       equal to the signed-off ones; ``make check-harness`` links, times and merges two
+       1.0 instances and one 1100 instance, and fails on the grade's hand-off written
+       under ``sechura_cfa`` (runs record Speed grade 1100, closure and hand-off)
    * - SG-2
      - The grade closes at commit A and commit B changes the s18 adder. ``make
        signoff`` at B rebuilds and passes the 1.0 grade only, while the grade's
@@ -234,8 +235,10 @@ and first layout), and the rest comes with the grade's closure and hand-off.
      - medium
      - ``make signoff`` runs every grade from one checkout and names each verdict,
        and CI's flow part covers both grades.
-     - ``make signoff`` (verdict per grade in ``build/signoff_verdicts.txt``), CI
-       (``make test`` runs the function checks and the flow part for both grades)
+     - ``make signoff`` (verdict per grade in ``build/signoff_verdicts.txt``, then the
+       harness of both grades' hand-offs), run from a clean checkout for release 1.1;
+       CI (``make test`` runs the function checks and the flow part for both grades);
+       the figures file is refused when the grade's sign-off run judged another GDS
    * - SG-3
      - A faster s18 sum that wraps or saturates at 13 bits changes the CAC winner only
        when a cost passes 8,191, which image-like cases rarely give. The bench passes
@@ -244,18 +247,17 @@ and first layout), and the rest comes with the grade's closure and hand-off.
      - Every RTL change for the grade is proved equivalent to the RTL of release 1.0,
        sequentially where register contents move between stages, and the locked bench
        still runs.
-     - No RTL change has been made. The first layout at 909 ps needed none (runs
-       record Speed grade 1100, first layout). A change, if one is made, gets the
-       proof against tag ``v1.0``.
+     - No RTL change was made: the grade closed on g01, synthesized from the RTL of
+       release 1.0 (runs record Speed grade 1100, closure and hand-off), so no proof was
+       called for. A later change gets the proof against tag ``v1.0``.
    * - SG-4
      - r09 is at 54.1%, so 55% leaves 296 um2. Upsizing the 333 endpoints under 91 ps
        of slack by 350 um2 reaches 55.15%, outside the one-point window.
      - medium
      - The grade keeps the 53% to 55% window, and the scan shift hold padding is named
        as where room can be found.
-     - own check ``make check-utilization`` with the grade's layout (54.8% on the
-       first layout g01, in the grade's ``make signoff``), and on the grade's final
-       layout
+     - own check ``make check-utilization`` on the grade's closing layout g01 (54.8%,
+       in the grade's ``make signoff``)
    * - SG-5
      - The plan's 760 ps of logic per stage counted clock-to-output twice and ignored
        skew and CRPR. With r09's clocks the worst path must arrive within 839 ps of its
@@ -264,9 +266,9 @@ and first layout), and the rest comes with the grade's closure and hand-off.
      - low
      - The plan gives the required arrival from r09's clocks and lists the failing
        stages.
-     - stage table of the grade's placement and trial route beside r09 (runs record
-       Speed grade 1100, first layout), and the own check ``make check-stages`` at
-       545 ps
+     - stage table of the grade's placement and route beside r09 (runs record Speed
+       grade 1100, first layout), and the own check ``make check-stages`` at 545 ps on
+       g01 (least stage s21 at 612.6 ps)
    * - SG-6
      - The testbench drove ``clk_fab`` at twice the pixel period, so the grade's bench
        at 0.909 ns would run the fabric at 1.818 ns, faster than its 2.0 ns
@@ -275,6 +277,6 @@ and first layout), and the rest comes with the grade's closure and hand-off.
      - ``clk_fab`` runs at its own 2.0 ns period in both grades, the cases are valid at
        both ratios (2.0 and 2.2), and the settings and refresh bounds are derived for
        each grade.
-     - the bench at 1.0 and 0.909 ns with ``clk_fab`` at 2.0 ns, on the RTL
+     - the locked testbench at 1.0 and 0.909 ns with ``clk_fab`` at 2.0 ns, on the RTL
        (``make bench`` for each grade, sign-off's bench and mutant checks on both
        configurations), and in the grade's sign-off (gate simulation and power)

@@ -7,10 +7,11 @@ meets the pixel spine, and the supply pins are M7 straps that the top joins
 from M8. The outline, the pin order and the latency are frozen with the RTL.
 
 ``make handoff`` builds everything that a top takes from the block into
-``build/handoff/sechura_cfa/``, from the final database. The figures below come from run
-r09, the layout of commit 92993a0, and its whole sign-off run (``make
-signoff``) at commit 4b69164. Each figure that the layout decides is given
-once, in the tables Figures and Clock insertion, with the check that made it.
+``build/handoff/GRADE/``, from the final database, for each speed grade. The figures
+below are those of the 1.0 grade: run r09, the layout of commit 92993a0, and its whole
+sign-off run (``make signoff``) at commit 4b69164. The 1.1 GHz grade differs only where
+section Speed grades says. Each figure that the layout decides is given once, in the
+tables Figures, Clock insertion and Speed grades, with the check that made it.
 
 Figures
 -------
@@ -90,7 +91,7 @@ All signal pins are on M5 at the south edge, 0.024 um wide and 0.5 um deep,
 on every eighth M5 track (0.384 um). A track within 120 nm of the centre of an
 M5 supply strap is skipped, so the spacing is not exactly uniform. The order
 from west to east is binding, and buses run from bit 0 upwards. The pin order
-file of the hand-off (``sechura_cfa_pins.txt``) lists every signal pin west to
+file of the hand-off (``MASTER_pins.txt``) lists every signal pin west to
 east with its index, direction, layer and centre, and then the supply pins.
 ``make check-views`` holds the abstract LEF to the order of this table.
 
@@ -195,7 +196,7 @@ Figures), with the top's registers at the mean arrival and no external hold
 time.
 
 ``rst_pix_n`` asserts asynchronously. Inside the block it is bounded by a
-maximum delay of one ``clk_pix`` period (1 ns in this grade) from the pin that
+maximum delay of one ``clk_pix`` period (1 ns, or 909 ps in the 1100 grade) from the pin that
 ignores clock latency, with no hold check, and the timing views have no arc for
 it, so the top must give it the same bound in its own constraints. The crossings between the two clocks are
 bounded the same way, inside the block only.
@@ -280,28 +281,40 @@ layout. Figures that depend on it are estimates:
 Hand-off
 --------
 
+Each grade is handed off under its own master name, which every view and file carries:
+``sechura_cfa`` for the 1.0 grade and ``sechura_cfa_1100`` for the 1.1 GHz grade, each in
+``build/handoff/MASTER/``.
+
 .. list-table::
    :header-rows: 1
 
-   * - File in ``build/handoff/sechura_cfa/``
+   * - File
      - Holds
-   * - ``sechura_cfa.gds``
-     - the layout, with the kit's cell layouts and an empty SRAM cell
-   * - ``sechura_cfa.lef``
-     - the abstract, every used layer blocked over the die except at the pins
-   * - ``sechura_cfa.v``, ``sechura_cfa.spef``
-     - the final netlist and its extraction
-   * - ``sechura_cfa_SS.lib``, ``sechura_cfa_FF.lib``
-     - the timing views
+   * - ``MASTER.gds``
+     - the layout with top structure ``MASTER``, the kit's cell layouts and an empty
+       SRAM cell; the block's own structures (its vias) are named ``MASTER_*``
+   * - ``MASTER.lef``
+     - the abstract, macro ``MASTER``, every used layer blocked over the die except at
+       the pins
+   * - ``MASTER.v``, ``MASTER.def``, ``MASTER.spef``
+     - the final netlist, the final DEF and its extraction, module and design ``MASTER``
+   * - ``MASTER_SS.lib``, ``MASTER_FF.lib``
+     - the timing views, libraries ``MASTER_SS`` and ``MASTER_FF`` with cell ``MASTER``
    * - ``func.sdc``, ``shift.sdc``
-     - the constraints of both modes
-   * - ``sechura_cfa_pins.txt``
+     - the constraints of both modes at the grade's pixel period
+   * - ``MASTER_pins.txt``
      - the pin order
-   * - ``sechura_cfa_figures.txt``
-     - the frozen latency, the outline and the clock insertion, with the commit
+   * - ``MASTER_figures.txt``
+     - the pixel period, the crossing and ``rst_pix_n`` bounds, the frozen latency, the
+       outline, the margins and power of the grade's whole sign-off run, and the clock
+       insertion at SS and FF, with the commit
    * - ``MANIFEST``
      - the sha256 of every file, the commit and whether the work tree was clean,
        and the make target that made each file
+
+The kit's cells and the SRAM cell are the only structures that the two grades' GDS
+share, and their contents are equal, so both merge into one chip layout. The figures
+file is written only from a sign-off run that judged the GDS being handed off.
 
 Each timing view is written in a session that holds only its own corner, so
 the FF view carries FF delays, and with propagated clocks, so its arcs start at
@@ -317,21 +330,104 @@ only. The timing models leave out the exceptions that use ``-through`` or
 those paths. The extraction rules of the kit have one corner, so one SPEF
 serves SS and FF.
 
-``make check-views`` checks the hand-off: the LEF's pins against the table
+``make check-views`` checks a grade's hand-off: the LEF's pins against the table
 Pins, the same ports (names, directions, bus widths) in the LEF, both timing
-views and the netlist, and at SS and FF the port slacks of each timing view
-against those of the final layout. A view may read a port at most 5 ps better
-and 10 ps worse than the layout. The run record Hand-off of r06 gives the
-results and the reasons for these bounds.
+views and the netlist, the netlist equal to the final netlist and the GDS equal
+to the signed-off one under the master name, and at SS and FF the port slacks of
+each timing view against those of the final layout. A view may read a port at
+most 5 ps better and 10 ps worse than the layout. The run record Hand-off of r06
+gives the reasons for these bounds.
 
-Speed grade 1100
-----------------
+``make check-harness`` reads both grades' hand-offs into one chip with two
+``sechura_cfa`` instances and one ``sechura_cfa_1100`` instance. Its netlist must link
+with each instance on its own hand-off netlist, one timing session with both grades'
+LEF and SS and FF views must time each instance's ports at its own pixel clock with the
+slacks of its grade's view check, and both GDS must merge with no structure name that
+carries two different contents (run record Speed grade 1100, closure and hand-off).
 
-A second grade of the same RTL, ``sechura_cfa_1100``, is closed with ``clk_pix`` at
-0.909 ns for a pipe whose spine runs at 1.1 GHz. It keeps the outline, pins, grid, feed
-points, scan chains, ``clk_fab`` and the latency of this grade, and bounds ``rst_pix_n``
-and the crossings to 909 ps. Its closure is in progress (run record Speed grade 1100,
-first layout), and it has no hand-off yet. Its hand-off will name every view and
-structure ``sechura_cfa_1100``, in ``build/handoff/sechura_cfa_1100/``, with its own clock
-insertion and crossing bound, so that one chip can hold both grades. Until then, nothing
-in ``build/handoff/sechura_cfa/`` is valid for a 1.1 GHz pipe.
+Speed grades
+------------
+
+The same RTL is hardened twice: ``sechura_cfa`` for a pipe whose spine runs at 1.0 GHz
+and ``sechura_cfa_1100`` for one at 1.1 GHz. The grades share the ports, pin positions,
+outline, supply straps, feed points, scan chains, ``clk_fab`` and L = 24. They differ in
+their netlists and layouts, and in the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sechura_cfa``
+     - ``sechura_cfa_1100``
+     - Source
+   * - Master name and hand-off folder
+     - ``sechura_cfa``, ``build/handoff/sechura_cfa/``
+     - ``sechura_cfa_1100``, ``build/handoff/sechura_cfa_1100/``
+     - ``make handoff``
+   * - Layout
+     - r09, commit 92993a0
+     - g01, commit acfe840
+     - run table
+   * - ``clk_pix`` period
+     - 1.0 ns
+     - 0.909 ns
+     - ``constraints/grade_GRADE.sdc``
+   * - ``rst_pix_n`` and crossing bounds
+     - 1,000 ps
+     - 909 ps
+     - figures file
+   * - ``clk_pix`` insertion at SS, registers: earliest, mean, latest
+     - 206.7, 215.7, 220.6 ps
+     - 201.1, 207.7, 216.3 ps
+     - figures file
+   * - ``clk_pix`` insertion at FF, registers
+     - 142.9, 148.2, 154.0 ps
+     - 135.4, 142.3, 151.0 ps
+     - figures file
+   * - ``clk_pix`` insertion at SS / FF, SRAM clock pins (mean)
+     - 123.4 / 91.9 ps
+     - 126.7 / 94.9 ps
+     - figures file
+   * - ``clk_fab`` insertion at SS / FF, registers (mean)
+     - 63.3 / 41.5 ps
+     - 64.5 / 42.2 ps
+     - figures file
+   * - Sign-off's mean ``clk_pix`` arrival with the BUFx4, SS / FF
+     - 238.3 / 158.4 ps
+     - 228.5 / 152.7 ps
+     - sign-off
+   * - Setup slack inside the block at SS
+     - +37.7 ps
+     - +40.3 ps
+     - sign-off
+   * - Hold slack inside the block at FF
+     - +13.1 ps
+     - +13.2 ps
+     - sign-off
+   * - Least output hold slack at FF
+     - 47.3 ps (``pix_out_data0[23]``)
+     - 47.4 ps (``scan_out[15]``)
+     - sign-off
+   * - Static IR drop, VDD / VSS
+     - 1.15% / 1.10%
+     - 1.26% / 1.20%
+     - sign-off
+   * - Power, workload at TT
+     - 66.1 mW
+     - 72.3 mW
+     - sign-off
+
+A top that takes the faster grade must change the following, and nothing else:
+
+- instantiate ``sechura_cfa_1100`` and read its LEF, views, netlist, SPEF and GDS from
+  its own folder;
+- clock the instance at 0.909 ns and balance its ``clk_pix`` spine to that grade's
+  insertion, about 8 ps less than the 1.0 grade's at SS and 6 ps less at FF;
+- bound ``rst_pix_n`` to the instance at 909 ps from the pin, as the grade's own
+  constraints do;
+- take the grade's power and IR drop into its own budget.
+
+Both grades leave the top about 5 ps of the block's hold margin once its flat timing
+reads hold inside a block a few picoseconds worse, as in Timing at the ports. The
+views of the 1100 grade read the AHB read data's hold up to 7.1 ps short at FF
+(``ahb_hrdata[12]``), against 5.3 ps in the 1.0 grade.

@@ -57,7 +57,8 @@ Speed grades
 
 One RTL is hardened in two grades, which differ only in the ``clk_pix`` period that
 synthesis and layout close. Ports, pin order, outline, grid, modes, scan chains,
-``clk_fab`` and the frozen latency are the same in both.
+``clk_fab`` and the frozen latency are the same in both. Each grade is handed off under its own
+name, which is the master name in every view, so that one chip can hold both.
 
 .. list-table::
    :header-rows: 1

@@ -260,6 +260,54 @@ SRAMs. From r07 on the outline is the one derived at 54%. Runs named g are of th
      - 5
      - 0
      - 18,984
+   * - g01
+     - the same layout, closing run of the grade: whole sign-off with ``--record`` at
+       commit 9c76f00, timing from sign-off
+     - sign-off
+     - 40.3
+     - 0
+     - 13.2
+     - 5
+     - 0
+     - 18,984
+
+Closing runs
+------------
+
+The layout that each grade is signed off and handed off on. Setup of ``clk_pix`` and
+hold are sign-off's, on extracted wires with 5% OCV; setup of ``clk_fab`` is the flow's
+final report at SS. Hold cells are those of the final database (``make hold-cells``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Run, commit
+     - ``clk_pix`` worst setup (SS)
+     - ``clk_fab`` worst setup (SS)
+     - Hold FF / SS
+     - Least stage (floor)
+     - Hold cells, scan inputs only
+     - Utilization, power
+   * - ``sechura_cfa``, 1.0 ns
+     - r09, 92993a0
+     - +37.7 ps, s18 CAC cost sum
+     - +615.5 ps, AHB address to register select
+     - +13.1 / +31.6 ps
+     - s21 635.6 ps (600)
+     - 3,758, 3,113
+     - 54.1%, 66.1 mW
+   * - ``sechura_cfa_1100``, 909 ps
+     - g01, acfe840
+     - +40.3 ps, s18 CAC cost sum (``curve_s17`` to ``cost_s18``)
+     - +567.7 ps, ``ahb_haddr[11]`` to ``u_regs.data_select[6]``
+     - +13.2 / +31.2 ps
+     - s21 612.6 ps (545)
+     - 3,870, 3,226
+     - 54.8%, 72.3 mW
+
+The grade's routed layout is ``runs/g01_layout.png`` and its floorplan
+``runs/g01_floorplan.png``, beside r09's ``runs/layout.png`` and ``runs/floorplan.png``.
 
 Records
 -------
@@ -277,6 +325,7 @@ Records
 - `Pixel reset tree <reset_tree.rst>`_
 - `Routed runs of the second review <review_runs.rst>`_ (r05, r06)
 - `Closure on the 54% outline <closure.rst>`_ (r07 to r10, the ECO variants r09a to r09c)
+- `Speed grade 1100, closure and hand-off <grade_1100_closure.rst>`_ (g01, the harness of both grades)
 - `Speed grade 1100, first layout <grade_1100.rst>`_ (g01)
 - `Release 1.0 <release.rst>`_ (r09)
 - `Hand-off of r06 <handoff.rst>`_ (the views, their check and the integration figures)

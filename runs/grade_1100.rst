@@ -399,3 +399,6 @@ The grade's figures were not recorded, and its hand-off under the name
 release follow with the grade's closure. No detailed-route DRC count was read beyond
 the router's own, and no picture of the placement alone was kept; the floorplan picture
 of the trial route is ``runs/g01_floorplan.png``.
+
+The grade's closure then took g01 as it stands, with none of the measures above (record
+Speed grade 1100, closure and hand-off).

@@ -3,8 +3,9 @@
 Sechura-CFA is the demosaic and chromatic-aberration correction partition of a phone
 ISP's camera pipe. It takes 12-bit white-balanced Bayer pixels, two per cycle, and
 returns corrected 36-bit RGB two per cycle, four line slots and 24 cycles later. It is
-one flat block on ASAP7 at 1.0 GHz with seven fakeram7_64x256 SRAMs, and the ISP holds
-three copies of it. The specification is `doc/specification.rst`.
+one flat block on ASAP7 with seven fakeram7_64x256 SRAMs, hardened in two speed grades
+of the same RTL, `sechura_cfa` at 1.0 GHz and `sechura_cfa_1100` at 1.1 GHz, and the ISP
+holds three copies of it. The specification is `doc/specification.rst`.
 
 ![Floorplan of run r09](runs/floorplan.png)
 
@@ -17,31 +18,35 @@ are the routed nets up to four buffer or clock-gate stages from each clock port,
 the SRAM branch in yellow. The whole routed layout, with the wiring on M4 to M7, is in
 [runs/layout.png](runs/layout.png).
 
-**Status: release 1.0, signed off.** The routed layout of run r09 (commit 92993a0) gives
-SIGNOFF PASS from the sign-off command's release run at commit 7c85f5b (tag `v1.0`), in
-both modes at SS, TT and FF, and every own check of `make signoff` passes, run from a
-clean checkout at commit 4b69164. After the speed grade changes, the 1.0 grade's part of
-`make signoff`, from a clean checkout at commit d5aeace, rebuilt r09 and gave SIGNOFF
-PASS with 29 checks and the same figures (run record Speed grade 1100, first layout).
-The pending list holds no item of this grade. The locked limits' `cells = 96000` is the
-bound of sign-off's size check, twice the planned size because synthesis settings alone
-move the count by half; the specification's planned 48,000 cells is held by the
-project's own cell count. The RTL is frozen with L = 24 and the outline derived at
-54% (specification, section Frozen figures).
+**Status: release 1.1, both grades signed off.** Release 1.1 (tag `v1.1`) holds two speed
+grades of the same RTL, each handed off under its own name so that one chip can hold
+both:
 
-**Speed grade 1100: in progress.** The same RTL is being closed with `clk_pix` at
-0.909 ns (1.1 GHz) as `sechura_cfa_1100` (specification, section Speed grades). Its
-configuration, constraints and flow are in place, `make test` runs the testbench, the
-function checks and CI's flow part for both grades, and `make signoff` signs off both.
-Its first layout g01, a trial route at commit acfe840, reads +40.3 ps of setup and
-+13.2 ps of hold at FF at 54.8% utilization. The grade's part of `make signoff`, from a
-clean checkout at commit d5aeace, gives SIGNOFF OPEN on g01: 28 checks pass and only
-`record` is open, since the grade's figures are not recorded yet, and every own check
-passes (runs record Speed grade 1100, first layout). Open in this grade: its closure
-with the recorded figures, its hand-off under its own name (design review SG-1) and its
-release.
+| Grade | `clk_pix` | Layout | Sign-off | Hand-off |
+| --- | --- | --- | --- | --- |
+| `sechura_cfa` | 1.0 ns | r09, commit 92993a0 | SIGNOFF PASS, 29 checks | `build/handoff/sechura_cfa/` |
+| `sechura_cfa_1100` | 0.909 ns | g01, commit acfe840 | SIGNOFF PASS, 29 checks | `build/handoff/sechura_cfa_1100/` |
 
-## Targets
+`make signoff`, run from a clean checkout at commit bc475b2, gave SIGNOFF PASS for
+each grade, every own check, scan shift, hand-off and view check passed for each, and
+the harness of both grades' hand-offs passed (run record Speed grade 1100, closure and
+hand-off). The release runs of both configurations are in runs/release.rst. The pending
+list is empty for both grades, and tag `v1.0` (commit 7c85f5b) still marks release 1.0.
+
+The 1100 grade closed on its first layout g01 with no RTL change: synthesis at 909 ps
+and r09's flow settings give +40.3 ps of setup and +13.2 ps of hold at FF in sign-off,
+at 54.8% utilization (run record Speed grade 1100, first layout). Its figures were
+recorded by a whole sign-off run with `--record` at commit 9c76f00. The 1.0 grade is
+unchanged and still rebuilds r09 exactly.
+
+The locked limits' `cells = 96000` is the bound of sign-off's size check, twice the
+planned size because synthesis settings alone move the count by half; the
+specification's planned 48,000 cells is held by the project's own cell count. The RTL
+is frozen with L = 24 and the outline derived at 54% (specification, section Frozen
+figures). The testbench and the cases are locked as they stood for release 1.0's
+function, and judge both grades.
+
+## Targets of the 1.0 grade
 
 The layout figures come from run r09, made at commit 92993a0. Timing is sign-off's, on
 the extracted routed layout with 5% OCV and the locked uncertainty, from the release run
@@ -72,26 +77,71 @@ database in that `make signoff` run.
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 19 of 20 control at the release, which counts the testbench alone | sign-off |
 | Power | (no limit) | 66.1 mW, workload at TT | sign-off, r09 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with 29 checks at the release, 28 in `make signoff` | release run at commit 7c85f5b, `make signoff` at 4b69164, r09 |
+| Sign-off at release 1.1 | SIGNOFF PASS | SIGNOFF PASS with 29 checks, the same figures | `make signoff` at bc475b2, r09 |
+
+## Targets of the 1100 grade
+
+The layout figures come from run g01, made at commit acfe840 with the flow of r09 and
+synthesis at 909 ps. Timing, power and the physical checks are sign-off's, from the
+whole run with `--record` at commit 9c76f00 (runs/signoff.csv), which `make signoff` at
+commit bc475b2 measured again. The own checks ran in that `make signoff` run. Targets
+that the grade shares with the 1.0 grade are held to the same limits.
+
+| Target | Specification | Measured | Source |
+| --- | --- | --- | --- |
+| Pixel clock | 1.1 GHz (0.909 ns) at SS | setup slack +40.3 ps (s18, CAC cost sum) | sign-off, g01 |
+| Fabric clock | 500 MHz | setup slack +567.7 ps | flow's final report at SS, g01 |
+| Hold | no violation at SS and FF, +10 ps kept at FF for the top | +31.2 ps at SS, +13.2 ps at FF, both modes | sign-off, g01 |
+| Crossings and `rst_pix_n` | bounded to one pixel period | 909 ps, every bound met | sign-off, g01 |
+| Throughput and latency | as the 1.0 grade | 2.0 pixels per cycle, L = 24 | bench at 0.909 ns and sign-off goal |
+| Size | about 48,000 placed cells | 52,480 standard cells (46,748 synthesized) | own check and sign-off, g01 |
+| Outline | die of 35,500 to 36,500 um2 | 233.28 x 155.52 um, 36,280 um2, as the 1.0 grade | sign-off goal, g01 |
+| Utilization | 53% to 55% | 54.8% | own check, g01 |
+| Stage balance | every logic stage at least 545 ps (60% of 909) | all 22 stages, the least s21 at 612.6 ps | own check, g01 |
+| Register fanout | at most 24 sinks | 19 at most | own check, g01 |
+| Vt mix | SLVT at most 28% of cells | 15.6% | own check, g01 |
+| Clock insertion and port skew | under 300 ps, under 30 ps at SS | 234.1 ps, 10.2 ps | own check, g01 |
+| SRAM input hold | met at FF before hold repair, no hold cell on an SRAM input | worst +17.5 ps over 1,720 pins, 0 hold cells | own checks, g01 |
+| Static IR drop | at most 2.5% per rail | 1.26% on VDD, 1.20% on VSS | sign-off, g01 |
+| DRC, LVS, routing | clean | clean | sign-off, g01 |
+| Scan | 16 chains, 15 pixel chains within 5% | 15 chains of 635 and 636 flops, one of 167; every chain shifts | scan shift simulation, g01 |
+| Hand-off views | as the 1.0 grade, under the master name `sechura_cfa_1100` | passes, worst 7.05 ps worse (`ahb_hrdata[12]` hold at FF); netlist and GDS equal to the signed-off ones | own check, g01 |
+| Both grades in one chip | links, times and merges | passes | `make check-harness` |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off |
+| Power | (no limit) | 72.3 mW, workload at TT at 0.909 ns | sign-off, g01 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 29 checks | `make signoff` at bc475b2, g01 |
 
 ## Hand-off
 
-`make handoff` builds what chip integration takes into `build/handoff/sechura_cfa/` from
-the final database, and `make check-views` checks it. The integration notes
-(`doc/integration.rst`) give the outline, pin order, clock insertion, hold margin,
-power grid connection, resets, scan chains and the figures that are estimates.
+`make handoff GRADE=...` builds what chip integration takes into
+`build/handoff/MASTER/` from the grade's final database, where MASTER is `sechura_cfa`
+or `sechura_cfa_1100`, and `make check-views` checks it. Every view and file carries the
+master name. `make check-harness` reads both hand-offs into one chip with two 1.0
+instances and one 1100 instance. The integration notes (`doc/integration.rst`) give
+the outline, pin order, clock insertion, hold margin, power grid connection, resets,
+scan chains, both grades side by side and the figures that are estimates.
 
 | File | Holds |
 | --- | --- |
-| `sechura_cfa.gds` | the layout, with the kit's cell layouts and an empty SRAM cell |
-| `sechura_cfa.lef` | the abstract, pins on M5 along the south edge |
-| `sechura_cfa.v`, `sechura_cfa.spef` | the final netlist and its extraction |
-| `sechura_cfa_SS.lib`, `sechura_cfa_FF.lib` | timing views, each written in a session of its own corner |
-| `func.sdc`, `shift.sdc` | the constraints of both modes |
-| `sechura_cfa_pins.txt` | every signal pin west to east with index, direction, layer and centre, then the supply straps |
-| `sechura_cfa_figures.txt` | L = 24 (1,048 cycles from pair in to pair out), the outline and the clock insertion at SS and FF, with the commit |
+| `MASTER.gds` | the layout with top `MASTER`, the kit's cell layouts and an empty SRAM cell; the block's own structures are named `MASTER_*` |
+| `MASTER.lef` | the abstract, pins on M5 along the south edge |
+| `MASTER.v`, `MASTER.def`, `MASTER.spef` | the final netlist, DEF and extraction |
+| `MASTER_SS.lib`, `MASTER_FF.lib` | timing views, each written in a session of its own corner |
+| `func.sdc`, `shift.sdc` | the constraints of both modes at the grade's pixel period |
+| `MASTER_pins.txt` | every signal pin west to east with index, direction, layer and centre, then the supply straps |
+| `MASTER_figures.txt` | the pixel period, the crossing and `rst_pix_n` bounds, L = 24 (1,048 cycles from pair in to pair out), the outline, setup, hold and power from the grade's sign-off run, and the clock insertion at SS and FF, with the commit |
 | `MANIFEST` | the sha256 of every file, the commit and the target that made each file |
 
 ## Known weaknesses
+
+- The testbench and the cases are locked as they stood for release 1.0's function, so
+  the weaknesses of the bench below hold for both grades and cannot be mended in this
+  release. Only two clock ratios run, each on its own case set.
+- The 1100 grade's views read the AHB read data's hold up to 7.05 ps short at FF, for
+  the same reason as the 1.0 grade's (below), and its hold margin inside the block is
+  +13.2 ps, which leaves a top about 5 ps.
+- The chip harness times only each instance's ports through its views. Flat timing of a
+  chip with both grades' netlists and SPEF, and DRC of the merged GDS, were not run.
 
 - The sign-off mutant draw catches 30 of 30 and 20 of 20 at commit 5f55612. The CAC
   clock-gate enable stuck at 1, which changes only power, is caught by the clock-gate
@@ -151,8 +201,9 @@ the scan shift simulation and the four-state check after reset.
 | `make route` | clock trees, repair at SS and FF, routing, the ECO stage on the routed design, fill and the GDS, with the routed and floorplan pictures |
 | `make floorplan-picture` | the floorplan picture of the routed layout into `build/GRADE/final/floorplan.png` |
 | `make views` | the hand-off views: timing views at SS and FF, abstract LEF, netlist, SPEF, GDS and SDC |
-| `make handoff`, `make check-views` | the views with the pin order, the frozen figures and a manifest in `build/handoff/GRADE/`, and the check of the views against the notes' pin order, each other and the layout's port timing |
-| `make signoff` | for each grade, the whole flow to GDS, every sign-off check (about 30 minutes), the own checks and the hand-off, with each grade's verdict in `build/signoff_verdicts.txt`; `SIGNOFF_GRADES=sechura_cfa` runs one |
+| `make handoff`, `make check-views` | the views under the grade's master name with the pin order, the figures and a manifest in `build/handoff/GRADE/`, and the check of the views against the notes' pin order, each other, the signed-off netlist and GDS and the layout's port timing |
+| `make signoff` | for each grade, the whole flow to GDS, every sign-off check (about 30 minutes), the own checks and the hand-off, then the harness of both grades' hand-offs, with each verdict in `build/signoff_verdicts.txt`; `SIGNOFF_GRADES=sechura_cfa` runs one grade and no harness |
+| `make check-harness` | a chip with two `sechura_cfa` instances and one `sechura_cfa_1100` instance from both hand-offs: link, port timing of each instance at its own pixel clock, and the GDS merge |
 | `make checks` | stage balance, fan-out, Vt mix, clocks, utilization, SRAM input hold and the frozen latency |
 | `make scan-shift`, `make x-check` | the scan shift simulation and the four-state check after reset |
 | `make bench` | every testbench run on the RTL in the simulator, with the clock-gate watch |
@@ -177,7 +228,8 @@ SIGNOFF PASS is signed off. Synthesis, place and route, simulation and equivalen
 the tools that `tools/README.rst` lists, with their versions and the step each one runs.
 The layout scripts in `flow/` and the constraints in `constraints/` use OpenROAD's
 commands. Python 3.11 with NumPy and pytest runs the model and the case generator, and
-KLayout's Python module draws the floorplan picture.
+KLayout's Python module (`PYTHON_EXE`) draws the floorplan picture and renames,
+compares and merges the hand-off GDS.
 
 ## Layout of the repository
 
