@@ -1,5 +1,64 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 holds both speed grades: ``sechura_cfa`` on r09 (commit 92993a0) and
+``sechura_cfa_1100`` on g01 (commit acfe840), each handed off under its own master
+name. Both configurations were signed off with ``--release`` from a clean checkout of
+commit f996ce9, on the build of the ``make signoff`` run at commit bc475b2, one after
+the other on 8 cores. The commits between the two change documents only. Nothing was
+pending for either grade.
+
+The 1100 grade's run took 25 minutes and ended:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 319 s
+    PASS  slack        42 of 42 items passed, 516 s
+    PASS  lvs          7 of 7 items passed, 619 s
+    PASS  gatesim      24 of 24 items passed, 1115 s
+    PASS  ir           2 of 2 items passed, 1281 s
+    PASS  drc          3 of 3 items passed, 1492 s
+    PASS  mutants      2 of 2 items passed, 1525 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=46748 die_area_um2=36280 ... power_mw=72.328 period_ns=0.909 setup_slack_ns=0.040345 hold_slack_ns=0.013216 ... latency_frozen_cycles=24
+    SIGNOFF PASS sechura_cfa_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    mutants all      pass 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+    mutants control  pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The 1.0 grade's run took 23 minutes, part of it beside the start of a ``make signoff``
+run, and ended with r09's figures:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 210 s
+    PASS  slack        42 of 42 items passed, 255 s
+    PASS  lvs          7 of 7 items passed, 358 s
+    PASS  gatesim      24 of 24 items passed, 879 s
+    PASS  ir           2 of 2 items passed, 1228 s
+    PASS  drc          3 of 3 items passed, 1341 s
+    PASS  mutants      2 of 2 items passed, 1395 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=44071 die_area_um2=36280 ... power_mw=66.148 period_ns=1 setup_slack_ns=0.037696 hold_slack_ns=0.013099 ... latency_frozen_cycles=24
+    SIGNOFF PASS sechura_cfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    mutants all      pass 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+    mutants control  pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+As at release 1.0, the release counts the testbench alone in the mutant draw, so the
+control draw is 19 of 20 in both grades. The own checks, the scan shift simulation, the
+reset tree and four-state checks, both hand-offs with their view checks and the harness
+of both grades ran in the ``make signoff`` run at commit bc475b2 and all passed (record
+Speed grade 1100, closure and hand-off). The release runs do not run them. Tag ``v1.1``
+marks commit f996ce9.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the layout of run r09 (commit 92993a0), signed off at commit
 7c85f5b. ``signoff run signoff/sechura_cfa.toml --release`` ran from a clean

@@ -30,8 +30,10 @@ both:
 `make signoff`, run from a clean checkout at commit bc475b2, gave SIGNOFF PASS for
 each grade, every own check, scan shift, hand-off and view check passed for each, and
 the harness of both grades' hand-offs passed (run record Speed grade 1100, closure and
-hand-off). The release runs of both configurations are in runs/release.rst. The pending
-list is empty for both grades, and tag `v1.0` (commit 7c85f5b) still marks release 1.0.
+hand-off). At commit f996ce9, which tag `v1.1` marks, `signoff run --release` gave
+SIGNOFF PASS with 29 checks and nothing pending for each grade's configuration, with the
+same figures (runs/release.rst, Release 1.1). The pending list is empty for both
+grades, and tag `v1.0` (commit 7c85f5b) still marks release 1.0.
 
 The 1100 grade closed on its first layout g01 with no RTL change: synthesis at 909 ps
 and r09's flow settings give +40.3 ps of setup and +13.2 ps of hold at FF in sign-off,
@@ -77,7 +79,7 @@ database in that `make signoff` run.
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 19 of 20 control at the release, which counts the testbench alone | sign-off |
 | Power | (no limit) | 66.1 mW, workload at TT | sign-off, r09 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with 29 checks at the release, 28 in `make signoff` | release run at commit 7c85f5b, `make signoff` at 4b69164, r09 |
-| Sign-off at release 1.1 | SIGNOFF PASS | SIGNOFF PASS with 29 checks, the same figures | `make signoff` at bc475b2, r09 |
+| Sign-off at release 1.1 | SIGNOFF PASS | SIGNOFF PASS with 29 checks, the same figures, nothing pending | release run at commit f996ce9, `make signoff` at bc475b2, r09 |
 
 ## Targets of the 1100 grade
 
@@ -107,9 +109,9 @@ that the grade shares with the 1.0 grade are held to the same limits.
 | Scan | 16 chains, 15 pixel chains within 5% | 15 chains of 635 and 636 flops, one of 167; every chain shifts | scan shift simulation, g01 |
 | Hand-off views | as the 1.0 grade, under the master name `sechura_cfa_1100` | passes, worst 7.05 ps worse (`ahb_hrdata[12]` hold at FF); netlist and GDS equal to the signed-off ones | own check, g01 |
 | Both grades in one chip | links, times and merges | passes | `make check-harness` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 19 of 20 control at the release, which counts the testbench alone | sign-off |
 | Power | (no limit) | 72.3 mW, workload at TT at 0.909 ns | sign-off, g01 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 29 checks | `make signoff` at bc475b2, g01 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 29 checks, the same figures, nothing pending at the release | release run at commit f996ce9, `make signoff` at bc475b2, g01 |
 
 ## Hand-off
 
