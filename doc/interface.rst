@@ -8,7 +8,7 @@ follows edge c, so an output "due at cycle c" is the value driven from edge c on
 
 This note says what a testbench sees at those pins and what the integrator must do. The
 arithmetic, the crop window, the settings and their figures (L, ``K_ABORT``, ``T_SET``,
-``T_REFRESH``) are defined in the specification, and we refer to its sections by name.
+``T_REFRESH``) are defined in the specification, whose sections are cited here by name.
 The reference model in ``model/`` implements every rule below. Its ``PortModel`` turns a
 run's input beats into the expected output pairs and status events.
 

@@ -16,7 +16,7 @@ phase offset, and ``clk_pix`` at ``+period_ns``. Each edge of both clocks is pla
 time from 0, because 0.909 ns has no whole number of picoseconds in its half period, and
 delays taken one after the other would add up the rounding of every half period.
 
-We keep one case set per ratio, ``tests/cases/2.0/`` and ``tests/cases/2.2/``, and the bench
+There is one case set per ratio, ``tests/cases/2.0/`` and ``tests/cases/2.2/``, and the bench
 picks the set from the ratio of its two periods. One set valid at both ratios cannot test an
 sof at each grade's own bound: the 1.0 grade's bound lies inside the 1100 grade's, where
 either outcome is allowed, and the 1100 grade's bound lies beyond the 1.0 grade's, where
@@ -31,9 +31,9 @@ for, and the bench fails when its own clocks would drift a hundredth of a cycle 
 over the run. Note that the 2.0 set remains valid at any pair of periods in a 2:1 ratio.
 
 The bounds come from the handshake and the reset release (specification, sections
-Settings transfer and Resets). We also swept a scratch bench of the transfer logic alone
-(``cfa_settings_tx``, ``cfa_settings_rx``, ``cfa_reset_sync``) over 14 fabric phases and
-4000 events each, which never reached the derived paths:
+Settings transfer and Resets). A scratch bench of the transfer logic alone
+(``cfa_settings_tx``, ``cfa_settings_rx``, ``cfa_reset_sync``) was also swept over 14
+fabric phases and 4000 events each, and never reached the derived paths:
 
 .. list-table::
    :header-rows: 1

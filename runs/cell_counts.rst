@@ -2,8 +2,8 @@ Cell counts by CAC candidates
 =============================
 
 The block is planned at about 48,000 placed cells, and CAC_CANDIDATES is the
-parameter that moves its size. We synthesized the RTL once for each allowed
-value with ``make cell-counts`` and placed each netlist with the same flow
+parameter that moves its size. The RTL was synthesized once for each allowed
+value with ``make cell-counts``, and each netlist was placed with the same flow
 settings (density 0.50, seed 1). Placed cells exclude taps and SRAMs, as the
 sign-off placement figure does; they include the scan flops and the buffers of
 placement repair.

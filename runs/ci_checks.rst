@@ -1,9 +1,9 @@
 CI checks on bad inputs
 =======================
 
-``make ci-flow`` must stop on each kind of fault it guards against. We made
-one bad input for each, in a scratch copy of the project with the current build
-copied in, and ran the target that should catch it. None of these inputs is
+``make ci-flow`` must stop on each kind of fault it guards against. One bad
+input was made for each, in a scratch copy of the project with the current build
+copied in, and the target that should catch it was run. None of these inputs is
 committed.
 
 .. list-table::

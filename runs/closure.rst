@@ -2,9 +2,9 @@ Closure on the 54% outline
 ==========================
 
 The frozen outline of the RTL freeze came from the synthesized area grown by
-1.25, which left the routed r06 at 51.8%. We derived the outline again from
-r06's routed area at 54% (specification, section Frozen figures), took it
-through routing, and closed it by class. Every run here was made with
+1.25, which left the routed r06 at 51.8%. The outline was derived again from
+r06's routed area at 54% (specification, section Frozen figures), taken
+through routing, and closed by class. Every run here was made with
 ``make route`` on 8 threads from a clean build folder or from the stage that
 changed. Timing in the table is the flow's final report on extracted wires,
 except in the sign-off columns, which are ``signoff run --only
@@ -122,7 +122,7 @@ count after its main rounds, not the final one. Its extra rounds removed it
 each time, and the final congestion report of every
 run had 0 on every layer, so detailed routing always started from a clean
 global route. The 8 edges were still a sign of where the wiring was tight. To
-see them we ran the global route of r06's database once more with
+see them, the global route of r06's database ran once more with
 ``-congestion_iterations 0 -allow_congestion`` and a congestion report
 (a scratch script, not kept). Each edge was one track over the capacity that
 the 25% layer adjustment leaves, and each still had free real tracks:

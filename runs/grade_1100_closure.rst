@@ -9,7 +9,7 @@ name ``sechura_cfa_1100``, and a chip harness holds it beside two 1.0 instances.
 Choice of the closing layout
 ----------------------------
 
-We took g01 without a margin run. Sign-off reads it as well as the released 1.0 layout
+g01 closes the grade without a margin run. Sign-off reads it as well as the released 1.0 layout
 r09, or better, on every figure where the record showed it thin:
 
 .. list-table::

@@ -1,7 +1,7 @@
 Hand-off of r06
 ===============
 
-We built the hand-off of run r06 with ``make handoff`` and checked it with
+The hand-off of run r06 was built with ``make handoff`` and checked with
 ``make check-views``, at commit 7a4313c with a clean work tree. The layout
 steps ran again first, with ``PNR_THREADS=4`` because the machine was
 shared, which changed their content keys. The final DEF came out with the
@@ -123,7 +123,7 @@ layout's fastest path starts at ``u_regs.hsz[10]``, behind a clock gate of
 the register file, and arrives 312.8 ps after a sharp edge at the pin, while
 the view's arc gives 307.6 ps. The other read-data bits, whose fastest paths
 start at the status synchronizers or at other settings registers, agree
-within 4 ps. We have not found the cause. The error is on the safe side for
+within 4 ps. The cause was not found. The error is on the safe side for
 the top, which would pad those outputs needlessly, and sign-off gives every
 ``ahb_hrdata`` bit at least 94 ps of hold slack at FF. The check stays as it is and fails, so ``make signoff``
 fails on it too.

@@ -24,8 +24,8 @@ each gated clock and judges every ``clk_pix`` and ``clk_fab`` edge against these
 
 The edges are counted by a probe that ``tb/clock_gate_watch.sv`` binds into every ICG
 cell. The bench itself cannot hold that probe, because the sign-off design check refuses
-a bench that reaches inside the design, by a dotted name or by ``bind``. We tried both
-on a scratch copy:
+a bench that reaches inside the design, by a dotted name or by ``bind``. Both were
+tried on a scratch copy:
 
 ::
 

@@ -8,7 +8,7 @@ channel and the space under the fifth RGB SRAM empty. The cells take only
 about 30% of the free area, so at 0.62 the placer leaves half of the core
 unused.
 
-We placed the same netlist at densities 0.50, 0.62 and 0.70 and with three
+The same netlist was placed at densities 0.50, 0.62 and 0.70 and with three
 seeds at the first two:
 
 .. list-table::

@@ -8,7 +8,7 @@ and the output valid logic. An assertion shortly before a ``clk_pix`` edge there
 reached those inputs at arbitrary times within the cycle, and static timing, which
 times only the synchronizer's clocked release, could not see it.
 
-We wrote ``scripts/reset_tree.py`` (``make check-reset-tree``). It finds the flops with
+The check is ``scripts/reset_tree.py`` (``make check-reset-tree``). It finds the flops with
 an asynchronous set or reset pin and checks that their outputs, through buffers and
 inverters only, reach nothing but flop data pins, and that the first plain flop after
 them does the same. CI runs it on the placed netlist and ``make signoff`` on the final

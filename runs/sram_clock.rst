@@ -11,8 +11,8 @@ at FF, where it is smallest. On run r03 the own clock check reads:
     FAIL SRAM lead at FF: 39.9 ps, u_top.u_rgb_buffer.u_rgb_mem4.u_macro ahead of u_top.u_rgb_buffer.mem_ce$_DFF_P_, hold 50.0 ps
 
 Hold repair covers the rest, so sign-off's hold check passes (+9.2 ps at FF),
-but the branch does not do its whole job. We tried two changes to the clock
-tree step, each taken through routing and read with ``make checks`` on the
+but the branch does not do its whole job. Two changes to the clock
+tree step were tried, each taken through routing and read with ``make checks`` on the
 final database. Neither was committed.
 
 .. list-table::
