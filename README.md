@@ -7,17 +7,6 @@ one flat block on ASAP7 with seven fakeram7_64x256 SRAMs, hardened in two speed 
 of the same RTL, `sechura_cfa` at 1.0 GHz and `sechura_cfa_1100` at 1.1 GHz, and the ISP
 holds three copies of it. The specification is `doc/specification.rst`.
 
-![Floorplan of run r09](runs/floorplan.png)
-
-*Floorplan of run r09, drawn from its routed DEF by `make floorplan-picture`.* Each
-standard cell has the colour of the unit that its instance name gives. A cell that
-synthesis left without a hierarchical name takes the unit of most of the cells it
-drives. Grey cells are clock tree buffers, timing repair and port buffers, and fill
-and taps are left out. The lighter strip on each SRAM is its pin edge. The clock lines
-are the routed nets up to four buffer or clock-gate stages from each clock port, with
-the SRAM branch in yellow. The whole routed layout, with the wiring on M4 to M7, is in
-[runs/layout.png](runs/layout.png).
-
 **Status: release 1.1, both grades signed off.** Release 1.1 (tag `v1.1`) holds two speed
 grades of the same RTL, each handed off under its own name so that one chip can hold
 both:
@@ -34,6 +23,19 @@ hand-off). At commit f996ce9, which tag `v1.1` marks, `signoff run --release` ga
 SIGNOFF PASS with 29 checks and nothing pending for each grade's configuration, with the
 same figures (runs/release.rst, Release 1.1). The pending list is empty for both
 grades, and tag `v1.0` (commit 7c85f5b) still marks release 1.0.
+
+![Floorplan of run r09](runs/floorplan.png)
+
+*Floorplan of run r09, drawn from its routed DEF by `make floorplan-picture`.* Each
+standard cell has the colour of the unit that its instance name gives. A cell that
+synthesis left without a hierarchical name takes the unit of most of the cells it
+drives. Grey cells are clock tree buffers, timing repair and port buffers, and fill
+and taps are left out. The lighter strip on each SRAM is its pin edge. The clock lines
+are the routed nets up to four buffer or clock-gate stages from each clock port, with
+the SRAM branch in yellow. The whole routed layout, with the wiring on M4 to M7, is in
+[runs/layout.png](runs/layout.png).
+The 1100 grade's g01, drawn the same way, is in
+[runs/g01_floorplan.png](runs/g01_floorplan.png) and [runs/g01_layout.png](runs/g01_layout.png).
 
 The 1100 grade closed on its first layout g01 with no RTL change: synthesis at 909 ps
 and r09's flow settings give +40.3 ps of setup and +13.2 ps of hold at FF in sign-off,
