@@ -327,6 +327,6 @@ Records
 - `Closure on the 54% outline <closure.rst>`_ (r07 to r10, the ECO variants r09a to r09c)
 - `Speed grade 1100, closure and hand-off <grade_1100_closure.rst>`_ (g01, the harness of both grades)
 - `Speed grade 1100, first layout <grade_1100.rst>`_ (g01)
-- `Release 1.0 <release.rst>`_ (r09)
+- `Releases <release.rst>`_ (1.0 on r09; 1.1 on r09 and g01)
 - `Hand-off of r06 <handoff.rst>`_ (the views, their check and the integration figures)
 - `Mutant draw and the clock-gate checks <mutants.rst>`_

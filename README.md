@@ -21,7 +21,7 @@ each grade, every own check, scan shift, hand-off and view check passed for each
 the harness of both grades' hand-offs passed (run record Speed grade 1100, closure and
 hand-off). At commit f996ce9, which tag `v1.1` marks, `signoff run --release` gave
 SIGNOFF PASS with 29 checks and nothing pending for each grade's configuration, with the
-same figures (runs/release.rst, Release 1.1). The pending list is empty for both
+same figures (release record, section Release 1.1). The pending list is empty for both
 grades, and tag `v1.0` (commit 7c85f5b) still marks release 1.0.
 
 ![Floorplan of run r09](runs/floorplan.png)
@@ -54,7 +54,7 @@ function, and judge both grades.
 
 The layout figures come from run r09, made at commit 92993a0. Timing is sign-off's, on
 the extracted routed layout with 5% OCV and the locked uncertainty, from the release run
-at commit 7c85f5b (runs/release.rst), which measured the same figures as the whole `make
+at commit 7c85f5b (release record, section Release 1.0), which measured the same figures as the whole `make
 signoff` run at commit 4b69164 (runs/signoff.csv). The own checks ran on the same
 database in that `make signoff` run.
 
