@@ -57,6 +57,31 @@ of both grades ran in the ``make signoff`` run at commit bc475b2 and all passed 
 Speed grade 1100, closure and hand-off). The release runs do not run them. Tag ``v1.1``
 marks commit f996ce9.
 
+``make signoff`` then ran again at the tagged commit f996ce9, from a clean checkout on
+another machine with an empty build folder, so that both layouts, both hand-offs and the
+harness were built again from committed files. It took 78 minutes on 8 cores and gave
+the same figures and verdicts:
+
+::
+
+    sechura_cfa       SIGNOFF PASS, 29 passed; record 19 of 19; setup_slack_ns=0.037696 hold_slack_ns=0.013099 power_mw=66.148
+                      mutants 30 of 30, control 20 of 20; least stage s21 635.6 ps; utilization 54.1%
+                      view check: netlist equal, GDS 158 of 158 equal, worst -5.32 ps at ahb_hrdata[15] hold at FF
+    sechura_cfa_1100  SIGNOFF PASS, 29 passed; record 19 of 19; setup_slack_ns=0.040345 hold_slack_ns=0.013216 power_mw=72.328
+                      mutants 30 of 30, control 20 of 20; least stage s21 612.6 ps; utilization 54.8%
+                      view check: netlist equal, GDS 172 of 172 equal, worst -7.05 ps at ahb_hrdata[12] hold at FF
+    PASS gds merge: 2 layouts, 194 structure names, 136 in more than one with equal contents (136 kit and SRAM cells, 0 others), 0 with other contents
+    sechura_cfa: PASS from the sign-off command, own checks and hand-off passed
+    sechura_cfa_1100: PASS from the sign-off command, own checks and hand-off passed
+    harness of both grades' hand-offs: passed
+
+The figures files of both hand-offs name commit f996ce9 with a clean work tree. On the
+same machine, ``make gds`` at tag ``v1.0`` (commit 7c85f5b) in a clean checkout with a
+build folder of its own rebuilt r09: its final netlist is byte-equal to the 1.0 grade's
+final netlist of the run above, and its GDS equal in geometry, structure by structure
+(158 structures), by klayout's layout comparison in a one-off script that is not kept.
+The two GDS files differ in bytes only in their time stamps.
+
 Release 1.0
 -----------
 

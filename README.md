@@ -16,13 +16,15 @@ both:
 | `sechura_cfa` | 1.0 ns | r09, commit 92993a0 | SIGNOFF PASS, 29 checks | `build/handoff/sechura_cfa/` |
 | `sechura_cfa_1100` | 0.909 ns | g01, commit acfe840 | SIGNOFF PASS, 29 checks | `build/handoff/sechura_cfa_1100/` |
 
-`make signoff`, run from a clean checkout at commit bc475b2, gave SIGNOFF PASS for
-each grade, every own check, scan shift, hand-off and view check passed for each, and
-the harness of both grades' hand-offs passed (run record Speed grade 1100, closure and
-hand-off). At commit f996ce9, which tag `v1.1` marks, `signoff run --release` gave
-SIGNOFF PASS with 29 checks and nothing pending for each grade's configuration, with the
-same figures (release record, section Release 1.1). The pending list is empty for both
-grades, and tag `v1.0` (commit 7c85f5b) still marks release 1.0.
+`make signoff`, run from a clean checkout at commit bc475b2 and again at commit f996ce9
+with an empty build folder, gave SIGNOFF PASS for each grade with the same figures; every
+own check, the scan shift, the hand-off and the view check passed for each, and the
+harness of both grades' hand-offs passed (run record Speed grade 1100, closure and
+hand-off; release record, section Release 1.1). At commit f996ce9, which tag `v1.1`
+marks, `signoff run --release` gave SIGNOFF PASS with 29 checks and nothing pending for
+each grade's configuration, with the same figures (release record, section Release 1.1).
+The pending list is empty for both grades. Tag `v1.0` (commit 7c85f5b) still marks
+release 1.0, and `make gds` there rebuilds r09 with the same netlist and geometry.
 
 ![Floorplan of run r09](runs/floorplan.png)
 
@@ -81,7 +83,7 @@ database in that `make signoff` run.
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 19 of 20 control at the release, which counts the testbench alone | sign-off |
 | Power | (no limit) | 66.1 mW, workload at TT | sign-off, r09 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with 29 checks at the release, 28 in `make signoff` | release run at commit 7c85f5b, `make signoff` at 4b69164, r09 |
-| Sign-off at release 1.1 | SIGNOFF PASS | SIGNOFF PASS with 29 checks, the same figures, nothing pending | release run at commit f996ce9, `make signoff` at bc475b2, r09 |
+| Sign-off at release 1.1 | SIGNOFF PASS | SIGNOFF PASS with 29 checks, the same figures, nothing pending | release run and `make signoff` at commit f996ce9, `make signoff` at bc475b2, r09 |
 
 ## Targets of the 1100 grade
 
@@ -113,7 +115,7 @@ that the grade shares with the 1.0 grade are held to the same limits.
 | Both grades in one chip | links, times and merges | passes | `make check-harness` |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 19 of 20 control at the release, which counts the testbench alone | sign-off |
 | Power | (no limit) | 72.3 mW, workload at TT at 0.909 ns | sign-off, g01 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 29 checks, the same figures, nothing pending at the release | release run at commit f996ce9, `make signoff` at bc475b2, g01 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 29 checks, the same figures, nothing pending at the release | release run and `make signoff` at commit f996ce9, `make signoff` at bc475b2, g01 |
 
 ## Hand-off
 
