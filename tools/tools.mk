@@ -13,11 +13,13 @@ PNR_VERSION   = laypnr -version
 # within sign-off's slew limit at TT.
 export PNR_CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 
-# Options of laypnr's hold repair beyond OpenROAD's, for the ECO on the routed
-# design. By default it also pads ends that already meet the margin, which
-# took 1,272 buffers there for three ends under it; -hold_missed_only pads only
-# those under the margin.
-export PNR_ECO_HOLD_OPTIONS = -hold_missed_only
+# Options of laypnr's hold repair beyond OpenROAD's, for every hold repair of
+# the flow. By default it also pads ends that already meet the margin, which
+# took 1,272 buffers for three ends under it in the ECO on the routed design,
+# and 422 buffers for eight ends at global route once the delay cells were
+# free, 147 of them on SRAM inputs; -hold_missed_only pads only those under
+# the margin.
+export PNR_HOLD_OPTIONS = -hold_missed_only
 
 # Messages of the layout tool that mean a constraint matched nothing: a query
 # that found no object, or an exception left with an empty list.
