@@ -78,7 +78,7 @@ synth: $(B)/synth/synth.done
 # LAYOUT STEPS
 # Each step reads the database of the step before it and saves its own, with a
 # DEF, in build/sechura_cfa/<step>/.
-STAGES := floorplan macros pins pdn scan gpl stitch dpl cts repair grt drt eco final
+STAGES := floorplan macros pins pdn scan gpl spares stitch dpl cts chains repair grt drt eco final
 
 previous_floorplan := synth
 previous_macros    := floorplan
@@ -86,10 +86,12 @@ previous_pins      := macros
 previous_pdn       := pins
 previous_scan      := pdn
 previous_gpl       := scan
-previous_stitch    := gpl
+previous_spares    := gpl
+previous_stitch    := spares
 previous_dpl       := stitch
 previous_cts       := dpl
-previous_repair    := cts
+previous_chains    := cts
+previous_repair    := chains
 previous_grt       := repair
 previous_drt       := grt
 previous_eco       := drt
@@ -101,13 +103,15 @@ settings_pins      := PIN_% PDN_M5_% MACRO_MASTER
 settings_pdn       := PDN_% MACRO_HALO MACRO_ROW_MIN_WIDTH MACRO_MASTER
 settings_scan      :=
 settings_gpl       := GPL_% ROUTING_% CLOCK_ROUTING_LAYERS
+settings_spares    := SPARE_% MACRO_HALO
 settings_stitch    := SCAN_%
-settings_dpl       := DPL_% ROUTING_LAYERS CLOCK_ROUTING_LAYERS
+settings_dpl       := DPL_% SPARE_PREFIX ROUTING_LAYERS CLOCK_ROUTING_LAYERS
 settings_cts       := CTS_% PNR_CTS_OPTIONS DPL_% MACRO_MASTER MACRO_CLOCK_PIN ROUTING_LAYERS CLOCK_ROUTING_LAYERS
-settings_repair    := REPAIR_% CTS_WIRE_LAYER DPL_% MACRO_CLOCK_PIN FAST_LIBS ROUTING_LAYERS CLOCK_ROUTING_LAYERS
-settings_grt       := GRT_% ROUTING_% CTS_WIRE_LAYER DPL_% MACRO_CLOCK_PIN FAST_LIBS CLOCK_ROUTING_LAYERS
+settings_chains    := SCAN_%
+settings_repair    := REPAIR_% HOLD_% PNR_HOLD_OPTIONS CTS_WIRE_LAYER DPL_% MACRO_CLOCK_PIN FAST_LIBS ROUTING_LAYERS CLOCK_ROUTING_LAYERS
+settings_grt       := GRT_% HOLD_% PNR_HOLD_OPTIONS ROUTING_% CTS_WIRE_LAYER DPL_% MACRO_CLOCK_PIN FAST_LIBS CLOCK_ROUTING_LAYERS
 settings_drt       := DRT_% CTS_WIRE_LAYER FAST_LIBS ROUTING_LAYERS CLOCK_ROUTING_LAYERS
-settings_eco       := ECO_% PNR_ECO_% DRT_% DPL_% CTS_WIRE_LAYER FAST_LIBS RCX_RULES ROUTING_LAYERS CLOCK_ROUTING_LAYERS
+settings_eco       := ECO_% HOLD_% PNR_HOLD_OPTIONS DRT_% DPL_% CTS_WIRE_LAYER FAST_LIBS RCX_RULES ROUTING_LAYERS CLOCK_ROUTING_LAYERS
 settings_final     := FILL_CELLS RCX_RULES CTS_WIRE_LAYER MACRO_CLOCK_PIN FAST_LIBS ROUTING_LAYERS CLOCK_ROUTING_LAYERS
 
 input_synth        := $(B)/synth/synth.digest
@@ -190,10 +194,11 @@ route: gds $(B)/final/final.png $(B)/final/floorplan.png
 # HAND-OFF
 # Everything that a top takes from the block, made from the final database
 # into build/handoff/GRADE/: the views, both modes' SDC, the pin order, the
-# figures and a manifest of checksums. Every view and file carries the grade's
-# master name, so that one chip can hold both grades. Work files and logs stay
-# in build/GRADE/handoff/. Each made file names its target in a comment line
-# where its format has one, and in the manifest in any case.
+# figures, the scan chains, the spare cells and a manifest of checksums. Every
+# view and file carries the grade's master name, so that one chip can hold
+# both grades. Work files and logs stay in build/GRADE/handoff/. Each made file
+# names its target in a comment line where its format has one, and in the
+# manifest in any case.
 HANDOFF_NAME   ?= $(GRADE)
 HANDOFF        ?= build/handoff/$(GRADE)
 HANDOFF_WORK   := $(B)/handoff
@@ -202,12 +207,12 @@ CORNER_LIBS_SS := $(SLOW_LIBS)
 CORNER_LIBS_FF := $(FAST_LIBS)
 H              := $(HANDOFF)/$(HANDOFF_NAME)
 
-made_by = made by make $(1) from $(B)/final/final.odb
+made_by = made by make $(1) from $(or $(2),$(B)/final/final.odb)
 rename  = python3 scripts/rename_views.py text --old $(DESIGN_NAME) --new $(HANDOFF_NAME)
 
 HANDOFF_VIEWS  := $(addprefix $(H),.gds .lef .v .def .spef _SS.lib _FF.lib) \
                   $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
-HANDOFF_FILES  := $(HANDOFF_VIEWS) $(H)_pins.txt $(H)_figures.txt
+HANDOFF_FILES  := $(HANDOFF_VIEWS) $(H)_pins.txt $(H)_figures.txt $(H)_chains.txt $(H)_spares.txt
 
 $(VIEW_SDC): $(SDC_FILE)
 	@mkdir -p $(@D)
@@ -266,6 +271,33 @@ $(H)_pins.txt: $(HANDOFF_WORK)/pins.txt
 	@mkdir -p $(@D)
 	{ echo '# $(call made_by,handoff)'; cat $<; } > $@
 
+# The scan chains of the final netlist for pattern generation: each chain's
+# clock and flops in scan order, and for each flop and scan_out whether it
+# sees the bit applied at scan_in inverted. The chains are checked as for the
+# shift simulation, and the listing is written only when they pass.
+$(H)_chains.txt: $(B)/final/final.done scripts/scan_chains.py
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	python3 scripts/scan_chains.py --netlist $(B)/final/final.v --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --pixel-chains $(SCAN_CHAINS_PIX) --fabric-chains $(SCAN_CHAINS_FAB) --balance $(SCAN_BALANCE) \
+	  --out $(HANDOFF_WORK)/chains.txt --listing $@ --made-by '$(call made_by,handoff,$(B)/final/final.v)' \
+	  > $(HANDOFF_WORK)/chains.rpt || { cat $(HANDOFF_WORK)/chains.rpt; exit 1; }
+
+# The spare cells of the final DEF, with their cells, places and orientations.
+$(H)_spares.txt: $(B)/final/final.done scripts/spares.py
+	@mkdir -p $(@D)
+	python3 scripts/spares.py list --def $(B)/final/final.def --prefix $(SPARE_PREFIX) \
+	  --made-by '$(call made_by,handoff,$(B)/final/final.def)' --out $@
+
+# Every spare of the list written at legalization must be in the final DEF
+# with the same cell, place and orientation, and no other spare may be there.
+# SPARES_REFERENCE and SPARES_DEF point the check at other files.
+SPARES_REFERENCE ?= $(B)/dpl/spares.txt
+SPARES_DEF       ?= $(B)/final/final.def
+
+.PHONY: check-spares
+check-spares:
+	@python3 scripts/spares.py check --reference $(SPARES_REFERENCE) --def $(SPARES_DEF) --prefix $(SPARE_PREFIX)
+
 # The frozen latency comes from the specification, the bounds from the
 # grade's constraints, the outline and the clock insertion from the final
 # database, the power and the hold margin from the grade's last whole sign-off
@@ -292,7 +324,9 @@ handoff: $(HANDOFF_FILES)
 	  'func.sdc=make views, copy of the functional constraints with the pixel period of constraints/grade_$(GRADE).sdc' \
 	  'shift.sdc=make views, copy of the shift constraints with the pixel period of constraints/grade_$(GRADE).sdc' \
 	  '$(HANDOFF_NAME)_pins.txt=make handoff, pin order of the final database' \
-	  '$(HANDOFF_NAME)_figures.txt=make handoff, figures of the grade'
+	  '$(HANDOFF_NAME)_figures.txt=make handoff, figures of the grade' \
+	  '$(HANDOFF_NAME)_chains.txt=make handoff, scan chains of the final netlist: clocks, flops in scan order and inversions' \
+	  '$(HANDOFF_NAME)_spares.txt=make handoff, spare cells of the final DEF with their cells, places and orientations'
 	@cat $(HANDOFF)/MANIFEST
 
 # VIEW CHECK
@@ -302,7 +336,9 @@ handoff: $(HANDOFF_FILES)
 # block, and its port slacks must be those of the final layout, timed with the
 # same SDC, driver, load, derates and uncertainty, to within the bounds below.
 # Both count the port budgets from the clock pin, where the views' arcs
-# start. VIEWS_DIR points the check at other views.
+# start. The chain listing must give the chains traced again in the final
+# netlist, flop for flop with the same clocks and inversions, and the spare
+# list the spares of the final DEF. VIEWS_DIR points the check at other views.
 VIEW_CHECK     := $(CHECKS)/views
 VIEWS_DIR      ?= $(HANDOFF)
 # A view may read a port up to half the 10 ps hold margin that the block keeps
@@ -347,6 +383,10 @@ check-views: $(HARNESS_SDC)
 	  || echo ports >> $(VIEW_CHECK)/failed
 	@python3 scripts/check_views.py netlist --view $(VIEWS_DIR)/$(HANDOFF_NAME).v --layout $(B)/final/final.v \
 	  --master $(HANDOFF_NAME) --design $(DESIGN_NAME) || echo netlist >> $(VIEW_CHECK)/failed
+	@python3 scripts/scan_chains.py --netlist $(B)/final/final.v --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --check-listing $(VIEWS_DIR)/$(HANDOFF_NAME)_chains.txt || echo chains >> $(VIEW_CHECK)/failed
+	@python3 scripts/spares.py check --reference $(VIEWS_DIR)/$(HANDOFF_NAME)_spares.txt --def $(B)/final/final.def \
+	  --prefix $(SPARE_PREFIX) || echo spares >> $(VIEW_CHECK)/failed
 	@$(PYTHON_EXE) scripts/gds_names.py equal --signed $(B)/final/final.gds --handoff $(VIEWS_DIR)/$(HANDOFF_NAME).gds \
 	  --old $(DESIGN_NAME) --new $(HANDOFF_NAME) --kit $(GDS_CELLS) --keep $(GDS_EMPTY_CELLS) || echo gds >> $(VIEW_CHECK)/failed
 	@( $(call view_timing,SS) ) || echo timing-SS >> $(VIEW_CHECK)/failed
@@ -421,15 +461,16 @@ signoff:
 	cat $(VERDICTS); exit $$status
 
 # The sign-off command first, then the project's own checks on the routed
-# design, the final netlist and the sign-off run's bench figures, and last the
-# hand-off and the check of its views. Every step runs, and the target fails
-# if any of them failed.
+# design, the final netlist, the spare cells of the final DEF and the sign-off
+# run's bench figures, and last the hand-off and the check of its views. Every
+# step runs, and the target fails if any of them failed.
 signoff-grade: gds
 	status=0; \
 	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(B)/signoff/full || status=1; \
 	$(MAKE) checks CHECK_DB=$(B)/final/final.odb LATENCY_REPORT=$(B)/signoff/full/report.json || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final/final.v || status=1; \
 	$(MAKE) check-reset-tree RESET_NETLIST=$(B)/final/final.v || status=1; \
+	$(MAKE) check-spares || status=1; \
 	$(MAKE) x-check || status=1; \
 	{ $(MAKE) handoff && $(MAKE) check-views; } || status=1; \
 	exit $$status

@@ -275,3 +275,26 @@ proc load_clocked_stage {stage} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
 }
+
+# HOLD REPAIR
+# Functional paths get the margin, and shift links (a flop's output into the
+# next flop's scan input) get their own, which may be smaller: the shift
+# links are taken out of the first pass by a hold false path that lives only
+# in this session, and repaired alone in the second. Paths from the scan
+# input ports keep the functional margin. The delay cells are free for these
+# two passes only.
+proc repair_hold {margin shift_margin} {
+  set options $::env(PNR_HOLD_OPTIONS)
+  set launch [all_registers -clock_pins]
+  set scan_inputs [get_pins -hierarchical */SI]
+  if {[llength $::env(HOLD_DELAY_CELLS)]} {
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+  }
+  set_false_path -hold -from $launch -to $scan_inputs
+  repair_timing -hold -hold_margin $margin {*}$options
+  unset_path_exceptions -hold -from $launch -to $scan_inputs
+  repair_timing -hold -hold_margin $shift_margin {*}$options
+  if {[llength $::env(HOLD_DELAY_CELLS)]} {
+    set_dont_use $::env(HOLD_DELAY_CELLS)
+  }
+}

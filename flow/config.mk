@@ -99,6 +99,20 @@ export PDN_M7_OFFSET         := 2.7
 export PDN_M7_CUT_PITCH      := 0.078
 export PDN_TOP_M8_PITCH      := 21.6
 
+# SPARE CELLS
+# Groups on a grid of at most SPARE_PITCH um over the rows, each a kind:cell
+# list and a tie cell, placed after global placement. A metal-only change
+# finds them by their name prefix.
+export SPARE_PREFIX          := spare_
+export SPARE_PITCH           := 27
+export SPARE_GROUP_WIDTH     := 3
+export SPARE_GROUP_HEIGHT    := 1
+export SPARE_TIE_CELL        := TIELOx1_ASAP7_75t_L
+export SPARE_CELLS           := inv1:INVx1_ASAP7_75t_L inv2:INVx2_ASAP7_75t_L nand2a:NAND2x1_ASAP7_75t_L \
+                                nand2b:NAND2x1_ASAP7_75t_L nor2a:NOR2x1_ASAP7_75t_L nor2b:NOR2x1_ASAP7_75t_L \
+                                ao21:AO21x1_ASAP7_75t_L oa21:OA21x2_ASAP7_75t_L xor2:XOR2x1_ASAP7_75t_L \
+                                buf:BUFx2_ASAP7_75t_L dff:DFFHQNx1_ASAP7_75t_L
+
 # SCAN
 export SCAN_CHAINS_PIX       := 15
 export SCAN_CHAINS_FAB       := 1
@@ -127,13 +141,21 @@ export CTS_SRAM_LEAD         := 80
 
 # TIMING REPAIR ON THE TREE
 # Setup and hold at SS and FF; the hold margin leaves room for the routed
-# wires and for the top's own skew.
+# wires and for the top's own skew. A shift link (a flop's output straight
+# into the next scan input) keeps 12 ps: on r15 and g06, links that left this
+# step under 16 ps lost at most 3.8 ps by sign-off, and the ECO pads again on
+# extracted wires. Both flops of a link hang on one clock leaf or branch off
+# the same tree, so a top's change at the clock port reaches both.
 export REPAIR_SETUP_MARGIN   := 10
 export REPAIR_HOLD_MARGIN    := 15
+export REPAIR_SHIFT_HOLD_MARGIN := 12
+# Delay cells that hold repair alone may use; every other step keeps them barred.
+export HOLD_DELAY_CELLS      := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # GLOBAL ROUTE
 export GRT_SETUP_MARGIN      := 5
 export GRT_HOLD_MARGIN       := 10
+export GRT_SHIFT_HOLD_MARGIN := 10
 
 # DETAILED ROUTE
 export DRT_BOTTOM_LAYER      := M2
@@ -142,8 +164,11 @@ export DRT_TOP_LAYER         := M7
 # ECO ON THE ROUTED DESIGN
 # Setup and hold margins on extracted wires, in ps. Hold at FF keeps 10 ps
 # for the top, whose flat timing reads hold a few ps worse than the block.
+# Shift links keep 13 ps: from the routed database to sign-off, links under
+# 16 ps moved by 2.1 ps at most on r15 and g06, and no link by more than 3.4.
 export ECO_SETUP_MARGIN      := 10
 export ECO_HOLD_MARGIN       := 14
+export ECO_SHIFT_HOLD_MARGIN := 13
 
 # FINISHING
 export FILL_CELLS            := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -12,6 +12,19 @@ repair_design
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose
+
+# SPARES
+# From here on the spares stay where legalization put them, and their list
+# is what the final layout is held to.
+set spares [open [stage_dir dpl]/spares.txt w]
+puts $spares "instance cell x_um y_um orient"
+foreach inst [[block] getInsts] {
+  if {![string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  puts $spares [format "%s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y] [$inst getOrient]]
+}
+close $spares
 check_constraints
 check_supplies -placed
 

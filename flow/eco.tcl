@@ -7,6 +7,9 @@ file mkdir [stage_dir eco]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [stage_dir eco]/eco_routed.spef
 read_spef [stage_dir eco]/eco_routed.spef
+# The port budgets are taken again from the extracted clock arrivals, as
+# sign-off takes them; on placement estimates they sat 2 ps off.
+read_sdc $::env(SDC_FILE)
 report_scene_slack [stage_dir eco]/eco_before_scenes.rpt {slow fast}
 
 # REPAIR
@@ -21,7 +24,7 @@ foreach inst [[block] getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(PNR_ECO_HOLD_OPTIONS)
+repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SHIFT_HOLD_MARGIN)
 
 # Only new and resized cells move in legalization, so that the routes of the
 # rest stay where they are.

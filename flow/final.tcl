@@ -18,6 +18,7 @@ write_verilog [stage_dir final]/final.v
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [stage_dir final]/final.spef
 read_spef [stage_dir final]/final.spef
+read_sdc $::env(SDC_FILE)
 report_scene_slack [stage_dir final]/final_scenes.rpt {slow fast}
 report_clock_tree [stage_dir final]/final_clocks.rpt {slow fast}
 report_timing_summary [stage_dir final]/final_timing.rpt

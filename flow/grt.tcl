@@ -15,7 +15,7 @@ unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+repair_hold $::env(GRT_HOLD_MARGIN) $::env(GRT_SHIFT_HOLD_MARGIN)
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -2,7 +2,7 @@ source flow/common.tcl
 
 # Port budgets count from the mean register arrival, which the SDC takes
 # once the tree is built.
-load_clocked_stage cts
+load_clocked_stage chains
 
 # scan_en is left free so that shift paths, each a flop straight into the
 # next one's scan input, get their hold repaired with the functional ones.
@@ -18,7 +18,7 @@ buffer_ports -inputs -outputs
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+repair_hold $::env(REPAIR_HOLD_MARGIN) $::env(REPAIR_SHIFT_HOLD_MARGIN)
 
 # LEGALIZATION
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
@@ -40,3 +40,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_di
 report_design_area > [stage_dir repair]/repair_area.rpt
 
 save_stage repair
+write_verilog [stage_dir repair]/repair.v

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-load_stage gpl
+load_stage spares
 
 # FLOPS BY DOMAIN
 # Scan flops are grouped by the clock that reaches them. A synchronizer's two

@@ -164,18 +164,30 @@ def check_outline(design, settings, report):
 
 
 def check_utilization(design, lefs, core, settings, report):
+    # Spare cells are judged apart, because the target was planned before
+    # they were added and they are a fixed overhead of the grid.
+    prefix = settings['SPARE_PREFIX']
     area = 0.0
-    for component in design['components'].values():
+    spare_area = 0.0
+    spares = 0
+    for name, component in design['components'].items():
         lef = lefs[component['master']]
         if lef['class'].startswith('CORE SPACER') or 'DECAP' in component['master'] or \
                 'FILL' in component['master']:
             continue
-        area += lef['size'][0] * lef['size'][1]
+        if name.startswith(prefix):
+            spares += 1
+            spare_area += lef['size'][0] * lef['size'][1]
+        else:
+            area += lef['size'][0] * lef['size'][1]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = area / core_area
+    with_spares = (area + spare_area) / core_area
     target = float(settings['FLOORPLAN_UTILIZATION'])
     report.check('utilization', utilization <= target,
-                 f'{100 * utilization:.1f} % of the core (cells, taps and SRAMs), target {100 * target:.0f} %')
+                 f'{100 * utilization:.2f} % of the core (cells, taps and SRAMs without spares), '
+                 f'target {100 * target:.0f} %; {spares} spare cells ({prefix}*) of {spare_area:.1f} um2 '
+                 f'bring it to {100 * with_spares:.2f} %')
 
 
 def check_macros(design, lefs, core, settings, report):
@@ -349,6 +361,7 @@ def check_chains(design, lefs, settings, report):
             if master['pins'].get(pin) == 'OUTPUT':
                 drivers[net] = (inst, pin)
     design['pin_nets'] = pin_nets
+    design['drivers'] = drivers
     loads = {}
     for net, connections in design['nets'].items():
         for inst, pin in connections:
@@ -419,8 +432,10 @@ def check_chains(design, lefs, settings, report):
     chained = [f for flops in chains for f in flops]
     missing = scan_flops - set(chained)
     twice = len(chained) - len(set(chained))
+    spares = sum(1 for flop in scan_flops if flop.startswith(settings['SPARE_PREFIX']))
     report.check('chain domains', not crossing and not unclocked and not missing and not twice,
-                 f'{len(chained)} scan flops, each in one chain of one clock' if not (crossing or unclocked or missing or twice)
+                 f'{len(chained)} scan flops, each in one chain of one clock, {spares or "none"} of them spare flops'
+                 if not (crossing or unclocked or missing or twice)
                  else f'crossing {crossing}, unclocked {unclocked[:3]}, unchained {len(missing)}, repeated {twice}')
     if crossing or unclocked:
         return
@@ -438,6 +453,28 @@ def check_chains(design, lefs, settings, report):
     ends = [i for i, flops in enumerate(chains) if re.search(r'sync_stage1', flops[-1])]
     report.check('chain ends', not ends,
                  'no chain ends on a synchronizer first stage' if not ends else f'chains {ends} do')
+
+
+def check_spare_flops(design, lefs, settings, report):
+    # A spare flop has no scan input, so it is in no chain, and its clock is
+    # clk_pix, so that the clock tree takes it as a sink.
+    prefix = settings['SPARE_PREFIX']
+    flops = sorted(n for n, c in design['components'].items()
+                   if n.startswith(prefix) and re.match(r'(DFF|SDF)', c['master']))
+    scanned = [n for n in flops if (n, 'SI') in design['pin_nets']]
+    unclocked = [n for n in flops
+                 if clock_of(design['pin_nets'].get((n, 'CLK')), design, lefs, design['drivers']) != 'clk_pix']
+    if not flops:
+        report.check('spare flops', False, f'no spare flop ({prefix}*) in the DEF')
+        return
+    faults = []
+    if scanned:
+        faults.append(f'{len(scanned)} in a chain ({", ".join(scanned[:3])})')
+    if unclocked:
+        faults.append(f'{len(unclocked)} not clocked from clk_pix ({", ".join(unclocked[:3])})')
+    report.check('spare flops', not faults,
+                 f'{len(flops)} spare flops, none in a chain, each clocked from clk_pix' if not faults
+                 else f'of {len(flops)} spare flops, ' + ' and '.join(faults))
 
 
 def power_sources(toml_path):
@@ -496,6 +533,7 @@ def main():
     check_pins(design, core, macro_boxes, settings, report)
     check_layers(design, settings, report)
     check_chains(design, lefs, settings, report)
+    check_spare_flops(design, lefs, settings, report)
     check_sources(design, args.toml, settings, report)
 
     print(f'{report.failed} failed' if report.failed else 'floorplan and scan checks passed')

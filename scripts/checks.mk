@@ -1,4 +1,4 @@
-.PHONY: stage-paths hold-cells checks check-stages check-fanout check-vt check-clocks check-utilization check-latency \
+.PHONY: stage-paths shift-links hold-cells power-classes checks check-stages check-fanout check-vt check-clocks check-utilization check-latency \
         check-sram-hold check-sram-hold-cells
 
 # The layout checks read the legalized placement unless told otherwise, such
@@ -81,9 +81,32 @@ stage-paths:
 	  > $(OWN_CHECKS)/stage_paths.log 2>&1 || { tail -5 $(OWN_CHECKS)/stage_paths.log; exit 1; }
 	@cat $(OWN_CHECKS)/stage_paths.rpt
 
-# Hold cells of the final netlist, by whether they pad scan inputs only.
+# Hold slack at FF of every shift link on the clock tree's database, as it
+# stands and with equal launch and capture clocks, one line a link, and its
+# summary by launch Vt, load and clock leaf. A report, not a check.
+SHIFT_LINK_DB          ?= $(BUILD_DIR)/cts/cts.odb
+SHIFT_LINK_TABLE       ?= $(OWN_CHECKS)/shift_links.txt
+
+shift-links:
+	@mkdir -p $(OWN_CHECKS)
+	CHECK_DB=$(SHIFT_LINK_DB) CHECK_REPORT=$(OWN_CHECKS)/shift_links.rpt SHIFT_LINK_TABLE=$(SHIFT_LINK_TABLE) \
+	  $(PNR) scripts/shift_links.tcl > $(OWN_CHECKS)/shift_links.log 2>&1 || { tail -5 $(OWN_CHECKS)/shift_links.log; exit 1; }
+	python3 scripts/shift_links.py --table $(SHIFT_LINK_TABLE)
+
+# Hold cells of the final netlist, by whether they pad scan inputs only. Every
+# delay cell (HB*) must be one of them.
+HOLD_SCAN_LIMIT := 1000
+
 hold-cells: $(BUILD_DIR)/final/final.done
-	python3 scripts/hold_cells.py --netlist $(BUILD_DIR)/final/final.v
+	python3 scripts/hold_cells.py --netlist $(BUILD_DIR)/final/final.v --scan-limit $(HOLD_SCAN_LIMIT)
+
+# Sign-off's power by instance in classes of cells, held to the power figures
+# of the same run.
+POWER_TABLE ?= $(BUILD_DIR)/signoff/full/power/instances.tsv
+POWER_REPORT ?= $(BUILD_DIR)/signoff/full/report.json
+
+power-classes:
+	@python3 scripts/power_classes.py --table $(POWER_TABLE) --toml signoff/$(GRADE).toml --report $(POWER_REPORT)
 
 # Every check runs, and the target fails after the last one if any failed.
 checks:
@@ -96,4 +119,5 @@ checks:
 	@( $(call run_check,sram_hold,$(SRAM_HOLD_DB)) ) || echo check-sram-hold >> $(OWN_CHECKS)/failed
 	@( $(call run_check,sram_hold_cells) ) || echo check-sram-hold-cells >> $(OWN_CHECKS)/failed
 	@( $(LATENCY_CHECK) ) || echo check-latency >> $(OWN_CHECKS)/failed
+	@( python3 scripts/hold_cells.py --netlist $(BUILD_DIR)/final/final.v --scan-limit $(HOLD_SCAN_LIMIT) ) || echo hold-cells >> $(OWN_CHECKS)/failed
 	@if [ -s $(OWN_CHECKS)/failed ]; then echo "checks failed: $$(tr '\n' ' ' < $(OWN_CHECKS)/failed)"; exit 1; fi

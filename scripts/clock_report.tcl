@@ -22,12 +22,66 @@ foreach scene {slow fast} {
     error "no register latency of clk_pix at $scene"
   }
 }
+
+# Spare flops are sinks of the tree like any register and count here.
+set spare_flops {}
+foreach cell [all_registers -cells] {
+  set name [get_full_name $cell]
+  if {[string match $::env(SPARE_PREFIX)* $name]} {
+    lappend spare_flops $name
+  }
+}
+set timed_spares [llength [dict keys [dict get $latencies slow] $::env(SPARE_PREFIX)*]]
 set slow [dict values [dict get $latencies slow]]
 set insertion [tcl::mathfunc::max {*}$slow]
 set mean [expr {[tcl::mathop::+ {*}$slow] / [llength $slow]}]
 verdict [expr {$insertion < $::env(CLOCK_INSERTION_LIMIT_PS)}] [format \
-  "insertion at SS: %.1f ps at the latest of %d registers, mean %.1f ps, limit %s ps" \
-  $insertion [llength $slow] $mean $::env(CLOCK_INSERTION_LIMIT_PS)]
+  "insertion at SS: %.1f ps at the latest of %d registers, %d of them spare flops, mean %.1f ps, limit %s ps" \
+  $insertion [llength $slow] $timed_spares $mean $::env(CLOCK_INSERTION_LIMIT_PS)]
+
+# SPARE FLOPS
+# A spare flop must be a balanced sink of clk_pix, so that a later metal
+# change can use it without touching the tree. Its arrival is shown beside
+# the spread of the other registers, and a spare flop without an arrival
+# fails.
+if {[llength $spare_flops] == 0} {
+  verdict 0 "spare flops: none named $::env(SPARE_PREFIX)* in $::env(CHECK_DB)"
+} else {
+  foreach scene {slow fast} {
+    set corner [dict get {slow SS fast FF} $scene]
+    set arrivals {}
+    set missing {}
+    foreach name $spare_flops {
+      if {[dict exists $latencies $scene $name]} {
+        lappend arrivals [dict get $latencies $scene $name]
+      } else {
+        lappend missing $name
+      }
+    }
+    set others {}
+    dict for {name latency} [dict get $latencies $scene] {
+      if {![string match $::env(SPARE_PREFIX)* $name]} {
+        lappend others $latency
+      }
+    }
+    set spread_low [tcl::mathfunc::min {*}$others]
+    set spread_high [tcl::mathfunc::max {*}$others]
+    if {[llength $arrivals] == 0} {
+      verdict 0 [format "spare flops at %s: none of %d has a clk_pix arrival, such as %s" \
+        $corner [llength $spare_flops] [lindex $missing 0]]
+      continue
+    }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set place [expr {$earliest >= $spread_low && $latest <= $spread_high ? "within" : "outside"}]
+    set text [format "spare flops at %s: %d of %d with a clk_pix arrival, %.1f to %.1f ps, %s the register spread of %.1f to %.1f ps" \
+      $corner [llength $arrivals] [llength $spare_flops] $earliest $latest $place $spread_low $spread_high]
+    if {[llength $missing]} {
+      append text ", no arrival at [join [lrange $missing 0 2] {, }]"
+    }
+    verdict [expr {[llength $missing] == 0}] $text
+  }
+}
 
 # PORT REGISTER SKEW AT SS
 # Registers that capture from pix_in_* or launch to pix_out_*.

@@ -2,6 +2,7 @@
 import argparse
 import collections
 import fnmatch
+import os
 import re
 import sys
 
@@ -42,6 +43,9 @@ PIN_GROUPS = [
     ('scan', ['scan_*']),
     ('AHB', ['ahb_*']),
 ]
+
+SPARE_COLOUR = '#00ffff'
+SPARE_MARK = 5.0  # um, side of the square drawn on each spare group
 
 BACKGROUND = '#1c1c1c'
 SRAM_FILL = '#2e2e2e'
@@ -353,6 +357,7 @@ def main():
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--width', type=int, default=800)
+    parser.add_argument('--spare-prefix', default=os.environ.get('SPARE_PREFIX', 'spare_'))
     args = parser.parse_args()
 
     lefs = read_lefs(args.lef)
@@ -395,8 +400,17 @@ def main():
     print(f'{"unit":26s} {"named":>7s} {"traced":>7s}')
     for index, (label, _, _) in enumerate(UNITS):
         print(f'{label:26s} {named[index]:7d} {traced[index]:7d}')
+
+    # Spare cells are drawn with the flow's cells, and a square marks each
+    # group, named by the instance name up to its kind.
+    spare_groups = collections.defaultdict(list)
+    for name in design['components']:
+        if name.startswith(args.spare_prefix):
+            spare_groups[name.rsplit('_', 1)[0]].append(name)
+    spares = {name for names in spare_groups.values() for name in names}
     print(f'unassigned {traced[None]}, clock tree {len(tree_cells)}, '
-          f'repair and port buffers {len(flow_cells - tree_cells)}')
+          f'repair and port buffers {len(flow_cells - tree_cells - spares)}, '
+          f'spare cells {len(spares)} in {len(spare_groups)} groups')
 
     # CLOCK BRANCHES
     # The SRAM branch is every net whose sinks lead to SRAM clock pins only;
@@ -517,10 +531,24 @@ def main():
             half = units * CLOCK_CELL / 2
             picture.box(clock_layers[key], x - half, y - half, x + half, y + half)
 
+    # SPARE GROUPS
+    spare_layer = picture.layer(SPARE_COLOUR, SPARE_COLOUR, 2, hollow=True)
+    half = units * SPARE_MARK / 2
+    for names in spare_groups.values():
+        xs, ys = [], []
+        for name in names:
+            master, x, y, _ = design['components'][name]
+            xs += [x, x + units * lefs[master]['size'][0]]
+            ys += [y, y + units * lefs[master]['size'][1]]
+        x, y = (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
+        picture.box(spare_layer, x - half, y - half, x + half, y + half)
+
     # LEGEND
     entries = [(label, c) for label, c, _ in UNITS] + [NEUTRAL] + \
               [('clk_pix tree', CLOCK_COLOURS['clk_pix']), ('clk_fab tree', CLOCK_COLOURS['clk_fab']),
                ('SRAM clock branch', CLOCK_COLOURS['sram'])]
+    if spare_groups:
+        entries.append(('spare cells', SPARE_COLOUR))
     columns = 3
     column_width = (die[2] - die[0]) / columns
     row_height = 6.0 * units
@@ -529,7 +557,7 @@ def main():
         column, row = index % columns, index // columns
         x = die[0] + column * column_width
         y = legend_top - (row + 1) * row_height
-        swatch = picture.layer(fill)
+        swatch = spare_layer if label == 'spare cells' else picture.layer(fill)
         picture.box(swatch, x, y, x + 4.0 * units, y + 4.0 * units)
         picture.text(text_layer, label, x + 6.0 * units, y + 2.0 * units, TEXT_SIZE * units, 0, 1)
     bottom = legend_top - (len(entries) + columns - 1) // columns * row_height - 2.0 * units

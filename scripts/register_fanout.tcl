@@ -13,10 +13,16 @@ proc is_repeater {inst} {
 # Every input pin on the register's output net counts, and so does an output
 # port. A buffer or inverter that placement repair put on the net counts as
 # one sink, whatever it drives. The scan input (SI) of the next flop in the chain
-# counts too, since it loads the same net; it is shown apart.
+# counts too, since it loads the same net; it is shown apart. Spare flops
+# drive nothing and are left out.
 set rows {}
+set spares 0
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
+  if {[string match $::env(SPARE_PREFIX)* $name]} {
+    incr spares
+    continue
+  }
   if {![regexp {_s\d\d} $name]} continue
   set inst [sta::sta_to_db_inst $cell]
   set sinks 0
@@ -61,6 +67,7 @@ foreach row [lrange $rows 0 9] {
 }
 
 lassign [lindex $rows 0] sinks buffers scan name
-verdict [expr {$over == 0}] "register fanout: worst $sinks sinks at $name; registers above $limit: $over"
+verdict [expr {$over == 0}] \
+  "register fanout: worst $sinks sinks at $name; registers above $limit: $over; $spares spare flops excluded"
 
 finish

@@ -8,9 +8,12 @@ set low [expr {$target - $::env(UTILIZATION_BELOW_PCT)}]
 
 # AREAS
 # Cells, taps, buffers and the clock tree count with the SRAMs; fill and
-# decap cells (LEF class CORE SPACER) do not.
+# decap cells (LEF class CORE SPACER) do not. Spare cells count in full, as
+# they take the same rows, and are also summed apart for the report.
 set cell_area 0.0
 set sram_area 0.0
+set spare_area 0.0
+set spares 0
 foreach inst [[block] getInsts] {
   set class [master_class $inst]
   if {$class eq "CORE_SPACER"} continue
@@ -21,6 +24,10 @@ foreach inst [[block] getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+  }
 }
 set core [[block] getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -30,7 +37,7 @@ if {$core_area <= 0 || $cell_area <= 0} {
 
 set utilization [expr {100.0 * ($cell_area + $sram_area) / $core_area}]
 verdict [expr {$utilization >= $low && $utilization <= $high}] [format \
-  "utilization: %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um), planned %.0f%%, allowed %.0f%% to %.0f%%" \
-  $utilization $cell_area $sram_area [microns [$core dx]] [microns [$core dy]] $target $low $high]
+  "utilization: %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um; spares counted in full, %d cells of %.1f um2), planned %.0f%%, allowed %.0f%% to %.0f%%" \
+  $utilization $cell_area $sram_area [microns [$core dx]] [microns [$core dy]] $spares $spare_area $target $low $high]
 
 finish
