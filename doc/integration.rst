@@ -264,6 +264,45 @@ every flop along a chain. A pattern arrives at ``scan_out[k]`` inverted once
 for every flop of the chain, so chains of odd length (7, 14 and 15 in r09)
 invert it.
 
+The flop order is that of each grade's final netlist. For pattern generation
+the hand-off gives it in ``MASTER_chains.txt``: for each chain its clock, its
+flops in scan order from the one that ``scan_in[k]`` feeds, whether each flop
+captures the complement of the bit applied at ``scan_in[k]``, and whether
+``scan_out[k]`` shows that bit inverted. ``make check-views`` traces the
+chains of the final netlist again and fails on any difference from the
+listing.
+
+Spare cells
+-----------
+
+Groups of spare cells stand on a grid of 9 columns by 6 rows over the core,
+25.44 um by 25.2 um apart. Each group sits at the middle of its grid cell, or
+at the nearest spot of that cell that is clear of the SRAMs' halos and the
+pin bands beside them. All 54 grid cells of r16 and g07 but four hold a group,
+so each grade has 50 groups. Each group holds one TIELOx1 tie cell and eleven spares:
+
+- INVx1 and INVx2 inverters, a BUFx2 buffer;
+- two NAND2x1 and two NOR2x1 gates;
+- an AO21x1, an OA21x2 and an XOR2x1 gate;
+- a DFFHQNx1 flop.
+
+Every input of a spare, the flop's data input included, is tied low by the
+group's tie cell, and every output is open. The flop is clocked by ``clk_pix``
+as a sink of the tree, balanced with the block's registers, and is in no scan
+chain. Each spare is named ``spare_RR_CC_KIND`` after its grid row, grid column
+and kind, and ``MASTER_spares.txt`` of the hand-off lists each one with its
+cell, place and orientation. The spares are fixed from legalization on, and
+``make check-spares``, a step of ``make signoff``, fails when the final layout
+lacks one of them, holds one with another cell, place or orientation, or
+holds a spare that legalization did not place.
+
+A metal-only change may change the routing layers M2 to M7 and the vias from
+V1 up. The cells with their M1, their places and the base layers stay as they
+are. It disconnects a
+spare's inputs from its group's tie net and wires them and the spare's outputs
+in the metal layers. It must keep ``clk_pix`` on a spare flop's clock pin. The
+changed block must be signed off again, with a new GDS and new views.
+
 Estimates
 ---------
 
@@ -304,6 +343,12 @@ Each grade is handed off under its own master name, which every view and file ca
      - the constraints of both modes at the grade's pixel period
    * - ``MASTER_pins.txt``
      - the pin order
+   * - ``MASTER_chains.txt``
+     - the scan chains of the final netlist: each chain's clock, its flops in scan
+       order and their inversions (section Scan)
+   * - ``MASTER_spares.txt``
+     - every spare cell of the final layout with its cell, place and orientation
+       (section Spare cells)
    * - ``MASTER_figures.txt``
      - the pixel period, the crossing and ``rst_pix_n`` bounds, the frozen latency, the
        outline, the margins and power of the grade's whole sign-off run, and the clock
@@ -333,7 +378,8 @@ serves SS and FF.
 ``make check-views`` checks a grade's hand-off: the LEF's pins against the table
 Pins, the same ports (names, directions, bus widths) in the LEF, both timing
 views and the netlist, the netlist equal to the final netlist and the GDS equal
-to the signed-off one under the master name, and at SS and FF the port slacks of
+to the signed-off one under the master name, the chain listing and the spare list
+against the final netlist and DEF, and at SS and FF the port slacks of
 each timing view against those of the final layout. A view may read a port at
 most 5 ps better and 10 ps worse than the layout. The run record Hand-off of r06
 gives the reasons for these bounds.
@@ -350,8 +396,9 @@ Speed grades
 
 The same RTL is hardened twice: ``sechura_cfa`` for a pipe whose spine runs at 1.0 GHz
 and ``sechura_cfa_1100`` for one at 1.1 GHz. The grades share the ports, pin positions,
-outline, supply straps, feed points, scan chains, ``clk_fab`` and L = 24. They differ in
-their netlists and layouts, and in the figures below.
+outline, supply straps, feed points, the scan chains' count and flops, ``clk_fab`` and
+L = 24. They differ in their netlists and layouts, the order of the flops along each
+chain and the places of the spare cells, and in the figures below.
 
 .. list-table::
    :header-rows: 1
