@@ -280,3 +280,49 @@ its hand-off under its own name and the harness that holds both grades.
      - the locked testbench at 1.0 and 0.909 ns with ``clk_fab`` at 2.0 ns, on the RTL
        (``make bench`` for each grade, sign-off's bench and mutant checks on both
        configurations), and in the grade's sign-off (gate simulation and power)
+
+Release 1.2
+-----------
+
+The design review of the plan's section on release 1.2 (scan shift padding and spare
+cells) gave three findings. Each is now covered by the flow, its checks and the
+layouts r16 and g07.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - A spare flop with its clock tied would be a register clock pin that no clock
+       reaches, which the flow's constraint check stops on at every stage from the
+       chains on, and a metal-only change would have to wire its clock by hand.
+     - high
+     - The spare flop is a plain flop with its data tied low and its clock on
+       ``clk_pix`` before the tree, so the tree balances it with the registers.
+     - the flow's constraint check at every stage with the spares in, in CI and in
+       ``make signoff``; the spare flops' ``clk_pix`` arrival at SS and FF in the own
+       clock report (``make check-clocks``), which fails when a spare flop has none
+   * - SP-2
+     - CI's placement check of 54% would count the spares, about 0.2 points, before
+       the scan padding that pays for them is removed after the tree, and the 1100
+       grade read 54.04% with them.
+     - medium
+     - The placement check judges 54% without the spares and gives them apart; the
+       final check at 53% to 55% counts them in full.
+     - ``make check-floorplan`` in CI on both grades (g07: 53.86%, 54.04% with the
+       spares), ``make check-utilization`` on the final layouts (r16 and g07)
+   * - SP-3
+     - The padding target rested on the rising SI hold time, while the falling arc
+       binds, so ordering by leaf alone might leave many links padded.
+     - medium
+     - The shift links of g01's clock-tree database were measured first, by launch
+       Vt and load, as they stand and at zero skew, and the measures were taken in the
+       order that the table gave.
+     - ``make shift-links`` on g01 and r09 (run record Release 1.2, section Shift links
+       before the change) and ``make hold-cells`` with its limit of 1,000 on both
+       grades' final netlists in ``make signoff``

@@ -8,8 +8,8 @@ from M8. The outline, the pin order and the latency are frozen with the RTL.
 
 ``make handoff`` builds everything that a top takes from the block into
 ``build/handoff/GRADE/``, from the final database, for each speed grade. The figures
-below are those of the 1.0 grade: run r09, the layout of commit 92993a0, and its whole
-sign-off run (``make signoff``) at commit 4b69164. The 1.1 GHz grade differs only where
+below are those of the 1.0 grade: run r16, the layout of commit 28c492f, and its whole
+sign-off run (``make signoff`` with ``--record``) at commit 2723cce. The 1.1 GHz grade differs only where
 section Speed grades says. Each figure that the layout decides is given once, in the
 tables Figures, Clock insertion and Speed grades, with the check that made it.
 
@@ -24,36 +24,36 @@ Figures
      - Source
    * - Die
      - 233.28 x 155.52 um, 36,280 um2
-     - final database, r09
+     - final database, r16
    * - Core
      - 228.96 x 151.20 um, 2.16 um inside the die on every side
-     - final database, r09
-   * - Utilization, cells, taps and SRAMs over the core
-     - 54.1%
-     - own check, r09
+     - final database, r16
+   * - Utilization, cells, taps, spare cells and SRAMs over the core
+     - 53.6%
+     - own check, r16
    * - Latency
      - L = 24, so a pixel pair leaves 1,048 ``clk_pix`` cycles after it entered
      - specification, section Frozen figures
    * - Hold slack inside the block at FF
-     - +13.1 ps, both modes
-     - sign-off, r09
+     - +11.9 ps, both modes, on a shift link; +13.1 ps on functional paths
+     - sign-off, r16
    * - Least port hold slack at FF that sign-off lists
-     - 14.8 ps at an input (``rst_fab_n``), 47.3 ps at an output
-       (``pix_out_data0[23]``)
-     - sign-off timing, r09
+     - 13.2 ps at an input (``pix_in_data0[0]``), 44.7 ps at an output
+       (``pix_out_data1[25]``)
+     - sign-off timing, r16
    * - Static IR drop of the block, fed at the top's strap crossings
-     - 1.15% on VDD, 1.10% on VSS (limit 2.5% per rail)
-     - sign-off, r09
+     - 1.10% on VDD, 0.99% on VSS (limit 2.5% per rail)
+     - sign-off, r16
    * - Power, workload at TT
-     - 66.1 mW, of which sign-off counts 30.4 mW as the SRAMs' power
-     - sign-off, r09
+     - 65.2 mW, of which sign-off counts 30.4 mW as the SRAMs' power
+     - sign-off, r16
    * - Scan chain lengths
      - chains 0 to 6 and 8 to 13: 636 flops; chains 7 and 14: 635; chain 15: 167
-     - scan shift simulation of the final netlist, r09
+     - scan shift simulation of the final netlist, r16
    * - Port timing of the views against the layout
-     - setup within 2.2 ps at SS and 1.9 ps at FF; hold within 4.9 ps at SS and
-       5.3 ps at FF, the views reading ``ahb_hrdata`` worse than the layout
-     - ``make check-views``, r09
+     - setup within 3.2 ps at SS and 2.0 ps at FF; hold within 5.2 ps at SS and
+       5.8 ps at FF, the views reading ``ahb_hrdata`` worse than the layout
+     - ``make check-views``, r16
 
 Outline
 -------
@@ -145,7 +145,7 @@ timing views give the same delays against the slew at the pin (their
 clock pins with the BUFx4_ASAP7_75t_L of the port budgets, and its mean
 arrival counts that buffer's own delay too.
 
-Clock insertion (ps), run r09:
+Clock insertion (ps), run r16:
 
 .. list-table::
    :header-rows: 1
@@ -157,24 +157,24 @@ Clock insertion (ps), run r09:
      - Sign-off's mean arrival, with the BUFx4
    * - ``clk_pix``
      - SS
-     - 206.7, 215.7, 220.6
-     - 120.2, 123.4, 127.3
-     - 238.3
+     - 196.1, 208.4, 217.2
+     - 119.8, 122.9, 126.8
+     - 230.3
    * - ``clk_pix``
      - FF
-     - 142.9, 148.2, 154.0
-     - 88.6, 91.9, 95.7
-     - 158.4
+     - 134.2, 144.0, 151.8
+     - 88.3, 91.4, 95.4
+     - 154.2
    * - ``clk_fab``
      - SS
-     - 57.5, 63.3, 72.6
+     - 56.8, 62.6, 71.7
      - none
-     - 73.2
+     - 71.8
    * - ``clk_fab``
      - FF
-     - 37.5, 41.5, 45.3
+     - 37.8, 40.9, 45.2
      - none
-     - 46.4
+     - 45.5
 
 Timing at the ports
 -------------------
@@ -187,8 +187,9 @@ BUFx4_ASAP7_75t_L driving every input and 10 fF on every output, clocks
 included.
 
 The block repairs hold with a 10 ps margin at SS and FF on global routes, and
-again with 14 ps on the extracted routed design, and sign-off reads +13.1 ps
-inside it at FF. The margin is left for the top, because flat timing
+again with 14 ps on the extracted routed design (13 ps on shift links, specification,
+section Scan chains, hold margins and spare cells), and sign-off reads +11.9 ps
+inside it at FF, on a shift link, and +13.1 ps on functional paths. The margin is left for the top, because flat timing
 at a top reads hold inside a block a few picoseconds worse than the block
 alone (4 to 6 ps on ASAP7, in the sign-off command's notes on closing). A top should therefore not count on
 more than about 5 ps of it. At the ports the least hold slack is larger (see
@@ -261,7 +262,7 @@ Figures.
 
 The scan flop of the kit has an inverted output only, so the data invert at
 every flop along a chain. A pattern arrives at ``scan_out[k]`` inverted once
-for every flop of the chain, so chains of odd length (7, 14 and 15 in r09)
+for every flop of the chain, so chains of odd length (7, 14 and 15 in r16)
 invert it.
 
 The flop order is that of each grade's final netlist. For pattern generation
@@ -412,8 +413,8 @@ chain and the places of the spare cells, and in the figures below.
      - ``sechura_cfa_1100``, ``build/handoff/sechura_cfa_1100/``
      - ``make handoff``
    * - Layout
-     - r09, commit 92993a0
-     - g01, commit acfe840
+     - r16, commit 28c492f
+     - g07, commit 28c492f
      - run table
    * - ``clk_pix`` period
      - 1.0 ns
@@ -424,44 +425,44 @@ chain and the places of the spare cells, and in the figures below.
      - 909 ps
      - figures file
    * - ``clk_pix`` insertion at SS, registers: earliest, mean, latest
-     - 206.7, 215.7, 220.6 ps
-     - 201.1, 207.7, 216.3 ps
+     - 196.1, 208.4, 217.2 ps
+     - 196.6, 205.3, 211.8 ps
      - figures file
    * - ``clk_pix`` insertion at FF, registers
-     - 142.9, 148.2, 154.0 ps
-     - 135.4, 142.3, 151.0 ps
+     - 134.2, 144.0, 151.8 ps
+     - 133.4, 140.8, 148.7 ps
      - figures file
    * - ``clk_pix`` insertion at SS / FF, SRAM clock pins (mean)
-     - 123.4 / 91.9 ps
-     - 126.7 / 94.9 ps
+     - 122.9 / 91.4 ps
+     - 125.5 / 93.5 ps
      - figures file
    * - ``clk_fab`` insertion at SS / FF, registers (mean)
-     - 63.3 / 41.5 ps
-     - 64.5 / 42.2 ps
+     - 62.6 / 40.9 ps
+     - 64.5 / 42.3 ps
      - figures file
    * - Sign-off's mean ``clk_pix`` arrival with the BUFx4, SS / FF
-     - 238.3 / 158.4 ps
-     - 228.5 / 152.7 ps
+     - 230.3 / 154.2 ps
+     - 225.3 / 150.2 ps
      - sign-off
    * - Setup slack inside the block at SS
-     - +37.7 ps
-     - +40.3 ps
+     - +37.1 ps
+     - +41.5 ps
      - sign-off
    * - Hold slack inside the block at FF
-     - +13.1 ps
-     - +13.2 ps
+     - +11.9 ps
+     - +11.9 ps
      - sign-off
    * - Least output hold slack at FF
-     - 47.3 ps (``pix_out_data0[23]``)
-     - 47.4 ps (``scan_out[15]``)
+     - 44.7 ps (``pix_out_data1[25]``)
+     - 46.8 ps (``pix_out_data0[12]``)
      - sign-off
    * - Static IR drop, VDD / VSS
-     - 1.15% / 1.10%
-     - 1.26% / 1.20%
+     - 1.10% / 0.99%
+     - 1.27% / 1.42%
      - sign-off
    * - Power, workload at TT
-     - 66.1 mW
-     - 72.3 mW
+     - 65.2 mW
+     - 71.7 mW
      - sign-off
 
 A top that takes the faster grade must change the following, and nothing else:

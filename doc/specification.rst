@@ -52,12 +52,54 @@ clock-to-output delay and the wire to the pin, not alone against the 50 ps:
 
 The unused write data bits of the fifth RGB SRAM are tied to 0 and have no path.
 
+Scan chains, hold margins and spare cells
+-----------------------------------------
+
+There are 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 14 on
+``clk_pix``, within 5% of each other in length, and chain 15 on ``clk_fab``. Each chain
+holds the flops of one strip of the placed die, and a synchronizer's first stage always
+feeds its second. After the clock tree is built the flops of each chain are ordered by
+clock leaf (the buffer or clock gate that drives their clock pins), with the leaves in a
+path along the strip, so that most shift links (one flop's output straight into the
+next flop's scan input) join flops of one leaf.
+
+Sign-off must read at least +10 ps of hold at FF on every path. The layout pads hold
+with guard bands above that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Functional paths and scan input ports
+     - Shift links
+   * - Repair after the clock tree, placement estimates
+     - 15 ps
+     - 12 ps
+   * - Repair on global routes
+     - 10 ps
+     - 10 ps
+   * - ECO on the routed layout, extracted wires
+     - 14 ps
+     - 13 ps
+
+The shift links' bands come from how far such links moved from each stage to sign-off
+(run record Release 1.2, section Margins of shift links). The kit's delay cells
+(HB1xp67 to HB4xp67) serve hold repair only.
+
+Spare cells stand in groups on a grid of at most 27 um over the rows, clear of the
+SRAM halos and pin bands, for changes in the metal layers only. Each group holds a tie
+cell, two inverters, a buffer, two NAND2, two NOR2, an AO21, an OA21, an XOR2 and a
+plain flop. Inputs are tied low and outputs open, and the flop is a sink of the
+``clk_pix`` tree in no scan chain. The planned size of about 48,000 cells is judged
+without the spares, and the utilization of the routed layout counts them.
+
 Speed grades
 ------------
 
 One RTL is hardened in two grades, which differ only in the ``clk_pix`` period that
-synthesis and layout close. Ports, pin order, outline, grid, modes, scan chains,
-``clk_fab`` and the frozen latency are the same in both. Each grade is handed off under its own
+synthesis and layout close. Ports, pin order, outline, grid, modes, the scan chains'
+count and ports, the spare cell groups, ``clk_fab`` and the frozen latency are the same
+in both. Each grade is handed off under its own
 name, which is the master name in every view, so that one chip can hold both.
 
 .. list-table::

@@ -17,7 +17,10 @@ rounds; its extra rounds cleared it in every run, so each final global route
 had none and detailed routing started clean (record Closure on the 54%
 outline). DRC counts the router's violations. Area is that of cells, taps and
 SRAMs. From r07 on the outline is the one derived at 54%. Runs named g are of the
-1.1 GHz grade, timed at 909 ps, on the same outline.
+1.1 GHz grade, timed at 909 ps, on the same outline. From r11 and g02 on, the layouts
+are those of release 1.2, with spare cells and the scan chains ordered by clock leaf;
+their hold is on extracted wires at FF in the flow, and sign-off's figures are given in
+the change where a sign-off run was made.
 
 .. list-table::
    :header-rows: 1
@@ -270,11 +273,112 @@ SRAMs. From r07 on the outline is the one derived at 54%. Runs named g are of th
      - 5
      - 0
      - 18,984
+   * - r11
+     - release 1.2: spare cells (their flops' clocks left open) and the scan chains ordered by clock leaf, margins of release 1.1
+     - GDS
+     - 37.1
+     - 0
+     - 14.0
+     - not read
+     - 0
+     - not kept
+   * - g02
+     - the same for the 1100 grade; sign-off ``--only slack``: +35.8 / +11.5 ps
+     - GDS
+     - 27.8
+     - 0
+     - 14.0
+     - not read
+     - 0
+     - not kept
+   * - r12, g03
+     - shift links at 12 ps of hold margin, scan input ports at the functional one; judged at repair
+     - repair
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+   * - r13
+     - delay cells free for hold repair, ECO port budgets from the extracted clocks; sign-off ``--only slack``: +44.7 / +11.8 ps
+     - GDS
+     - 37.2
+     - 0
+     - 12.2
+     - not read
+     - 0
+     - 18,546
+   * - g04
+     - the same for the 1100 grade; sign-off ``--only slack``: +36.0 / +11.3 ps
+     - GDS
+     - 27.3
+     - 0
+     - 12.1
+     - not read
+     - 0
+     - 18,837
+   * - r14
+     - the spare flops' clocks on ``clk_pix``
+     - GDS
+     - 35.6
+     - 0
+     - 12.4
+     - not read
+     - 0
+     - 18,571
+   * - g05
+     - the same for the 1100 grade; 147 hold cells on SRAM inputs, failed the own check
+     - GDS
+     - 33.8
+     - 0
+     - 12.1
+     - not read
+     - 0
+     - 18,830
+   * - r15
+     - every hold repair pads only ends under its margin; sign-off ``--only slack``: +37.1 / +11.3 ps, ``--only power``: 65.176 mW
+     - GDS
+     - 30.9
+     - 0
+     - 12.1
+     - not read
+     - 0
+     - 18,553
+   * - g06
+     - the same for the 1100 grade; sign-off ``--only slack``: +41.5 / +11.4 ps, ``--only power``: 71.739 mW
+     - GDS
+     - 34.2
+     - 0
+     - 12.1
+     - not read
+     - 0
+     - 18,801
+   * - r16
+     - ECO margin of shift links 13 ps (commit 28c492f), closing run of the grade for
+       release 1.2; whole sign-off with ``--record`` at commit 2723cce: +37.1 / +11.9 ps
+     - GDS
+     - 30.9
+     - 0
+     - 13.1
+     - 3
+     - 0
+     - 18,555
+   * - g07
+     - the same for the 1100 grade, its closing run for release 1.2; whole sign-off with
+       ``--record`` at commit 2723cce: +41.5 / +11.9 ps
+     - GDS
+     - 34.2
+     - 0
+     - 13.1
+     - 4
+     - 0
+     - 18,802
 
 Closing runs
 ------------
 
-The layout that each grade is signed off and handed off on. Setup of ``clk_pix`` and
+The layouts that each grade was signed off and handed off on. Setup of ``clk_pix`` and
 hold are sign-off's, on extracted wires with 5% OCV; setup of ``clk_fab`` is the flow's
 final report at SS. Hold cells are those of the final database (``make hold-cells``).
 
@@ -289,7 +393,7 @@ final report at SS. Hold cells are those of the final database (``make hold-cell
      - Least stage (floor)
      - Hold cells, scan inputs only
      - Utilization, power
-   * - ``sechura_cfa``, 1.0 ns
+   * - ``sechura_cfa``, 1.0 ns, release 1.1
      - r09, 92993a0
      - +37.7 ps, s18 CAC cost sum
      - +615.5 ps, AHB address to register select
@@ -297,7 +401,7 @@ final report at SS. Hold cells are those of the final database (``make hold-cell
      - s21 635.6 ps (600)
      - 3,758, 3,113
      - 54.1%, 66.1 mW
-   * - ``sechura_cfa_1100``, 909 ps
+   * - ``sechura_cfa_1100``, 909 ps, release 1.1
      - g01, acfe840
      - +40.3 ps, s18 CAC cost sum (``curve_s17`` to ``cost_s18``)
      - +567.7 ps, ``ahb_haddr[11]`` to ``u_regs.data_select[6]``
@@ -305,9 +409,27 @@ final report at SS. Hold cells are those of the final database (``make hold-cell
      - s21 612.6 ps (545)
      - 3,870, 3,226
      - 54.8%, 72.3 mW
+   * - ``sechura_cfa``, 1.0 ns, release 1.2
+     - r16, 28c492f
+     - +37.1 ps
+     - +615.1 ps
+     - +11.9 / +26.4 ps
+     - s21 635.6 ps (600)
+     - 624, 277
+     - 53.6%, 65.2 mW
+   * - ``sechura_cfa_1100``, 909 ps, release 1.2
+     - g07, 28c492f
+     - +41.5 ps
+     - +554.2 ps
+     - +11.9 / +25.5 ps
+     - s21 612.4 ps (545)
+     - 566, 262
+     - 54.3%, 71.7 mW
 
-The grade's routed layout is ``runs/g01_layout.png`` and its floorplan
-``runs/g01_floorplan.png``, beside r09's ``runs/layout.png`` and ``runs/floorplan.png``.
+Release 1.1's routed layouts are ``runs/layout.png`` (r09) and ``runs/g01_layout.png``,
+and their floorplans ``runs/floorplan.png`` and ``runs/g01_floorplan.png``. Release
+1.2's are ``runs/r16_layout.png``, ``runs/g07_layout.png``, ``runs/r16_floorplan.png``
+and ``runs/g07_floorplan.png``, where the spare cell groups show.
 
 Records
 -------
@@ -328,5 +450,7 @@ Records
 - `Speed grade 1100, closure and hand-off <grade_1100_closure.rst>`_ (g01, the harness of both grades)
 - `Speed grade 1100, first layout <grade_1100.rst>`_ (g01)
 - `Releases <release.rst>`_ (1.0 on r09; 1.1 on r09 and g01)
+- `Release 1.2 <release_1_2.rst>`_ (r11 to r16, g02 to g07: shift links, hold cells,
+  spare cells)
 - `Hand-off of r06 <handoff.rst>`_ (the views, their check and the integration figures)
 - `Mutant draw and the clock-gate checks <mutants.rst>`_

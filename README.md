@@ -7,43 +7,48 @@ one flat block on ASAP7 with seven fakeram7_64x256 SRAMs, hardened in two speed 
 of the same RTL, `sechura_cfa` at 1.0 GHz and `sechura_cfa_1100` at 1.1 GHz, and the ISP
 holds three copies of it. The specification is `doc/specification.rst`.
 
-**Status: release 1.1, both grades signed off.** Release 1.1 (tag `v1.1`) holds two speed
-grades of the same RTL, each handed off under its own name so that one chip can hold
-both:
+**Status: release 1.2, both grades signed off.** Release 1.2 (tag `v1.2`) lays both
+speed grades of the same RTL out again with the scan chains ordered by clock leaf, a hold
+margin of their own for shift links, delay cells for hold repair and spare cells for
+metal-only changes. Each grade is handed off under its own name so that one chip can
+hold both:
 
 | Grade | `clk_pix` | Layout | Sign-off | Hand-off |
 | --- | --- | --- | --- | --- |
-| `sechura_cfa` | 1.0 ns | r09, commit 92993a0 | SIGNOFF PASS, 29 checks | `build/handoff/sechura_cfa/` |
-| `sechura_cfa_1100` | 0.909 ns | g01, commit acfe840 | SIGNOFF PASS, 29 checks | `build/handoff/sechura_cfa_1100/` |
+| `sechura_cfa` | 1.0 ns | r16, commit 28c492f | SIGNOFF PASS | `build/handoff/sechura_cfa/` |
+| `sechura_cfa_1100` | 0.909 ns | g07, commit 28c492f | SIGNOFF PASS | `build/handoff/sechura_cfa_1100/` |
 
-`make signoff`, run from a clean checkout at commit bc475b2 and again at commit f996ce9
-with an empty build folder, gave SIGNOFF PASS for each grade with the same figures; every
-own check, the scan shift, the hand-off and the view check passed for each, and the
-harness of both grades' hand-offs passed (run record Speed grade 1100, closure and
-hand-off; release record, section Release 1.1). At commit f996ce9, which tag `v1.1`
-marks, `signoff run --release` gave SIGNOFF PASS with 29 checks and nothing pending for
-each grade's configuration, with the same figures (release record, section Release 1.1).
-The pending list is empty for both grades. Tag `v1.0` (commit 7c85f5b) still marks
-release 1.0, and `make gds` there rebuilds r09 with the same netlist and geometry.
+`make signoff SIGNOFF_OPTIONS=--record`, run from a clean checkout at commit 2723cce
+with an empty build folder, gave SIGNOFF PASS for each grade and recorded its figures
+in runs/signoff.csv; every own check, the scan shift, the spare check, the hand-off and
+the view check passed for each, and the harness of both grades' hand-offs passed
+(run record Release 1.2). The pending list is empty for both grades. Tags `v1.0` (commit 7c85f5b) and `v1.1` (commit f996ce9) still mark the earlier
+releases, and `make gds` at `v1.1` rebuilds r09 and g01 with the same netlists and
+geometry.
 
-![Floorplan of run r09](runs/floorplan.png)
+| Figure | `sechura_cfa` 1.1 (r09) | `sechura_cfa` 1.2 (r16) | `sechura_cfa_1100` 1.1 (g01) | `sechura_cfa_1100` 1.2 (g07) |
+| --- | --- | --- | --- | --- |
+| Hold cells, of them on scan inputs only | 3,758, 3,113 | 624, 277 | 3,870, 3,226 | 566, 262 |
+| Hold at FF, sign-off | +13.1 ps | +11.9 ps | +13.2 ps | +11.9 ps |
+| Setup of `clk_pix`, sign-off | +37.7 ps | +37.1 ps | +40.3 ps | +41.5 ps |
+| Power, workload at TT | 66.148 mW | 65.179 mW | 72.328 mW | 71.742 mW |
+| Utilization, spares counted | 54.1% | 53.6% | 54.8% | 54.3% |
+| Spare cells | none | 50 groups, 600 cells | none | 50 groups, 600 cells |
 
-*Floorplan of run r09, drawn from its routed DEF by `make floorplan-picture`.* Each
+![Floorplan of run r16](runs/r16_floorplan.png)
+
+*Floorplan of run r16, drawn from its routed DEF by `make floorplan-picture`.* Each
 standard cell has the colour of the unit that its instance name gives. A cell that
 synthesis left without a hierarchical name takes the unit of most of the cells it
 drives. Grey cells are clock tree buffers, timing repair and port buffers, and fill
-and taps are left out. The lighter strip on each SRAM is its pin edge. The clock lines
-are the routed nets up to four buffer or clock-gate stages from each clock port, with
-the SRAM branch in yellow. The whole routed layout, with the wiring on M4 to M7, is in
-[runs/layout.png](runs/layout.png).
-The 1100 grade's g01, drawn the same way, is in
-[runs/g01_floorplan.png](runs/g01_floorplan.png) and [runs/g01_layout.png](runs/g01_layout.png).
-
-The 1100 grade closed on its first layout g01 with no RTL change: synthesis at 909 ps
-and r09's flow settings give +40.3 ps of setup and +13.2 ps of hold at FF in sign-off,
-at 54.8% utilization (run record Speed grade 1100, first layout). Its figures were
-recorded by a whole sign-off run with `--record` at commit 9c76f00. The 1.0 grade is
-unchanged and still rebuilds r09 exactly.
+and taps are left out. The cyan squares are the spare cell groups. The lighter strip
+on each SRAM is its pin edge. The clock lines are the routed nets up to four buffer or
+clock-gate stages from each clock port, with the SRAM branch in yellow. The whole
+routed layout, with the wiring on M4 to M7, is in [runs/r16_layout.png](runs/r16_layout.png).
+The 1100 grade's g07, drawn the same way, is in
+[runs/g07_floorplan.png](runs/g07_floorplan.png) and [runs/g07_layout.png](runs/g07_layout.png).
+Release 1.1's r09 and g01 are in runs/floorplan.png, runs/layout.png,
+runs/g01_floorplan.png and runs/g01_layout.png.
 
 The locked limits' `cells = 96000` is the bound of sign-off's size check, twice the
 planned size because synthesis settings alone move the count by half; the
@@ -54,68 +59,70 @@ function, and judge both grades.
 
 ## Targets of the 1.0 grade
 
-The layout figures come from run r09, made at commit 92993a0. Timing is sign-off's, on
-the extracted routed layout with 5% OCV and the locked uncertainty, from the release run
-at commit 7c85f5b (release record, section Release 1.0), which measured the same figures as the whole `make
-signoff` run at commit 4b69164 (runs/signoff.csv). The own checks ran on the same
-database in that `make signoff` run.
+The layout figures come from run r16, made at commit 28c492f. Timing, power and the
+physical checks are sign-off's, on the extracted routed layout with 5% OCV and the
+locked uncertainty, from the whole run with `--record` in `make signoff` at commit
+2723cce (runs/signoff.csv). The own checks ran on the same database in that run.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +37.7 ps | sign-off, r09 |
-| Fabric clock | 500 MHz | setup slack +617 ps | sign-off, r09 |
-| Hold | no violation at SS and FF, +10 ps kept at FF for the top | +31.6 ps at SS, +13.1 ps at FF, both modes | sign-off, r09 |
+| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +37.1 ps | sign-off, r16 |
+| Fabric clock | 500 MHz | setup slack +615.1 ps | flow's final report at SS, r16 |
+| Hold | no violation at SS and FF, +10 ps kept at FF for the top | +26.4 ps at SS, +11.9 ps at FF, both modes | sign-off, r16 |
 | Throughput | 2 pixels per cycle | `throughput_ppc` = 2.0 | bench, workload run |
 | Latency | four lines plus at most 29 cycles, the same everywhere | L = 24 in all 12 runs, frozen | bench and sign-off goal |
-| Size | about 48,000 placed cells | 49,794 standard cells after the tree, repair and ECO (44,071 synthesized), `CAC_CANDIDATES` = 17 | own check and sign-off, r09 |
-| Outline | die of 35,500 to 36,500 um2 | 233.28 x 155.52 um, 36,280 um2 | sign-off goal, r09 |
-| Utilization | 54%, within one point | 54.1% | own check, r09 |
-| Stage balance | every logic stage at least 600 ps | all 22 stages, the least s21 at 635.6 ps | own check, r09 |
-| Register fanout | at most 24 sinks | 18 at most | own check, r09 |
-| Vt mix | SLVT at most 28% of cells | 9.8% | own check, r09 |
-| Clock insertion and port skew | under 300 ps, under 30 ps at SS | 240.7 ps, 9.5 ps | own check, r09 |
-| SRAM input hold | met at FF before hold repair, no hold cell on an SRAM input | worst +26.1 ps over 1,720 pins, 0 hold cells | own checks, r09 |
-| Static IR drop | at most 2.5% per rail | 1.15% on VDD, 1.10% on VSS | sign-off, r09 |
-| DRC, LVS, routing | clean | clean, global routes with no overflow | sign-off, r09 |
-| Scan | 16 chains, 15 pixel chains within 5% | 15 chains of 635 and 636 flops, one of 167; every chain shifts | scan shift simulation, r09 |
-| Pixel reset tree | synchronizer behind two plain flops | passes | own check, r09 |
-| Hand-off views | pins in the notes' order, same ports, port timing of the views within 5 ps better and 10 ps worse than the layout | passes, worst 5.3 ps worse (`ahb_hrdata[15]` hold at FF) | own check, r09 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 19 of 20 control at the release, which counts the testbench alone | sign-off |
-| Power | (no limit) | 66.1 mW, workload at TT | sign-off, r09 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 29 checks at the release, 28 in `make signoff` | release run at commit 7c85f5b, `make signoff` at 4b69164, r09 |
-| Sign-off at release 1.1 | SIGNOFF PASS | SIGNOFF PASS with 29 checks, the same figures, nothing pending | release run and `make signoff` at commit f996ce9, `make signoff` at bc475b2, r09 |
+| Size | about 48,000 placed cells | 46,609 standard cells without the 600 spares after the tree, repair and ECO, 47,209 with them (44,071 synthesized), `CAC_CANDIDATES` = 17 | own check and sign-off, r16 |
+| Outline | die of 35,500 to 36,500 um2 | 233.28 x 155.52 um, 36,280 um2 | sign-off goal, r16 |
+| Utilization | 53% to 55% | 53.6%, spares counted | own check, r16 |
+| Stage balance | every logic stage at least 600 ps | all 22 stages, the least s21 at 635.6 ps | own check, r16 |
+| Register fanout | at most 24 sinks | 18 at most | own check, r16 |
+| Vt mix | SLVT at most 28% of cells | 7.1% | own check, r16 |
+| Clock insertion and port skew | under 300 ps, under 30 ps at SS | 235.6 ps, 10.5 ps | own check, r16 |
+| SRAM input hold | met at FF before hold repair, no hold cell on an SRAM input | worst +21.6 ps over 1,720 pins, 0 hold cells | own checks, r16 |
+| Scan padding | at most 1,000 hold cells on scan inputs only | 277 of 624 hold cells | own check (`make hold-cells`), r16 |
+| Static IR drop | at most 2.5% per rail | 1.10% on VDD, 0.99% on VSS | sign-off, r16 |
+| DRC, LVS, routing | clean | clean, global routes with no overflow | sign-off, r16 |
+| Scan | 16 chains, 15 pixel chains within 5% | 15 chains of 635 and 636 flops, one of 167, ordered by clock leaf; every chain shifts | scan shift simulation, r16 |
+| Spare cells | groups at most 30 um apart, held to their places | 50 groups of 12 cells, 25.44 x 25.2 um apart, all in place | own check (`make check-spares`), r16 |
+| Pixel reset tree | synchronizer behind two plain flops | passes | own check, r16 |
+| Hand-off views | pins in the notes' order, same ports, port timing of the views within 5 ps better and 10 ps worse than the layout | passes, worst 5.8 ps worse (`ahb_hrdata[14]` hold at FF) | own check, r16 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off |
+| Power | not above release 1.1's 66.148 mW | 65.179 mW, workload at TT | sign-off, r16 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 28 checks and the record written, every own check, the hand-off and the harness passing | `make signoff` with `--record` at commit 2723cce, r16 |
 
 ## Targets of the 1100 grade
 
-The layout figures come from run g01, made at commit acfe840 with the flow of r09 and
+The layout figures come from run g07, made at commit 28c492f with the flow of r16 and
 synthesis at 909 ps. Timing, power and the physical checks are sign-off's, from the
-whole run with `--record` at commit 9c76f00 (runs/signoff.csv), which `make signoff` at
-commit bc475b2 measured again. The own checks ran in that `make signoff` run. Targets
-that the grade shares with the 1.0 grade are held to the same limits.
+whole run with `--record` in `make signoff` at commit 2723cce (runs/signoff.csv). The
+own checks ran in that run. Targets that the grade shares with the 1.0 grade are held
+to the same limits.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Pixel clock | 1.1 GHz (0.909 ns) at SS | setup slack +40.3 ps (s18, CAC cost sum) | sign-off, g01 |
-| Fabric clock | 500 MHz | setup slack +567.7 ps | flow's final report at SS, g01 |
-| Hold | no violation at SS and FF, +10 ps kept at FF for the top | +31.2 ps at SS, +13.2 ps at FF, both modes | sign-off, g01 |
-| Crossings and `rst_pix_n` | bounded to one pixel period | 909 ps, every bound met | sign-off, g01 |
+| Pixel clock | 1.1 GHz (0.909 ns) at SS | setup slack +41.5 ps | sign-off, g07 |
+| Fabric clock | 500 MHz | setup slack +554.2 ps | flow's final report at SS, g07 |
+| Hold | no violation at SS and FF, +10 ps kept at FF for the top | +25.5 ps at SS, +11.9 ps at FF, both modes | sign-off, g07 |
+| Crossings and `rst_pix_n` | bounded to one pixel period | 909 ps, every bound met | sign-off, g07 |
 | Throughput and latency | as the 1.0 grade | 2.0 pixels per cycle, L = 24 | bench at 0.909 ns and sign-off goal |
-| Size | about 48,000 placed cells | 52,480 standard cells (46,748 synthesized) | own check and sign-off, g01 |
-| Outline | die of 35,500 to 36,500 um2 | 233.28 x 155.52 um, 36,280 um2, as the 1.0 grade | sign-off goal, g01 |
-| Utilization | 53% to 55% | 54.8% | own check, g01 |
-| Stage balance | every logic stage at least 545 ps (60% of 909) | all 22 stages, the least s21 at 612.6 ps | own check, g01 |
-| Register fanout | at most 24 sinks | 19 at most | own check, g01 |
-| Vt mix | SLVT at most 28% of cells | 15.6% | own check, g01 |
-| Clock insertion and port skew | under 300 ps, under 30 ps at SS | 234.1 ps, 10.2 ps | own check, g01 |
-| SRAM input hold | met at FF before hold repair, no hold cell on an SRAM input | worst +17.5 ps over 1,720 pins, 0 hold cells | own checks, g01 |
-| Static IR drop | at most 2.5% per rail | 1.26% on VDD, 1.20% on VSS | sign-off, g01 |
-| DRC, LVS, routing | clean | clean | sign-off, g01 |
-| Scan | 16 chains, 15 pixel chains within 5% | 15 chains of 635 and 636 flops, one of 167; every chain shifts | scan shift simulation, g01 |
-| Hand-off views | as the 1.0 grade, under the master name `sechura_cfa_1100` | passes, worst 7.05 ps worse (`ahb_hrdata[12]` hold at FF); netlist and GDS equal to the signed-off ones | own check, g01 |
+| Size | about 48,000 placed cells | 49,172 standard cells without the 600 spares, 49,772 with them (46,748 synthesized) | own check and sign-off, g07 |
+| Outline | die of 35,500 to 36,500 um2 | 233.28 x 155.52 um, 36,280 um2, as the 1.0 grade | sign-off goal, g07 |
+| Utilization | 53% to 55% | 54.3%, spares counted | own check, g07 |
+| Stage balance | every logic stage at least 545 ps (60% of 909) | all 22 stages, the least s21 at 612.4 ps | own check, g07 |
+| Register fanout | at most 24 sinks | 19 at most | own check, g07 |
+| Vt mix | SLVT at most 28% of cells | 18.5% | own check, g07 |
+| Clock insertion and port skew | under 300 ps, under 30 ps at SS | 229.7 ps, 9.0 ps | own check, g07 |
+| SRAM input hold | met at FF before hold repair, no hold cell on an SRAM input | worst +22.0 ps over 1,720 pins, 0 hold cells | own checks, g07 |
+| Scan padding | at most 1,000 hold cells on scan inputs only | 262 of 566 hold cells | own check (`make hold-cells`), g07 |
+| Static IR drop | at most 2.5% per rail | 1.27% on VDD, 1.42% on VSS | sign-off, g07 |
+| DRC, LVS, routing | clean | clean | sign-off, g07 |
+| Scan | 16 chains, 15 pixel chains within 5% | 15 chains of 635 and 636 flops, one of 167, ordered by clock leaf; every chain shifts | scan shift simulation, g07 |
+| Spare cells | groups at most 30 um apart, held to their places | 50 groups of 12 cells, all in place | own check (`make check-spares`), g07 |
+| Hand-off views | as the 1.0 grade, under the master name `sechura_cfa_1100` | passes, worst 6.95 ps worse (`ahb_hrdata[12]` hold at FF); netlist and GDS equal to the signed-off ones | own check, g07 |
 | Both grades in one chip | links, times and merges | passes | `make check-harness` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 19 of 20 control at the release, which counts the testbench alone | sign-off |
-| Power | (no limit) | 72.3 mW, workload at TT at 0.909 ns | sign-off, g01 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 29 checks, the same figures, nothing pending at the release | release run and `make signoff` at commit f996ce9, `make signoff` at bc475b2, g01 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off |
+| Power | not above release 1.1's 72.328 mW | 71.742 mW, workload at TT at 0.909 ns | sign-off, g07 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 28 checks and the record written, every own check, the hand-off and the harness passing | `make signoff` with `--record` at commit 2723cce, g07 |
 
 ## Hand-off
 
@@ -125,7 +132,8 @@ or `sechura_cfa_1100`, and `make check-views` checks it. Every view and file car
 master name. `make check-harness` reads both hand-offs into one chip with two 1.0
 instances and one 1100 instance. The integration notes (`doc/integration.rst`) give
 the outline, pin order, clock insertion, hold margin, power grid connection, resets,
-scan chains, both grades side by side and the figures that are estimates.
+scan chains, spare cells and their use in a metal-only change, both grades side by
+side and the figures that are estimates.
 
 | File | Holds |
 | --- | --- |
@@ -135,6 +143,8 @@ scan chains, both grades side by side and the figures that are estimates.
 | `MASTER_SS.lib`, `MASTER_FF.lib` | timing views, each written in a session of its own corner |
 | `func.sdc`, `shift.sdc` | the constraints of both modes at the grade's pixel period |
 | `MASTER_pins.txt` | every signal pin west to east with index, direction, layer and centre, then the supply straps |
+| `MASTER_chains.txt` | every scan chain from `scan_in[k]` to `scan_out[k]` with its clock, its flops in scan order and their inversions, from the final netlist |
+| `MASTER_spares.txt` | every spare cell with its cell, place and orientation, from the final DEF |
 | `MASTER_figures.txt` | the pixel period, the crossing and `rst_pix_n` bounds, L = 24 (1,048 cycles from pair in to pair out), the outline, setup, hold and power from the grade's sign-off run, and the clock insertion at SS and FF, with the commit |
 | `MANIFEST` | the sha256 of every file, the commit and the target that made each file |
 
@@ -143,9 +153,10 @@ scan chains, both grades side by side and the figures that are estimates.
 - The testbench and the cases are locked as they stood for release 1.0's function, so
   the weaknesses of the bench below hold for both grades and cannot be mended in this
   release. Only two clock ratios run, each on its own case set.
-- The 1100 grade's views read the AHB read data's hold up to 7.05 ps short at FF, for
+- The 1100 grade's views read the AHB read data's hold up to 6.95 ps short at FF, for
   the same reason as the 1.0 grade's (below), and its hold margin inside the block is
-  +13.2 ps, which leaves a top about 5 ps.
+  +11.9 ps on shift links and +13.2 ps on functional paths, which leaves a top about
+  5 ps and 7 ps.
 - The chip harness times only each instance's ports through its views. Flat timing of a
   chip with both grades' netlists and SPEF, and DRC of the merged GDS, were not run.
 
@@ -167,13 +178,28 @@ scan chains, both grades side by side and the figures that are estimates.
   pins, and its power is the 1.5 mW per SRAM of the configuration.
 - The sign-off DRC deck's stock markers, which stock ASAP7 blocks also raise, are not
   judged.
-- Hold at FF has 13.1 ps of slack inside the block, which leaves the top about 5 ps
-  once its flat timing reads hold a few picoseconds worse.
-- The timing views read the AHB read data's hold up to 5.3 ps short at FF, because
+- Hold at FF has 11.9 ps of slack inside the block on shift links and 13.1 ps on
+  functional paths, which leaves the top about 5 ps and 7 ps once its flat timing reads
+  hold a few picoseconds worse. The shift links' guard bands rest on the moves of such
+  links from each stage to sign-off measured on r15 and g06 (run record Release 1.2,
+  section Margins of shift links), at most 2.1 ps from the routed database for links
+  near the margin; a layout whose links move further would read under 11 ps.
+- The timing views read the AHB read data's hold up to 5.8 ps short at FF, because
   their early arcs to `ahb_hrdata` already hold the early derate that the top applies
   again. This costs a top padding only.
-- The global router's main rounds leave six one-track overflows at SRAM corners and in
-  the gap between the middle RGB column's tiers, which its extra rounds clear.
+- The global router's main rounds leave three (r16) and four (g07) one-track overflows,
+  which its extra rounds clear.
+- `make hold-cells` allows a delay cell only as a hold cell or as a port, slew or setup
+  buffer that hold repair sized, and tells them apart by instance name. It cannot see
+  which step sized a buffer; the flow frees the delay cells only inside its hold repair.
+- The record run wrote runs/signoff.csv before the 1100 grade's hand-off, so that
+  grade's figures file of that run names commit 2723cce with one changed file in the
+  work tree.
+- The spare flops of g07 arrive up to 0.9 ps before the earliest register at SS
+  (214.6 ps against 215.5 ps); the tree balances them within its 25 ps skew bound, and
+  the clock report shows it but does not fail on it.
+- The shift link table of release 1.1's layouts was read before the first layout of
+  this release, but written into the run record after the layouts.
 - The testbench runs two clock ratios only, 2.0 and 2.2 `clk_pix` cycles per `clk_fab`
   cycle, each with a case set of its own, and tests each bound at the cases' own clock
   phases. At 2.2 some fabric and pixel edges fall within a picosecond of each other, so
@@ -194,8 +220,8 @@ the 1100 grade's design description follows `design.json` and runs the model tes
 for each grade, it runs the sign-off command's lock, design, bench, coverage and mutant
 checks and the testbench runs with the clock-gate watch at the grade's pixel period,
 with `clk_fab` at 2.0 ns in both. Last, for each grade, it runs CI's flow part
-(synthesis, floorplan, macros, pins, power grid, scan swap, global placement, scan
-stitching and legalization, with the equivalence proof of the placed netlist, the early
+(synthesis, floorplan, macros, pins, power grid, scan swap, global placement, spare
+cells, scan stitching and legalization, with the equivalence proof of the placed netlist, the early
 sign-off run on the placed DEF, the floorplan and scan check and the reset tree check),
 the scan shift simulation and the four-state check after reset.
 
@@ -203,20 +229,23 @@ the scan shift simulation and the four-state check after reset.
 | --- | --- |
 | `make test` | everything CI runs |
 | `make synth` | synthesis into `build/GRADE/synth/` |
-| `make place` | the layout flow through legalization, with its picture |
-| `make route` | clock trees, repair at SS and FF, routing, the ECO stage on the routed design, fill and the GDS, with the routed and floorplan pictures |
+| `make place` | the layout flow through legalization, with the spare cells placed after global placement, and its picture |
+| `make route` | clock trees, the scan chains ordered by clock leaf, repair at SS and FF, routing, the ECO stage on the routed design, fill and the GDS, with the routed and floorplan pictures |
 | `make floorplan-picture` | the floorplan picture of the routed layout into `build/GRADE/final/floorplan.png` |
 | `make views` | the hand-off views: timing views at SS and FF, abstract LEF, netlist, SPEF, GDS and SDC |
 | `make handoff`, `make check-views` | the views under the grade's master name with the pin order, the figures and a manifest in `build/handoff/GRADE/`, and the check of the views against the notes' pin order, each other, the signed-off netlist and GDS and the layout's port timing |
 | `make signoff` | for each grade, the whole flow to GDS, every sign-off check (about 30 minutes), the own checks and the hand-off, then the harness of both grades' hand-offs, with each verdict in `build/signoff_verdicts.txt`; `SIGNOFF_GRADES=sechura_cfa` runs one grade and no harness |
 | `make check-harness` | a chip with two `sechura_cfa` instances and one `sechura_cfa_1100` instance from both hand-offs: link, port timing of each instance at its own pixel clock, and the GDS merge |
-| `make checks` | stage balance, fan-out, Vt mix, clocks, utilization, SRAM input hold and the frozen latency |
+| `make checks` | stage balance, fan-out, Vt mix, clocks with the spare flops, utilization, SRAM input hold, the frozen latency and the hold cells |
 | `make scan-shift`, `make x-check` | the scan shift simulation and the four-state check after reset |
 | `make bench` | every testbench run on the RTL in the simulator, with the clock-gate watch |
 | `make check-reset-tree` | the pixel reset synchronizer and the first plain flop drive only flop data pins |
 | `make ci-flow` | CI's flow part |
 | `make cell-counts` | one synthesis for each allowed `CAC_CANDIDATES` |
-| `make stage-paths`, `make hold-cells` | reports of the worst path of every pixel stage and of the hold cells by what they pad |
+| `make stage-paths`, `make hold-cells` | the worst path of every pixel stage, and the hold cells by what they pad with the limit of 1,000 on scan inputs only and the delay cell check |
+| `make shift-links` | the hold slack of every shift link at FF, as it stands and at zero skew, by launch Vt and load, on the clock tree's database or any other (`SHIFT_LINK_DB`) |
+| `make check-spares` | every spare cell of legalization in the final layout with its cell, place and orientation |
+| `make power-classes` | sign-off's power at the workload by class: flops, combinational cells, clock tree, hold cells, SRAMs and spares |
 | `make design-descriptions` | the 1100 grade's design description, made from `design.json` |
 
 Every target takes `GRADE=sechura_cfa` (the 1.0 grade, the default) or
