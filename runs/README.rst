@@ -449,7 +449,7 @@ Records
 - `Closure on the 54% outline <closure.rst>`_ (r07 to r10, the ECO variants r09a to r09c)
 - `Speed grade 1100, closure and hand-off <grade_1100_closure.rst>`_ (g01, the harness of both grades)
 - `Speed grade 1100, first layout <grade_1100.rst>`_ (g01)
-- `Releases <release.rst>`_ (1.0 on r09; 1.1 on r09 and g01)
+- `Releases <release.rst>`_ (1.0 on r09; 1.1 on r09 and g01; 1.2 on r16 and g07)
 - `Release 1.2 <release_1_2.rst>`_ (r11 to r16, g02 to g07: shift links, hold cells,
   spare cells)
 - `Hand-off of r06 <handoff.rst>`_ (the views, their check and the integration figures)

@@ -1,6 +1,69 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 holds both speed grades on new layouts of the same RTL: ``sechura_cfa`` on
+r16 and ``sechura_cfa_1100`` on g07, both made at commit 28c492f, with the scan chains
+ordered by clock leaf, a hold margin of their own for shift links, delay cells for hold
+repair and spare cells (run record Release 1.2). Both configurations were signed off
+with ``--release`` at commit 309bf22, which tag ``v1.2`` marks, in the clean checkout
+of the ``make signoff`` run with ``--record`` at commit 2723cce and on its build, one
+after the other on 8 cores. The commits between the two change documents and the
+recorded rows only. Nothing was pending for either grade.
+
+The 1100 grade's run took 23 minutes, at most 9.9 GB, and ended:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 260 s
+    PASS  slack        42 of 42 items passed, 376 s
+    PASS  lvs          7 of 7 items passed, 460 s
+    PASS  gatesim      24 of 24 items passed, 972 s
+    PASS  ir           2 of 2 items passed, 1215 s
+    PASS  drc          3 of 3 items passed, 1299 s
+    PASS  mutants      2 of 2 items passed, 1342 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=46748 die_area_um2=36280 ... cell_area_um2=7797.6 wire_length_um=3.6786e+05 power_mw=71.742 period_ns=0.909 setup_slack_ns=0.041494 hold_slack_ns=0.01187 ... latency_frozen_cycles=24
+    SIGNOFF PASS sechura_cfa_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    mutants all      pass 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+    mutants control  pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The 1.0 grade's run took 20 minutes, at most 9.9 GB, and ended:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 262 s
+    PASS  slack        42 of 42 items passed, 355 s
+    PASS  lvs          7 of 7 items passed, 383 s
+    PASS  gatesim      24 of 24 items passed, 862 s
+    PASS  ir           2 of 2 items passed, 1054 s
+    PASS  drc          3 of 3 items passed, 1129 s
+    PASS  mutants      2 of 2 items passed, 1172 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=44071 die_area_um2=36280 ... cell_area_um2=7550.2 wire_length_um=3.6084e+05 power_mw=65.179 period_ns=1 setup_slack_ns=0.03713 hold_slack_ns=0.011867 ... latency_frozen_cycles=24
+    SIGNOFF PASS sechura_cfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    mutants all      pass 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+    mutants control  pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+As at the earlier releases, the release counts the testbench alone in the mutant draw,
+so the control draw is 19 of 20 in both grades. The own checks, the scan shift
+simulation, the reset tree and four-state checks, the spare check, both hand-offs with
+their view checks and the harness of both grades ran in the ``make signoff`` run at
+commit 2723cce and all passed (run record Release 1.2, section Sign-off). The release
+runs do not run them.
+
+On the same machine, ``make gds`` at tag ``v1.1`` (commit f996ce9), in a clean checkout
+with a build folder of its own, rebuilt r09 and g01: each final netlist is byte-equal to
+that of release 1.1's ``make signoff`` run at commit f996ce9, and each GDS equal in
+geometry, structure by structure (158 and 172 structures), by klayout's layout
+comparison in a one-off script that is not kept.
+
 Release 1.1
 -----------
 

@@ -22,7 +22,10 @@ hold both:
 with an empty build folder, gave SIGNOFF PASS for each grade and recorded its figures
 in runs/signoff.csv; every own check, the scan shift, the spare check, the hand-off and
 the view check passed for each, and the harness of both grades' hand-offs passed
-(run record Release 1.2). The pending list is empty for both grades. Tags `v1.0` (commit 7c85f5b) and `v1.1` (commit f996ce9) still mark the earlier
+(run record Release 1.2). At commit 309bf22, which tag `v1.2` marks, `signoff run
+--release` gave SIGNOFF PASS with 29 checks and nothing pending for each grade's
+configuration, with the same figures (release record, section Release 1.2). The pending
+list is empty for both grades. Tags `v1.0` (commit 7c85f5b) and `v1.1` (commit f996ce9) still mark the earlier
 releases, and `make gds` at `v1.1` rebuilds r09 and g01 with the same netlists and
 geometry.
 
@@ -86,9 +89,9 @@ locked uncertainty, from the whole run with `--record` in `make signoff` at comm
 | Spare cells | groups at most 30 um apart, held to their places | 50 groups of 12 cells, 25.44 x 25.2 um apart, all in place | own check (`make check-spares`), r16 |
 | Pixel reset tree | synchronizer behind two plain flops | passes | own check, r16 |
 | Hand-off views | pins in the notes' order, same ports, port timing of the views within 5 ps better and 10 ps worse than the layout | passes, worst 5.8 ps worse (`ahb_hrdata[14]` hold at FF) | own check, r16 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 19 of 20 control at the release, which counts the testbench alone | sign-off |
 | Power | not above release 1.1's 66.148 mW | 65.179 mW, workload at TT | sign-off, r16 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 28 checks and the record written, every own check, the hand-off and the harness passing | `make signoff` with `--record` at commit 2723cce, r16 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 29 checks at the release, 28 with the record written in `make signoff`, every own check, the hand-off and the harness passing | release run at commit 309bf22, `make signoff` with `--record` at 2723cce, r16 |
 
 ## Targets of the 1100 grade
 
@@ -120,9 +123,9 @@ to the same limits.
 | Spare cells | groups at most 30 um apart, held to their places | 50 groups of 12 cells, all in place | own check (`make check-spares`), g07 |
 | Hand-off views | as the 1.0 grade, under the master name `sechura_cfa_1100` | passes, worst 6.95 ps worse (`ahb_hrdata[12]` hold at FF); netlist and GDS equal to the signed-off ones | own check, g07 |
 | Both grades in one chip | links, times and merges | passes | `make check-harness` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20; 19 of 20 control at the release, which counts the testbench alone | sign-off |
 | Power | not above release 1.1's 72.328 mW | 71.742 mW, workload at TT at 0.909 ns | sign-off, g07 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 28 checks and the record written, every own check, the hand-off and the harness passing | `make signoff` with `--record` at commit 2723cce, g07 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 29 checks at the release, 28 with the record written in `make signoff`, every own check, the hand-off and the harness passing | release run at commit 309bf22, `make signoff` with `--record` at 2723cce, g07 |
 
 ## Hand-off
 
