@@ -58,6 +58,27 @@ their view checks and the harness of both grades ran in the ``make signoff`` run
 commit 2723cce and all passed (run record Release 1.2, section Sign-off). The release
 runs do not run them.
 
+``make signoff`` then ran at the tagged commit 309bf22, from a clean checkout with an
+empty build folder, so that both layouts, both hand-offs and the harness were built
+again from committed files. It took 70 minutes on 8 cores and gave the same figures and
+verdicts, now with the record check comparing against the committed rows:
+
+::
+
+    sechura_cfa       SIGNOFF PASS, 29 passed; record 19 of 19; setup_slack_ns=0.03713 hold_slack_ns=0.011867 power_mw=65.179
+                      mutants 30 of 30, control 20 of 20; least stage s21 635.6 ps; utilization 53.6%; scan padding 277
+                      view check: worst -5.83 ps at ahb_hrdata[14] hold at FF
+    sechura_cfa_1100  SIGNOFF PASS, 29 passed; record 19 of 19; setup_slack_ns=0.041494 hold_slack_ns=0.01187 power_mw=71.742
+                      mutants 30 of 30, control 20 of 20; least stage s21 612.4 ps; utilization 54.3%; scan padding 262
+                      view check: worst -6.95 ps at ahb_hrdata[12] hold at FF
+    PASS gds merge: 2 layouts, 205 structure names, 145 in more than one with equal contents (145 kit and SRAM cells, 0 others), 0 with other contents
+    sechura_cfa: PASS from the sign-off command, own checks and hand-off passed
+    sechura_cfa_1100: PASS from the sign-off command, own checks and hand-off passed
+    harness of both grades' hand-offs: passed
+
+The figures files of both hand-offs of this run name commit 309bf22 with a clean work
+tree.
+
 On the same machine, ``make gds`` at tag ``v1.1`` (commit f996ce9), in a clean checkout
 with a build folder of its own, rebuilt r09 and g01: each final netlist is byte-equal to
 that of release 1.1's ``make signoff`` run at commit f996ce9, and each GDS equal in

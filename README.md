@@ -24,8 +24,11 @@ in runs/signoff.csv; every own check, the scan shift, the spare check, the hand-
 the view check passed for each, and the harness of both grades' hand-offs passed
 (run record Release 1.2). At commit 309bf22, which tag `v1.2` marks, `signoff run
 --release` gave SIGNOFF PASS with 29 checks and nothing pending for each grade's
-configuration, with the same figures (release record, section Release 1.2). The pending
-list is empty for both grades. Tags `v1.0` (commit 7c85f5b) and `v1.1` (commit f996ce9) still mark the earlier
+configuration, with the same figures (release record, section Release 1.2). `make
+signoff` at that commit, from a clean checkout with an empty build folder, gave SIGNOFF
+PASS with 29 checks for each grade, the record check included, every own check, both
+hand-offs and the harness passing, with the same figures. The pending list is empty for
+both grades. Tags `v1.0` (commit 7c85f5b) and `v1.1` (commit f996ce9) still mark the earlier
 releases, and `make gds` at `v1.1` rebuilds r09 and g01 with the same netlists and
 geometry.
 
@@ -195,9 +198,9 @@ side and the figures that are estimates.
 - `make hold-cells` allows a delay cell only as a hold cell or as a port, slew or setup
   buffer that hold repair sized, and tells them apart by instance name. It cannot see
   which step sized a buffer; the flow frees the delay cells only inside its hold repair.
-- The record run wrote runs/signoff.csv before the 1100 grade's hand-off, so that
-  grade's figures file of that run names commit 2723cce with one changed file in the
-  work tree.
+- The record run wrote runs/signoff.csv before each grade's hand-off, so the figures
+  files of that run name commit 2723cce with one changed file in the work tree. Those of
+  the `make signoff` run at the tagged commit 309bf22 name it with a clean work tree.
 - The spare flops of g07 arrive up to 0.9 ps before the earliest register at SS
   (214.6 ps against 215.5 ps); the tree balances them within its 25 ps skew bound, and
   the clock report shows it but does not fail on it.
