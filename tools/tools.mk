@@ -21,6 +21,18 @@ export PNR_CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 # the margin.
 export PNR_HOLD_OPTIONS = -hold_missed_only
 
+# laypnr's timing beyond OpenROAD's, for every session that stands in for
+# sign-off's timing: the hand-off views, the view check, the chip harness and
+# the flat timing of the chip. By default laypnr times the inputs of a gate
+# that carry one signal as switching together, which sign-off does not. On
+# r16 at FF this read the AHB read data up to 6 ps away from sign-off, and
+# the views, written so, gave its minimum clock-to-output arcs up to 9 ps
+# under the session's own arrivals. set_joint_inputs 0 times each input on its
+# own: the arrivals at every output then equal those of OpenROAD's timer,
+# which sign-off runs, to 0.1 ps on the same extraction, and the views' arcs
+# the session's to 0.3 ps. The layout steps keep the default.
+export PNR_SIGNOFF_TIMING = set_joint_inputs 0
+
 # Messages of the layout tool that mean a constraint matched nothing: a query
 # that found no object, or an exception left with an empty list.
 PNR_UNMATCHED = STA-[0-9]+\] .*(not found\.|does nothing)
