@@ -214,18 +214,26 @@ HANDOFF_VIEWS  := $(addprefix $(H),.gds .lef .v .def .spef _SS.lib _FF.lib) \
                   $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
 HANDOFF_FILES  := $(HANDOFF_VIEWS) $(H)_pins.txt $(H)_figures.txt $(H)_chains.txt $(H)_spares.txt
 
+# Sign-off's extraction of the layout, one file a corner, from the grade's
+# last whole sign-off run. The views are timed on it and the hand-off SPEF is
+# the SS file, so that a top reads the wires that sign-off read. The flow's
+# own extraction read hold inside the block up to 1.7 ps better than
+# sign-off on r16 at FF.
+SIGNOFF_PARASITICS := $(B)/signoff/full/parasitics
+
 $(VIEW_SDC): $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 # One session a corner. The SS session also writes the abstract LEF and the
 # netlist, and each writes the clock insertion of its corner.
-$(HANDOFF_WORK)/$(DESIGN_NAME)_%.lib: $(B)/final/final.done $(VIEW_SDC) flow/views.tcl flow/common.tcl
+$(HANDOFF_WORK)/$(DESIGN_NAME)_%.lib: $(B)/final/final.done $(SIGNOFF_PARASITICS)/%.spef $(VIEW_SDC) flow/views.tcl \
+  flow/common.tcl
 	VIEW_CORNER=$* VIEW_LIBS="$(CORNER_LIBS_$*)" VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(HANDOFF_WORK) \
+	  VIEW_SPEF=$(SIGNOFF_PARASITICS)/$*.spef \
 	  $(PNR) flow/views.tcl > $(HANDOFF_WORK)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$*.log; exit 1; }
 
-$(HANDOFF_WORK)/$(DESIGN_NAME).lef $(HANDOFF_WORK)/$(DESIGN_NAME).v $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.spef: \
-  $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.lib ;
+$(HANDOFF_WORK)/$(DESIGN_NAME).lef $(HANDOFF_WORK)/$(DESIGN_NAME).v: $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.lib ;
 
 $(H)_%.lib: $(HANDOFF_WORK)/$(DESIGN_NAME)_%.lib scripts/rename_views.py
 	@mkdir -p $(@D)
@@ -243,8 +251,8 @@ $(H).def: $(B)/final/final.done scripts/rename_views.py
 	@mkdir -p $(@D)
 	$(rename) --kind def --input $(B)/final/final.def --output $@
 
-# The extraction rules have one corner, so the SS session's SPEF serves both.
-$(H).spef: $(HANDOFF_WORK)/$(DESIGN_NAME)_SS.spef scripts/rename_views.py
+# The extraction rules have one corner, so sign-off's SS extraction serves both.
+$(H).spef: $(SIGNOFF_PARASITICS)/SS.spef scripts/rename_views.py
 	@mkdir -p $(@D)
 	$(rename) --kind spef --input $< --output $@
 
@@ -318,7 +326,7 @@ handoff: $(HANDOFF_FILES)
 	  '$(HANDOFF_NAME).lef=make views, abstract written in the SS session' \
 	  '$(HANDOFF_NAME).v=make views, netlist written in the SS session' \
 	  '$(HANDOFF_NAME).def=make views, the final DEF under the master name' \
-	  '$(HANDOFF_NAME).spef=make views, extraction of the SS session' \
+	  '$(HANDOFF_NAME).spef=make views, the sign-off extraction of the layout at SS, which serves every corner' \
 	  '$(HANDOFF_NAME)_SS.lib=make views, timing view written in a session with SS only' \
 	  '$(HANDOFF_NAME)_FF.lib=make views, timing view written in a session with FF only' \
 	  'func.sdc=make views, copy of the functional constraints with the pixel period of constraints/grade_$(GRADE).sdc' \
@@ -333,8 +341,9 @@ handoff: $(HANDOFF_FILES)
 # The hand-off's LEF against the pin order of the integration notes, and the
 # ports of the LEF, both timing views and the netlist against each other. At
 # SS and FF each timing view is then timed in a harness that holds only the
-# block, and its port slacks must be those of the final layout, timed with the
-# same SDC, driver, load, derates and uncertainty, to within the bounds below.
+# block, and its port slacks must be those of the final layout on sign-off's
+# extraction, timed with the same SDC, driver, load, derates and uncertainty,
+# and like sign-off (PNR_SIGNOFF_TIMING), to within the bounds below.
 # Both count the port budgets from the clock pin, where the views' arcs
 # start. The chain listing must give the chains traced again in the final
 # netlist, flop for flop with the same clocks and inversions, and the spare
@@ -345,11 +354,11 @@ VIEWS_DIR      ?= $(HANDOFF)
 # for the top better than the layout, so that it never hides more than half of
 # that margin. Interpolation in the views' tables and their lumped pin loads
 # take a few picoseconds of it. A view that reads a port worse hides nothing
-# and costs the top at most that margin in padding, so it may be one margin
-# worse. The views' early arcs to the AHB read data read about 5% short, as if
-# the early derate were counted twice.
+# but costs the top padding, and since the views are timed like sign-off
+# (PNR_SIGNOFF_TIMING) they read every port within 3.3 ps of the layout on r16
+# and g07, so the same half margin bounds that side too.
 VIEW_TOLERANCE := 5
-VIEW_PESSIMISM := 10
+VIEW_PESSIMISM := 5
 HARNESS_SDC    := $(VIEW_CHECK)/harness.sdc
 
 # rst_pix_n asserts asynchronously and is only bounded by a max delay that
@@ -366,6 +375,7 @@ $(HARNESS_SDC): $(SDC_FILE) Makefile
 define view_timing
 rm -f $(VIEW_CHECK)/layout_$(1).txt $(VIEW_CHECK)/view_$(1).txt; \
 ( PORT_LIBS="$(CORNER_LIBS_$(1))" PORT_SDC=$(SDC_FILE) PORT_REPORT=$(VIEW_CHECK)/layout_$(1).txt \
+    PORT_SPEF=$(SIGNOFF_PARASITICS)/$(1).spef \
     $(PNR) scripts/port_timing.tcl > $(VIEW_CHECK)/layout_$(1).log 2>&1 \
     || { tail -5 $(VIEW_CHECK)/layout_$(1).log; echo "check-views: the layout timing at $(1) stopped"; exit 1; } ) \
   && ( PORT_LIBS="$(CORNER_LIBS_$(1))" PORT_VIEW=$(VIEWS_DIR)/$(HANDOFF_NAME)_$(1).lib PORT_MASTER=$(HANDOFF_NAME) PORT_HARNESS=$(VIEW_CHECK)/harness_$(1).v \

@@ -19,15 +19,16 @@ set name $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
 
 # EXTRACTED WIRES
-# Timing sees the extraction only once it is read back.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/${name}_$corner.spef
-read_spef $out/${name}_$corner.spef
+# Sign-off's own extraction of the layout at this corner, so that the views,
+# the hand-off SPEF and sign-off read the same wires.
+read_spef $::env(VIEW_SPEF)
 
 # CLOCK TREES
 # With ideal clocks the model's arcs leave out the tree, and its clock tree
 # paths read 0, so a top balanced to it would be off by the whole insertion.
 set_propagated_clock [all_clocks]
+# Each input of a gate timed on its own, as sign-off times it (PNR_SIGNOFF_TIMING).
+eval $::env(PNR_SIGNOFF_TIMING)
 
 # VIEWS
 write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib

@@ -17,6 +17,8 @@ read_verilog $::env(HARNESS_CHIP)
 link_design $::env(HARNESS_TOP)
 read_sdc $::env(HARNESS_SDC)
 set_propagated_clock [all_clocks]
+# Each input of a gate timed on its own, as sign-off times it (PNR_SIGNOFF_TIMING).
+eval $::env(PNR_SIGNOFF_TIMING)
 
 set file [open $::env(HARNESS_CLOCKS) w]
 foreach clock [all_clocks] {

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 # DESIGN
-# Either the final database with its extracted wires, or one timing view in a
+# Either the final database with sign-off's extraction, or one timing view in a
 # harness that joins its ports to the top's and holds nothing else. Both read
 # the SDC with the port budgets counted from the clock pin, which is where the
 # views' arcs start.
@@ -25,12 +25,12 @@ if {[info exists ::env(PORT_VIEW)]} {
   read_db [stage_dir final]/final.odb
   read_sdc $::env(PORT_SDC)
   source $::env(RC_TCL)
-  set spef [file rootname $::env(PORT_REPORT)].spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+  # Sign-off's extraction of the layout, from which the views were written.
+  read_spef $::env(PORT_SPEF)
 }
 set_propagated_clock [all_clocks]
+# Each input of a gate timed on its own, as sign-off times it (PNR_SIGNOFF_TIMING).
+eval $::env(PNR_SIGNOFF_TIMING)
 
 # PORT SLACKS
 # The worst setup and hold slack of the paths from each input and to each
