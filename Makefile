@@ -445,9 +445,71 @@ check-harness:
 	  --out $(HARNESS)/chip.gds || echo gds >> $(HARNESS)/failed
 	@if [ -s $(HARNESS)/failed ]; then echo "check-harness failed: $$(tr '\n' ' ' < $(HARNESS)/failed)"; exit 1; fi
 
+# FLAT TIMING
+# The chip of the harness timed flat, as a top would time it: each instance
+# on its hand-off netlist with its hand-off SPEF read under its instance path,
+# every net that crosses an instance's edge stitched from the block's
+# extraction and the top's pin, and each clock brought from a chip port
+# through a chain of three clock buffers of the top with 120 um of M6 between
+# them (scripts/flat_timing.py gives the reasons). Each mode and corner is a
+# session of its own with the hand-offs' constraints given each instance's
+# prefix and path: 5% derates, the locked uncertainties, propagated clocks
+# and reconvergence credit. Each grade's hand-off is also timed alone in the
+# same way, and the worst hold paths inside each instance at FF are traced in
+# both. The port budgets of every run count from the register that the
+# grade's last whole sign-off run took for each clock's mean arrival, so that
+# every port figure is comparable with sign-off's. The report sets the figures beside sign-off's and the views-based
+# harness's, and fails on an instance that does not link, a loaded wire
+# without parasitics, a constraint that matches nothing, an unconstrained
+# endpoint other than an unread input, a negative slack, an unread report or a
+# session that stopped. FLAT_HANDOFFS points the run at other hand-offs.
+FLAT           ?= build/flat
+FLAT_HANDOFFS  ?= $(HARNESS_HANDOFFS)
+FLAT_MODES     := func shift
+FLAT_CORNERS   := SS FF
+FLAT_TRACE     := 10
+FLAT_SIGNOFF   := build/{grade}/signoff/full/timing/{mode}/{corner}/sta.tsv
+FLAT_LIBS_SS   := $(SLOW_LIBS) $(MACRO_LIBS)
+FLAT_LIBS_FF   := $(FAST_LIBS) $(MACRO_LIBS)
+# The chip of timing views with the same clock chains, which tells the views'
+# own share of a difference from the top's.
+FLAT_VIEW_FOLDERS = $(foreach entry,$(FLAT_HANDOFFS),$(lastword $(subst =, ,$(entry))))
+FLAT_VIEW_LEFS  = $(foreach folder,$(FLAT_VIEW_FOLDERS),$(wildcard $(folder)/*.lef))
+FLAT_VIEW_LIBS  = $(foreach folder,$(FLAT_VIEW_FOLDERS),$(wildcard $(folder)/*_$(1).lib))
+FLAT_FOLDER     = $(lastword $(subst =, ,$(filter $(1)=%,$(FLAT_HANDOFFS))))
+FLAT_NETLISTS  := $(foreach folder,$(foreach entry,$(FLAT_HANDOFFS),$(lastword $(subst =, ,$(entry)))),$(wildcard $(folder)/*.v))
+
+# $(call flat_session,NAME,MODE,CORNER,NETLISTS,TOP,SPEFS,TOP_SPEF,SDC,PIN_SDC,TRACE)
+flat_session = FLAT_LIBS="$(strip $(if $(filter views_%,$(strip $(1))),$(if $(filter SS,$(strip $(3))),$(SLOW_LIBS),$(FAST_LIBS)) $(call FLAT_VIEW_LIBS,$(strip $(3))),$(FLAT_LIBS_$(strip $(3)))))" FLAT_NETLISTS="$(strip $(4))" FLAT_TOP=$(strip $(5)) FLAT_SPEFS="$(strip $(6))" FLAT_TOP_SPEF=$(strip $(7)) FLAT_SDC=$(strip $(8)) FLAT_PIN_SDC=$(strip $(9)) FLAT_TRACE=$(strip $(10)) FLAT_OUT=$(FLAT)/$(strip $(1)) $(PNR) scripts/flat_timing.tcl > $(FLAT)/$(strip $(1)).log 2>&1 || { tail -n 5 $(FLAT)/$(strip $(1)).log; echo "flat-timing: the session $(strip $(1)) stopped"; exit 1; }; if grep -E '$(PNR_UNMATCHED)' $(FLAT)/$(strip $(1)).log; then echo "flat-timing: a constraint of the session $(strip $(1)) matches nothing"; exit 1; fi
+
+.PHONY: flat-timing
+flat-timing:
+	@rm -rf $(FLAT); mkdir -p $(FLAT)
+	@python3 scripts/flat_timing.py chip --handoff $(FLAT_HANDOFFS) --instance $(HARNESS_INSTANCES) --top $(HARNESS_TOP) \
+	  --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --signoff '$(FLAT_SIGNOFF)' --out $(FLAT)
+	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_session,chip_$(mode)_$(corner),$(mode),$(corner),$(FLAT)/chip.v $(FLAT_NETLISTS),$(HARNESS_TOP),\
+	    $(foreach inst,$(HARNESS_INSTANCES),$(firstword $(subst =, ,$(inst)))=$(call FLAT_FOLDER,$(lastword $(subst =, ,$(inst))))/$(lastword $(subst =, ,$(inst))).spef),\
+	    $(FLAT)/top.spef,$(FLAT)/$(mode)_$(corner).sdc,$(FLAT)/$(mode)_pin.sdc,$(FLAT_TRACE));))
+	@$(foreach grade,$(GRADES),$(foreach mode,$(FLAT_MODES),\
+	  python3 scripts/flat_timing.py pairs --listing $(FLAT)/instances.txt --traced $(FLAT)/chip_$(mode)_FF.traced \
+	    --grade $(grade) --out $(FLAT)/alone_$(grade)_$(mode).pairs;))
+	@$(foreach grade,$(GRADES),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_session,alone_$(grade)_$(mode)_$(corner),$(mode),$(corner),$(call FLAT_FOLDER,$(grade))/$(grade).v,$(grade),\
+	    =$(call FLAT_FOLDER,$(grade))/$(grade).spef,,$(FLAT)/alone_$(grade)_$(mode)_$(corner).sdc,,\
+	    $(if $(filter FF,$(corner)),$(FLAT)/alone_$(grade)_$(mode).pairs,0));)))
+	@$(foreach corner,$(FLAT_CORNERS),\
+	  FLAT_VIEWS=1 FLAT_LEFS="$(FLAT_VIEW_LEFS)" \
+	  $(call flat_session,views_func_$(corner),func,$(corner),$(FLAT)/chip.v,$(HARNESS_TOP),,$(FLAT)/top_chains.spef,\
+	    $(FLAT)/func_views.sdc,,0);)
+	@python3 scripts/flat_timing.py report --dir $(FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  --signoff '$(FLAT_SIGNOFF)' --views '$(HARNESS)/ports_{corner}.txt' \
+	  --out $(FLAT)/report.txt
+
 # SIGN-OFF
 # The whole flow to GDS, then every sign-off check in both modes at every
-# corner, for each grade in turn, and the harness of both grades' hand-offs.
+# corner, for each grade in turn, then the harness of both grades' hand-offs
+# and the flat timing of its chip.
 # SIGNOFF_OPTIONS=--record renews the grade's rows of runs/signoff.csv, and
 # SIGNOFF_GRADES picks the grades. The last lines give each grade's verdict.
 SIGNOFF_OPTIONS ?=
@@ -465,8 +527,11 @@ signoff:
 	if [ "$(sort $(SIGNOFF_GRADES))" = "$(sort $(GRADES))" ]; then \
 	  if $(MAKE) check-harness; then harness=passed; else harness=failed; status=1; fi; \
 	  echo "harness of both grades' hand-offs: $$harness" >> $(VERDICTS); \
+	  if $(MAKE) flat-timing; then flat=passed; else flat=failed; status=1; fi; \
+	  echo "flat timing of the harness chip: $$flat" >> $(VERDICTS); \
 	else \
 	  echo "harness of both grades' hand-offs: not run, since this run made the hand-off of $(SIGNOFF_GRADES) only" >> $(VERDICTS); \
+	  echo "flat timing of the harness chip: not run, since this run made the hand-off of $(SIGNOFF_GRADES) only" >> $(VERDICTS); \
 	fi; \
 	cat $(VERDICTS); exit $$status
 
