@@ -570,7 +570,7 @@ def check_session(prefix, listing, chip):
         raise Unreadable(f'{prefix}.unconstrained lists {endpoints} endpoints for {count} found')
     if others:
         failures.append(f'{len(others)} unconstrained endpoints, as {", ".join(others[:5])}')
-    notes.append(f'{endpoints} unconstrained endpoints, all inputs that no cell reads')
+    notes.append(f'{endpoints} unconstrained endpoints, {endpoints - len(others)} of them inputs that no cell reads')
     ends = read_ends(prefix + '.ends')
     negative = sorted((slack, side, endpoint) for (side, endpoint), (slack, _) in ends.items() if slack < 0)
     if negative:
@@ -638,6 +638,7 @@ def report(args):
 
     def say(line=''):
         out.append(line)
+        print(line, flush=True)
 
     say('FLAT TIMING OF THE CHIP HARNESS')
     say(f'instances: ' + ', '.join(f'{e["instance"]} ({e["master"]}, {e["grade"]})' for e in listing))
@@ -764,10 +765,8 @@ def report(args):
     say()
     say(f'{"PASS" if ok else "FAIL"} flat timing: {len(sessions)} sessions, ' +
         ('every check passed' if ok else 'see the FAIL lines above'))
-    text = '\n'.join(out) + '\n'
     with open(args.out, 'w') as handle:
-        handle.write(text)
-    print(text, end='')
+        handle.write('\n'.join(out) + '\n')
     return ok
 
 
