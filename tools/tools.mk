@@ -30,7 +30,7 @@ export PNR_HOLD_OPTIONS = -hold_missed_only
 # under the session's own arrivals. set_joint_inputs 0 times each input on its
 # own: the arrivals at every output then equal those of OpenROAD's timer,
 # which sign-off runs, to 0.1 ps on the same extraction, and the views' arcs
-# the session's to 0.3 ps. The layout steps keep the default.
+# the session's to 0.5 ps. The layout steps keep the default.
 export PNR_SIGNOFF_TIMING = set_joint_inputs 0
 
 # Messages of the layout tool that mean a constraint matched nothing: a query
