@@ -641,6 +641,7 @@ def report(args):
         print(line, flush=True)
 
     say('FLAT TIMING OF THE CHIP HARNESS')
+    say(f'made by make flat-timing (scripts/flat_timing.py report) from the sessions in {args.dir}')
     say(f'instances: ' + ', '.join(f'{e["instance"]} ({e["master"]}, {e["grade"]})' for e in listing))
     say('slacks in ps; "alone" is the hand-off netlist and SPEF of the grade timed alone with its own '
         'constraints in the same tool')
