@@ -8,8 +8,10 @@ from M8. The outline, the pin order and the latency are frozen with the RTL.
 
 ``make handoff`` builds everything that a top takes from the block into
 ``build/handoff/GRADE/``, from the final database, for each speed grade. The figures
-below are those of the 1.0 grade: run r16, the layout of commit 28c492f, and its whole
-sign-off run (``make signoff`` with ``--record``) at commit 2723cce. The 1.1 GHz grade differs only where
+below are those of the 1.0 grade: run r16, the layout of commit 28c492f, its whole
+sign-off run (``make signoff`` with ``--record``) at commit 2723cce, and the hand-off
+and flat timing run f01 made from that layout at commit bc41925 (run record Flat timing
+in a chip). The 1.1 GHz grade differs only where
 section Speed grades says. Each figure that the layout decides is given once, in the
 tables Figures, Clock insertion and Speed grades, with the check that made it.
 
@@ -37,6 +39,9 @@ Figures
    * - Hold slack inside the block at FF
      - +11.9 ps, both modes, on a shift link; +13.1 ps on functional paths
      - sign-off, r16
+   * - Hold slack inside the block at FF in a chip timed flat
+     - +11.85 ps in both modes, equal to sign-off's within 0.12 ps at SS and FF
+     - ``make flat-timing``, run f01
    * - Least port hold slack at FF that sign-off lists
      - 13.2 ps at an input (``pix_in_data0[0]``), 44.7 ps at an output
        (``pix_out_data1[25]``)
@@ -51,9 +56,9 @@ Figures
      - chains 0 to 6 and 8 to 13: 636 flops; chains 7 and 14: 635; chain 15: 167
      - scan shift simulation of the final netlist, r16
    * - Port timing of the views against the layout
-     - setup within 3.2 ps at SS and 2.0 ps at FF; hold within 5.2 ps at SS and
-       5.8 ps at FF, the views reading ``ahb_hrdata`` worse than the layout
-     - ``make check-views``, r16
+     - setup within 3.25 ps at SS and 1.67 ps at FF; hold within 2.44 ps at SS and
+       1.31 ps at FF
+     - ``make check-views``, hand-off of r16 at commit bc41925
 
 Outline
 -------
@@ -145,7 +150,8 @@ timing views give the same delays against the slew at the pin (their
 clock pins with the BUFx4_ASAP7_75t_L of the port budgets, and its mean
 arrival counts that buffer's own delay too.
 
-Clock insertion (ps), run r16:
+Clock insertion (ps), run r16, from the hand-off at commit bc41925, on sign-off's
+extraction:
 
 .. list-table::
    :header-rows: 1
@@ -157,22 +163,22 @@ Clock insertion (ps), run r16:
      - Sign-off's mean arrival, with the BUFx4
    * - ``clk_pix``
      - SS
-     - 196.1, 208.4, 217.2
-     - 119.8, 122.9, 126.8
+     - 198.4, 210.1, 218.9
+     - 121.8, 125.3, 130.2
      - 230.3
    * - ``clk_pix``
      - FF
-     - 134.2, 144.0, 151.8
-     - 88.3, 91.4, 95.4
+     - 135.8, 145.8, 155.8
+     - 90.3, 93.8, 98.6
      - 154.2
    * - ``clk_fab``
      - SS
-     - 56.8, 62.6, 71.7
+     - 56.6, 62.3, 71.4
      - none
      - 71.8
    * - ``clk_fab``
      - FF
-     - 37.8, 40.9, 45.2
+     - 37.5, 40.8, 45.0
      - none
      - 45.5
 
@@ -189,12 +195,29 @@ included.
 The block repairs hold with a 10 ps margin at SS and FF on global routes, and
 again with 14 ps on the extracted routed design (13 ps on shift links, specification,
 section Scan chains, hold margins and spare cells), and sign-off reads +11.9 ps
-inside it at FF, on a shift link, and +13.1 ps on functional paths. The margin is left for the top, because flat timing
-at a top reads hold inside a block a few picoseconds worse than the block
-alone (4 to 6 ps on ASAP7, in the sign-off command's notes on closing). A top should therefore not count on
-more than about 5 ps of it. At the ports the least hold slack is larger (see
-Figures), with the top's registers at the mean arrival and no external hold
-time.
+inside it at FF, on a shift link, and +13.1 ps on functional paths. The margin is left for the top.
+
+``make flat-timing`` times the harness chip flat: each instance on its hand-off
+netlist and SPEF, each clock from a chip port through three clock buffers of the top
+with 120 um of M6 between them, in both modes at SS and FF (run record Flat timing in a
+chip, run f01). It reads hold inside each instance at FF at +11.85 ps in the 1.0 grade
+and +11.89 ps in the 1100 grade, equal to sign-off's within 0.12 ps and to the same
+hand-off timed alone to 0.01 ps. The top's clock chain is common to both ends of every
+path inside the block, and the reconvergence credit removes its early and late spread
+(7.3 ps at FF). A top that brings its clocks to the block's clock pins through a
+chain of its own therefore keeps the whole margin inside the block. Crosstalk, which
+the run does not time, comes on top.
+
+At the ports the least hold slack is larger (see Figures), with the top's registers at
+the mean arrival and no external hold time. A top that counts its port budgets from the
+arrival at one of the block's registers, as sign-off does, reads its input paths 7.3 ps
+(FF) and 9.7 ps (SS) worse than sign-off in run f01: no reconvergence credit is given
+between that register and the one that captures, so the top chain's early and late
+spread stands in full. The least input hold at FF is then +5.96 ps (1.0 grade) and
++5.89 ps (1100 grade). The layout tool's timer reads the output paths 15.7 ps (FF)
+and 25.3 ps (SS) worse than sign-off's timer, alone as in the chip: it takes the
+budget register's late arrival less the reconvergence credit where sign-off takes its
+early arrival.
 
 ``rst_pix_n`` asserts asynchronously. Inside the block it is bounded by a
 maximum delay of one ``clk_pix`` period (1 ns, or 909 ps in the 1100 grade) from the pin that
@@ -369,21 +392,25 @@ without its driving cells, which would otherwise be counted into every arc
 from the clock pins. The views' clock-to-output delays are nominal and take the
 top's derates, while their setup and hold constraints already hold the
 block's, so the top must apply the same 5% global derates to the block
-instance. The early arcs to ``ahb_hrdata`` already hold the early derate, so a
-top that derates them reads their hold about 5% short, which costs it padding
-only. The timing models leave out the exceptions that use ``-through`` or
-``-to`` (the crossings' bounded delays), so they are tighter than the block on
-those paths. The extraction rules of the kit have one corner, so one SPEF
-serves SS and FF.
+instance. The views are timed on sign-off's own extraction of the layout and with
+each input of a gate timed on its own, as sign-off times it. Written with the inputs
+of a gate that carry one signal timed as switching together, as the layout steps time
+them, the early arcs to ``ahb_hrdata`` read up to 9 ps short of that session's own
+arrivals, which release 1.2's views did (5.8 ps at the view check). The timing models
+leave out the exceptions that use ``-through`` or ``-to`` (the crossings' bounded
+delays), so they are tighter than the block on those paths. The hand-off SPEF is
+sign-off's extraction; the extraction rules of the kit have one corner, so it serves SS
+and FF.
 
 ``make check-views`` checks a grade's hand-off: the LEF's pins against the table
 Pins, the same ports (names, directions, bus widths) in the LEF, both timing
 views and the netlist, the netlist equal to the final netlist and the GDS equal
 to the signed-off one under the master name, the chain listing and the spare list
 against the final netlist and DEF, and at SS and FF the port slacks of
-each timing view against those of the final layout. A view may read a port at
-most 5 ps better and 10 ps worse than the layout. The run record Hand-off of r06
-gives the reasons for these bounds.
+each timing view against those of the final layout on sign-off's extraction. A view
+may read a port at most 5 ps better and 5 ps worse than the layout. The run record
+Hand-off of r06 gives the reasons for the first bound, and the run record Flat timing in
+a chip those for the second, which was 10 ps until the views were timed like sign-off.
 
 ``make check-harness`` reads both grades' hand-offs into one chip with two
 ``sechura_cfa`` instances and one ``sechura_cfa_1100`` instance. Its netlist must link
@@ -391,6 +418,10 @@ with each instance on its own hand-off netlist, one timing session with both gra
 LEF and SS and FF views must time each instance's ports at its own pixel clock with the
 slacks of its grade's view check, and both GDS must merge with no structure name that
 carries two different contents (run record Speed grade 1100, closure and hand-off).
+
+``make flat-timing`` times the same chip flat, as a top would time it, and each grade's
+hand-off alone in the same way, and sets every figure beside sign-off's and the
+harness's (run record Flat timing in a chip). ``make signoff`` runs it after the harness.
 
 Speed grades
 ------------
@@ -425,21 +456,21 @@ chain and the places of the spare cells, and in the figures below.
      - 909 ps
      - figures file
    * - ``clk_pix`` insertion at SS, registers: earliest, mean, latest
-     - 196.1, 208.4, 217.2 ps
-     - 196.6, 205.3, 211.8 ps
-     - figures file
+     - 198.4, 210.1, 218.9 ps
+     - 200.6, 206.9, 213.8 ps
+     - figures file, commit bc41925
    * - ``clk_pix`` insertion at FF, registers
-     - 134.2, 144.0, 151.8 ps
-     - 133.4, 140.8, 148.7 ps
-     - figures file
+     - 135.8, 145.8, 155.8 ps
+     - 134.6, 142.4, 151.7 ps
+     - figures file, commit bc41925
    * - ``clk_pix`` insertion at SS / FF, SRAM clock pins (mean)
-     - 122.9 / 91.4 ps
-     - 125.5 / 93.5 ps
-     - figures file
+     - 125.3 / 93.8 ps
+     - 127.3 / 95.3 ps
+     - figures file, commit bc41925
    * - ``clk_fab`` insertion at SS / FF, registers (mean)
-     - 62.6 / 40.9 ps
-     - 64.5 / 42.3 ps
-     - figures file
+     - 62.3 / 40.8 ps
+     - 64.4 / 42.3 ps
+     - figures file, commit bc41925
    * - Sign-off's mean ``clk_pix`` arrival with the BUFx4, SS / FF
      - 230.3 / 154.2 ps
      - 225.3 / 150.2 ps
@@ -452,6 +483,10 @@ chain and the places of the spare cells, and in the figures below.
      - +11.9 ps
      - +11.9 ps
      - sign-off
+   * - Hold slack inside the block at FF, chip timed flat
+     - +11.85 ps
+     - +11.89 ps
+     - ``make flat-timing``, run f01
    * - Least output hold slack at FF
      - 44.7 ps (``pix_out_data1[25]``)
      - 46.8 ps (``pix_out_data0[12]``)
@@ -470,12 +505,11 @@ A top that takes the faster grade must change the following, and nothing else:
 - instantiate ``sechura_cfa_1100`` and read its LEF, views, netlist, SPEF and GDS from
   its own folder;
 - clock the instance at 0.909 ns and balance its ``clk_pix`` spine to that grade's
-  insertion, about 8 ps less than the 1.0 grade's at SS and 6 ps less at FF;
+  insertion, about 3 ps less than the 1.0 grade's mean at SS and at FF;
 - bound ``rst_pix_n`` to the instance at 909 ps from the pin, as the grade's own
   constraints do;
 - take the grade's power and IR drop into its own budget.
 
-Both grades leave the top about 5 ps of the block's hold margin once its flat timing
-reads hold inside a block a few picoseconds worse, as in Timing at the ports. The
-views of the 1100 grade read the AHB read data's hold up to 7.1 ps short at FF
-(``ahb_hrdata[12]``), against 5.3 ps in the 1.0 grade.
+Flat timing of the chip reads hold inside each grade at FF as sign-off does, +11.85 ps
+and +11.89 ps, as in Timing at the ports. The views of both grades read every port
+within 3.3 ps of the layout.

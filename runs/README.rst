@@ -449,8 +449,11 @@ Records
 - `Closure on the 54% outline <closure.rst>`_ (r07 to r10, the ECO variants r09a to r09c)
 - `Speed grade 1100, closure and hand-off <grade_1100_closure.rst>`_ (g01, the harness of both grades)
 - `Speed grade 1100, first layout <grade_1100.rst>`_ (g01)
-- `Releases <release.rst>`_ (1.0 on r09; 1.1 on r09 and g01; 1.2 on r16 and g07)
+- `Releases <release.rst>`_ (1.0 on r09; 1.1 on r09 and g01; 1.2 and 1.2.1 on r16 and g07)
 - `Release 1.2 <release_1_2.rst>`_ (r11 to r16, g02 to g07: shift links, hold cells,
   spare cells)
+- `Flat timing in a chip <flat_timing.rst>`_ (f01: the harness chip timed flat on r16
+  and g07's hand-offs at commit bc41925, and the views timed like sign-off; report in
+  ``runs/flat_f01_report.txt``)
 - `Hand-off of r06 <handoff.rst>`_ (the views, their check and the integration figures)
 - `Mutant draw and the clock-gate checks <mutants.rst>`_

@@ -7,11 +7,19 @@ one flat block on ASAP7 with seven fakeram7_64x256 SRAMs, hardened in two speed 
 of the same RTL, `sechura_cfa` at 1.0 GHz and `sechura_cfa_1100` at 1.1 GHz, and the ISP
 holds three copies of it. The specification is `doc/specification.rst`.
 
-**Status: release 1.2, both grades signed off.** Release 1.2 (tag `v1.2`) lays both
-speed grades of the same RTL out again with the scan chains ordered by clock leaf, a hold
-margin of their own for shift links, delay cells for hold repair and spare cells for
-metal-only changes. Each grade is handed off under its own name so that one chip can
-hold both:
+**Status: release 1.2.1, both grades signed off.** Release 1.2.1 changes the hand-off
+only. Its timing views are timed on sign-off's own extraction and with each input of a
+gate timed on its own, as sign-off times it, so the view check reads every port within
+3.3 ps of the layout (the AHB read data's hold at FF within 0.1 ps, against 5.8 and
+6.95 ps in release 1.2), and its bound on a pessimistic view is 5 ps instead of 10. The
+hand-off SPEF is sign-off's extraction. `make flat-timing` times the harness chip flat,
+as a top would: a top keeps the block's whole hold margin inside it, +11.85 ps in the
+1.0 grade and +11.89 ps in the 1100 grade at FF, as sign-off reads it to 0.12 ps (run
+record Flat timing in a chip, run f01 at commit bc41925). The layouts, RTL, testbench,
+constraints, flow and limits are release 1.2's. Release 1.2 (tag `v1.2`) laid both speed
+grades out again with the scan chains ordered by clock leaf, a hold margin of their own
+for shift links, delay cells for hold repair and spare cells for metal-only changes.
+Each grade is handed off under its own name so that one chip can hold both:
 
 | Grade | `clk_pix` | Layout | Sign-off | Hand-off |
 | --- | --- | --- | --- | --- |
@@ -36,6 +44,8 @@ geometry.
 | --- | --- | --- | --- | --- |
 | Hold cells, of them on scan inputs only | 3,758, 3,113 | 624, 277 | 3,870, 3,226 | 566, 262 |
 | Hold at FF, sign-off | +13.1 ps | +11.9 ps | +13.2 ps | +11.9 ps |
+| Hold at FF inside the block, chip timed flat (run f01) | not run | +11.85 ps | not run | +11.89 ps |
+| Views against the layout at the ports, worst (view check) | not in this table | 5.83 ps in 1.2, 3.25 ps in 1.2.1 | not in this table | 6.95 ps in 1.2, 1.43 ps in 1.2.1 |
 | Setup of `clk_pix`, sign-off | +37.7 ps | +37.1 ps | +40.3 ps | +41.5 ps |
 | Power, workload at TT | 66.148 mW | 65.179 mW | 72.328 mW | 71.742 mW |
 | Utilization, spares counted | 54.1% | 53.6% | 54.8% | 54.3% |
@@ -145,8 +155,8 @@ side and the figures that are estimates.
 | --- | --- |
 | `MASTER.gds` | the layout with top `MASTER`, the kit's cell layouts and an empty SRAM cell; the block's own structures are named `MASTER_*` |
 | `MASTER.lef` | the abstract, pins on M5 along the south edge |
-| `MASTER.v`, `MASTER.def`, `MASTER.spef` | the final netlist, DEF and extraction |
-| `MASTER_SS.lib`, `MASTER_FF.lib` | timing views, each written in a session of its own corner |
+| `MASTER.v`, `MASTER.def`, `MASTER.spef` | the final netlist and DEF, and sign-off's extraction of the layout |
+| `MASTER_SS.lib`, `MASTER_FF.lib` | timing views, each written in a session of its own corner on sign-off's extraction |
 | `func.sdc`, `shift.sdc` | the constraints of both modes at the grade's pixel period |
 | `MASTER_pins.txt` | every signal pin west to east with index, direction, layer and centre, then the supply straps |
 | `MASTER_chains.txt` | every scan chain from `scan_in[k]` to `scan_out[k]` with its clock, its flops in scan order and their inversions, from the final netlist |
@@ -159,12 +169,22 @@ side and the figures that are estimates.
 - The testbench and the cases are locked as they stood for release 1.0's function, so
   the weaknesses of the bench below hold for both grades and cannot be mended in this
   release. Only two clock ratios run, each on its own case set.
-- The 1100 grade's views read the AHB read data's hold up to 6.95 ps short at FF, for
-  the same reason as the 1.0 grade's (below), and its hold margin inside the block is
-  +11.9 ps on shift links and +13.2 ps on functional paths, which leaves a top about
-  5 ps and 7 ps.
-- The chip harness times only each instance's ports through its views. Flat timing of a
-  chip with both grades' netlists and SPEF, and DRC of the merged GDS, were not run.
+- The flat timing models the top by its clock chains alone (three buffers, 120 um of M6
+  between them): no top registers or data wires, no crosstalk, no other partitions, no
+  TT corner, and no DRC of the merged GDS. Port budgets that count from one of the
+  block's registers read the inputs 7.3 ps (FF) and 9.7 ps (SS) worse flat than in
+  sign-off, since no reconvergence credit reaches the top's chain there; a top with its
+  own registers on a shared spine would get that credit (run record Flat timing in a
+  chip).
+- The layout tool's timer reads the output ports' budgets 10 to 25 ps worse than
+  sign-off's, alone as flat: for an output's hold it takes the budget register's late
+  arrival less the reconvergence credit, sign-off its early arrival.
+- The hand-off's views and SPEF come from the grade's last whole sign-off run, and the
+  flat timing takes its budget registers from it, so `make handoff` and `make
+  flat-timing` need a sign-off run of the layout first, as `make signoff` gives.
+- The layout steps time the inputs of a gate that carry one signal as switching
+  together, which sign-off does not; at the AHB read data they read hold up to 6 ps
+  shorter than sign-off and so repair more. The hand-off does not.
 
 - The sign-off mutant draw catches 30 of 30 and 20 of 20 at commit 5f55612. The CAC
   clock-gate enable stuck at 1, which changes only power, is caught by the clock-gate
@@ -185,14 +205,11 @@ side and the figures that are estimates.
 - The sign-off DRC deck's stock markers, which stock ASAP7 blocks also raise, are not
   judged.
 - Hold at FF has 11.9 ps of slack inside the block on shift links and 13.1 ps on
-  functional paths, which leaves the top about 5 ps and 7 ps once its flat timing reads
-  hold a few picoseconds worse. The shift links' guard bands rest on the moves of such
+  functional paths, and the chip timed flat reads the same inside each instance
+  (+11.85 and +11.89 ps, run f01). The shift links' guard bands rest on the moves of such
   links from each stage to sign-off measured on r15 and g06 (run record Release 1.2,
   section Margins of shift links), at most 2.1 ps from the routed database for links
   near the margin; a layout whose links move further would read under 11 ps.
-- The timing views read the AHB read data's hold up to 5.8 ps short at FF, because
-  their early arcs to `ahb_hrdata` already hold the early derate that the top applies
-  again. This costs a top padding only.
 - The global router's main rounds leave three (r16) and four (g07) one-track overflows,
   which its extra rounds clear.
 - `make hold-cells` allows a delay cell only as a hold cell or as a port, slew or setup
@@ -239,9 +256,10 @@ the scan shift simulation and the four-state check after reset.
 | `make route` | clock trees, the scan chains ordered by clock leaf, repair at SS and FF, routing, the ECO stage on the routed design, fill and the GDS, with the routed and floorplan pictures |
 | `make floorplan-picture` | the floorplan picture of the routed layout into `build/GRADE/final/floorplan.png` |
 | `make views` | the hand-off views: timing views at SS and FF, abstract LEF, netlist, SPEF, GDS and SDC |
-| `make handoff`, `make check-views` | the views under the grade's master name with the pin order, the figures and a manifest in `build/handoff/GRADE/`, and the check of the views against the notes' pin order, each other, the signed-off netlist and GDS and the layout's port timing |
-| `make signoff` | for each grade, the whole flow to GDS, every sign-off check (about 30 minutes), the own checks and the hand-off, then the harness of both grades' hand-offs, with each verdict in `build/signoff_verdicts.txt`; `SIGNOFF_GRADES=sechura_cfa` runs one grade and no harness |
+| `make handoff`, `make check-views` | the views under the grade's master name with the pin order, the figures and a manifest in `build/handoff/GRADE/`, and the check of the views against the notes' pin order, each other, the signed-off netlist and GDS and the layout's port timing on sign-off's extraction (both need the grade's sign-off run) |
+| `make signoff` | for each grade, the whole flow to GDS, every sign-off check (about 30 minutes), the own checks and the hand-off, then the harness of both grades' hand-offs and its flat timing, with each verdict in `build/signoff_verdicts.txt`; `SIGNOFF_GRADES=sechura_cfa` runs one grade and no harness |
 | `make check-harness` | a chip with two `sechura_cfa` instances and one `sechura_cfa_1100` instance from both hand-offs: link, port timing of each instance at its own pixel clock, and the GDS merge |
+| `make flat-timing` | the same chip timed flat on the hand-off netlists and SPEF, with the top's clock chains, both modes at SS and FF, each grade alone for reference, and a report against sign-off and the harness in `build/flat/report.txt` (about 5 minutes) |
 | `make checks` | stage balance, fan-out, Vt mix, clocks with the spare flops, utilization, SRAM input hold, the frozen latency and the hold cells |
 | `make scan-shift`, `make x-check` | the scan shift simulation and the four-state check after reset |
 | `make bench` | every testbench run on the RTL in the simulator, with the clock-gate watch |
