@@ -195,7 +195,8 @@ included.
 The block repairs hold with a 10 ps margin at SS and FF on global routes, and
 again with 14 ps on the extracted routed design (13 ps on shift links, specification,
 section Scan chains, hold margins and spare cells), and sign-off reads +11.9 ps
-inside it at FF, on a shift link, and +13.1 ps on functional paths. The margin is left for the top.
+inside it at FF, on a shift link, and +13.1 ps on functional paths. The margin is
+left for the top.
 
 ``make flat-timing`` times the harness chip flat: each instance on its hand-off
 netlist and SPEF, each clock from a chip port through three clock buffers of the top
@@ -215,9 +216,9 @@ arrival at one of the block's registers, as sign-off does, reads its input paths
 between that register and the one that captures, so the top chain's early and late
 spread stands in full. The least input hold at FF is then +5.96 ps (1.0 grade) and
 +5.89 ps (1100 grade). The layout tool's timer reads the output paths 15.7 ps (FF)
-and 25.3 ps (SS) worse than sign-off's timer, alone as in the chip: it takes the
-budget register's late arrival less the reconvergence credit where sign-off takes its
-early arrival.
+and 25.3 ps (SS) worse than sign-off's timer in the 1.0 grade, 10.1 and 21.8 ps in the
+1100 grade, alone as in the chip: for an output's hold it takes the budget register's
+late arrival less the reconvergence credit, where sign-off takes its early arrival.
 
 ``rst_pix_n`` asserts asynchronously. Inside the block it is bounded by a
 maximum delay of one ``clk_pix`` period (1 ns, or 909 ps in the 1100 grade) from the pin that
