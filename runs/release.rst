@@ -1,6 +1,95 @@
 Releases
 ========
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 keeps release 1.2's layouts, r16 (``sechura_cfa``) and g07
+(``sechura_cfa_1100``), and changes the hand-off only: the timing views and the view
+check are timed on sign-off's own extraction and with each input of a gate timed on its
+own, as sign-off times it; the hand-off SPEF is sign-off's extraction; the view check's
+bound on a pessimistic view is 5 ps instead of 10; and ``make flat-timing`` times the
+harness chip flat, as ``make signoff`` now does after the harness (run record Flat timing
+in a chip). Tag ``v1.2.1`` marks commit 6a90251.
+
+``make signoff`` ran at commit 6a90251 from a clean checkout with an empty build
+folder, so that both layouts, both hand-offs, the harness and the flat timing were built
+again from committed files. It took 59 minutes on 8 cores, at most 9.8 GB in one
+process, and gave:
+
+::
+
+    sechura_cfa       SIGNOFF PASS, 29 passed; record 19 of 19; setup_slack_ns=0.03713 hold_slack_ns=0.011867 power_mw=65.179
+                      mutants 30 of 30, control 20 of 20; least stage s21 635.6 ps; utilization 53.6%; scan padding 277
+                      view check: worst -3.25 ps at pix_in_sof setup at SS; hold at FF worst -1.31 ps at pix_in_data0[9]
+    sechura_cfa_1100  SIGNOFF PASS, 29 passed; record 19 of 19; setup_slack_ns=0.041494 hold_slack_ns=0.01187 power_mw=71.742
+                      mutants 30 of 30, control 20 of 20; least stage s21 612.4 ps; utilization 54.3%; scan padding 262
+                      view check: worst -1.43 ps at scan_out[6] setup at SS; hold at FF worst -1.07 ps at scan_in[12]
+    PASS gds merge: 2 layouts, 205 structure names, 145 in more than one with equal contents (145 kit and SRAM cells, 0 others), 0 with other contents
+    PASS flat timing: 12 sessions, every check passed
+    sechura_cfa: PASS from the sign-off command, own checks and hand-off passed
+    sechura_cfa_1100: PASS from the sign-off command, own checks and hand-off passed
+    harness of both grades' hand-offs: passed
+    flat timing of the harness chip: passed
+
+Every own check, the scan shift simulation, the reset tree and four-state checks and the
+spare check passed for both grades, with the figures of release 1.2. The flat timing's
+report is line for line that of run f01 (runs/flat_f01_report.txt). The figures files
+of both hand-offs name commit 6a90251 with a clean work tree.
+
+Against the manifests of release 1.2's ``make signoff`` run at tag ``v1.2``, each grade's
+hand-off netlist and DEF have the same sha256. The GDS files' sha256 differ: they differ
+only in the time stamps of the library record and of each structure's record, and every
+other record of the files is equal (9,801,596 records for ``sechura_cfa``, 9,984,213 for
+``sechura_cfa_1100``). ``make gds`` at tag ``v1.2``, in a clean checkout with a build folder
+of its own, rebuilt r16 and g07: final netlists and DEF byte-equal to those of the
+release 1.2 run, and the GDS equal structure for structure (174 and 176 structures, every
+shape and instance), with other time stamps. The record check passed 19 of 19 against
+runs/signoff.csv as it stood, so the rows were not written again.
+
+Both configurations were then signed off with ``--release`` at the tagged commit
+6a90251, in the clean checkout of that ``make signoff`` run and on its build, one after
+the other on 8 cores. Nothing was pending for either grade, and each report gives
+release true.
+
+The 1100 grade's run took 29 minutes, at most 9.5 GB, and ended:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 431 s
+    PASS  slack        42 of 42 items passed, 436 s
+    PASS  lvs          7 of 7 items passed, 505 s
+    PASS  gatesim      24 of 24 items passed, 1355 s
+    PASS  ir           2 of 2 items passed, 1495 s
+    PASS  drc          3 of 3 items passed, 1690 s
+    PASS  mutants      2 of 2 items passed, 1735 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=46748 die_area_um2=36280 ... cell_area_um2=7797.6 wire_length_um=3.6786e+05 power_mw=71.742 period_ns=0.909 setup_slack_ns=0.041494 hold_slack_ns=0.01187 ... latency_frozen_cycles=24
+    SIGNOFF PASS sechura_cfa_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 1.0 grade's run took 29 minutes, at most 10.4 GB, and ended:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 212 s
+    PASS  slack        42 of 42 items passed, 383 s
+    PASS  lvs          7 of 7 items passed, 495 s
+    PASS  gatesim      24 of 24 items passed, 1076 s
+    PASS  ir           2 of 2 items passed, 1314 s
+    PASS  drc          3 of 3 items passed, 1662 s
+    PASS  mutants      2 of 2 items passed, 1701 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=44071 die_area_um2=36280 ... cell_area_um2=7550.2 wire_length_um=3.6084e+05 power_mw=65.179 period_ns=1 setup_slack_ns=0.03713 hold_slack_ns=0.011867 ... latency_frozen_cycles=24
+    SIGNOFF PASS sechura_cfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures are release 1.2's. As at the earlier releases, the release counts the
+testbench alone in the mutant draw, so the control draw is 95% (19 of 20) in both
+grades, against 20 of 20 in the ``make signoff`` run. The release runs do not run the
+own checks, the hand-offs, the harness or the flat timing; the ``make signoff`` run
+above did.
+
 Release 1.2
 -----------
 

@@ -16,7 +16,15 @@ hand-off SPEF is sign-off's extraction. `make flat-timing` times the harness chi
 as a top would: a top keeps the block's whole hold margin inside it, +11.85 ps in the
 1.0 grade and +11.89 ps in the 1100 grade at FF, as sign-off reads it to 0.12 ps (run
 record Flat timing in a chip, run f01 at commit bc41925). The layouts, RTL, testbench,
-constraints, flow and limits are release 1.2's. Release 1.2 (tag `v1.2`) laid both speed
+constraints, flow and limits are release 1.2's. Tag `v1.2.1` marks commit 6a90251.
+`make signoff` at that commit, from a clean checkout with an empty build folder, gave
+SIGNOFF PASS with 29 checks for each grade, record 19 of 19, with release 1.2's figures,
+and every own check, both hand-offs with their view checks, the harness and the flat
+timing passed (59 minutes). `signoff run --release` at that commit gave SIGNOFF PASS with
+29 checks and nothing pending for each grade's configuration (release record, section
+Release 1.2.1). The hand-off netlists and DEF have the sha256 of release 1.2's
+manifests; the GDS files differ from those only in their time stamps, and `make gds` at
+`v1.2` still rebuilds r16 and g07. Release 1.2 (tag `v1.2`) laid both speed
 grades out again with the scan chains ordered by clock leaf, a hold margin of their own
 for shift links, delay cells for hold repair and spare cells for metal-only changes.
 Each grade is handed off under its own name so that one chip can hold both:
