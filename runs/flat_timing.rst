@@ -61,7 +61,7 @@ bounds stand as in the block. The 5% derates, the locked uncertainties (30 ps se
 instance's pixel clock runs at its grade's period, ``clk_fab`` at 2.0 ns, both at 10 ns
 in ``shift``. The port budgets count from the register that the grade's sign-off run
 took for each clock's mean arrival (sign-off's ``at_mean_arrival``), so that each port
-figure compares with sign-off's; the layout tool's copy of that helper picks other
+figure compares with sign-off's; the layout tool's copy of that procedure picks other
 registers. Every session times each input of a gate on its own, as sign-off does
 (section The views' hold at the AHB read data).
 

@@ -246,9 +246,10 @@ def ladder(net, driver, driver_node, load, load_node, length):
 # Each instance's part is its grade's hand-off SDC with every port and clock
 # given the instance's prefix, and every pin and cell pattern the instance's
 # path, so that the exceptions stand as in the block. Derates and the sourced
-# helper are global and must be the same for every instance. The second file
-# counts each instance's port budgets from the arrival at its clock pin, the
-# output of the last buffer of its chain, where the timing views' arcs start.
+# budget procedures are global and must be the same for every instance. The
+# second file counts each instance's port budgets from the arrival at its clock
+# pin, the output of the last buffer of its chain, where the timing views' arcs
+# start.
 
 KEPT = ('set', 'create_clock', 'set_clock_uncertainty', 'set_timing_derate', 'set_case_analysis',
         'set_driving_cell', 'set_load', 'set_input_delay', 'set_output_delay', 'source',
