@@ -119,7 +119,8 @@ varies. Lane 0 carries window column 2j, which is an even stripe column.
 
 The whole stripe is processed, with mirroring only at its own edges, and the window
 selects which pixels leave. Pixels outside the window are therefore real neighbours of the
-window's edge pixels, and a stripe overlap gives the same result as an unstriped image
+window's edge pixels, and stripes that share twelve columns or more, with each window six
+columns or more from a shared edge, give the same result as an unstriped image
 (specification, section *Processing*).
 
 * ``pix_out_sof`` is high with pair 0 of row 0 only.
@@ -352,7 +353,8 @@ only at the sof of a frame.
    * - 8
      - SETTINGS_VALID
      - read only
-     - the pixel domain holds a valid pending set
+     - a set has arrived in the pixel domain since ``rst_pix_n`` (its validity is checked
+       at each sof)
    * - 9
      - BUSY
      - read only
@@ -374,7 +376,9 @@ that has happened. A frame takes the pending set at its sof (specification, sect
 The integrator must program as follows.
 
 * Set HOLD before the first write of a group that must apply as a whole, and clear it
-  after the last one. A write completed before HOLD was set may be transferred alone.
+  after the last one. A write completed before HOLD was set is transferred alone only if
+  it was loaded before HOLD was set, which is certain once BUSY reads 0. Otherwise it
+  applies with the group.
 * Finish the write that clears HOLD, or the single write, at least ``T_SET`` before the
   sof of the first frame that must use it. Whether a frame whose sof comes earlier uses
   the old set or the new one is not defined.
@@ -405,7 +409,9 @@ The table gives the outcome wherever two requests meet on one register, flag or 
    * - AHB read while a transfer is in flight
      - OKAY without wait, with the programmed value
    * - write completed ``T_SET`` or more before an sof, HOLD 0
-     - applies to that frame
+     - applies to that frame, unless HOLD is set before the write has been loaded into the
+       transfer copy (while an earlier transfer is in flight). It then waits and applies
+       with the held group.
    * - write completed within ``T_SET`` before an sof
      - applies to that frame or to the next one, order free
    * - write completed after an sof
@@ -421,8 +427,9 @@ The table gives the outcome wherever two requests meet on one register, flag or 
    * - STATUS event and a read of STATUS
      - a read within the STATUS bound after the event may return either value
    * - STATUS event and a write of 1 to the same flag
-     - an event before the write, or within the STATUS bound after it, may be cleared
-       with it, order free. An event after that sets the flag again.
+     - an event more than the STATUS bound before the write is cleared with it. One within
+       the STATUS bound before or after the write may be cleared with it, order free. An
+       event after that sets the flag again.
    * - sof on the grid while rows are owed
      - the owed rows leave in the new frame's first slots, and nothing is dropped
    * - sof off the grid while rows are owed
@@ -451,9 +458,10 @@ The table gives the outcome wherever two requests meet on one register, flag or 
        transferred as usual, and with HOLD 0 it can be the set that the refresh
        carries. A clear of a flag during the reset has no effect
        beyond the reset's own.
-   * - sof in the first four ``clk_pix`` cycles after ``rst_pix_n`` rises
+   * - sof sampled at or before the fourth ``clk_pix`` edge after ``rst_pix_n`` rises
      - ignored, as the logic is still held, and no STATUS event
-   * - sof from the fifth edge after ``rst_pix_n`` rises until the refresh has arrived
+   * - sof sampled from the fifth edge after ``rst_pix_n`` rises until the refresh has
+       arrived
      - refused with NOT_READY
    * - AHB read of STATUS soon after ``rst_pix_n``
      - SETTINGS_VALID and the flags read 0 from the STATUS bound after the reset starts,
@@ -466,7 +474,7 @@ Checking against the model
 one beat per ``clk_pix`` cycle, the pending set at each sof (or ``None`` when the pixel
 domain holds no valid settings), and the pixel reset spans. A span is given from edge e,
 the first edge after ``rst_pix_n`` falls, to the last cycle in which the pixel logic is
-still held, the cycle of the fourth edge after ``rst_pix_n`` rises. Beats in the span are
+still held, the cycle of the third edge after ``rst_pix_n`` rises. Beats in the span are
 ignored, pairs due before edge e + 2 are kept and later ones are lost. The result lists every expected output pair with the
 cycle of its input pair, so the testbench adds four line slots and the measured L to get
 the cycle it is due in. Pairs marked optional may be absent. Any valid output cycle that

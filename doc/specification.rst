@@ -286,7 +286,8 @@ window row i carries the processed pixels of stripe line ``VPS + i`` and columns
 A processed pixel reads raw pixels up to six columns and four lines away: two for the
 gradient and the interpolator, one for each refinement pass and two for the CAC taps. A
 window pixel at least that far from the stripe's edges therefore has the value it would
-have in an unstriped image, and a stripe overlap of six columns or more leaves no seam.
+have in an unstriped image, so stripes that share twelve columns or more, with each window
+six columns or more from a shared edge, leave no seam.
 
 The colour of (y, x) is ``c(y, x) = COL[2 ((y - VPS) mod 2) + (x mod 2)]`` with fields EE,
 EO, OE and OO (0 = R, 1 = Gr, 2 = Gb, 3 = B), as the OMAP44xx ISS IPIPE register map
@@ -563,11 +564,15 @@ it.
 STATUS bits 0 to 4 are sticky flags kept in the pixel domain and cleared by writing 1:
 [0] SHORT_FRAME, [1] SOF_DROP, [2] LINE_ERROR, [3] BAD_SETTINGS, [4] NOT_READY. Bit [8]
 SETTINGS_VALID (read-only) is the pixel domain's settings-valid flag, and bit [9] BUSY
-(read-only) is high while a settings change waits or a transfer is in flight. An event
-shows in STATUS within 8 ``clk_fab`` cycles, and a clear takes effect within 8 ``clk_fab``
-cycles of its write; reads in between may return either value. An event of a flag within
-8 ``clk_fab`` cycles after a write that clears it may be cleared with it. An event after
-that sets the flag again.
+(read-only) is high while a settings change waits or a transfer is in flight. With HOLD 0,
+BUSY reads 0 at most 12 ``clk_pix`` and 14 ``clk_fab`` cycles after the last write, the write
+that clears HOLD or the end of ``rst_fab_n``, and at most that long after ``T_REFRESH`` once
+``rst_pix_n`` rises. An event shows in STATUS within 8 ``clk_fab`` cycles, and a clear takes
+effect within 8 ``clk_fab`` cycles of its write, counted from the ``clk_pix`` edge that samples
+the event's beat, or from the end of the clearing write's data phase, to the ``clk_fab``
+edge that ends the read's data phase. Reads in between may return either value. An event
+of a flag within 8 ``clk_fab`` cycles after a write that clears it may be cleared with it.
+An event after that sets the flag again.
 
 Responses:
 
@@ -626,9 +631,11 @@ the next sof follows one slot later, and rows of an older frame still in flight 
 their own settings.
 
 A write of a shadowed register that completes, with HOLD 0, at least ``T_SET`` ``clk_pix``
-cycles before an sof applies to that frame. One that completes within ``T_SET`` applies to
-that frame or to the next one; the order is free. A group written under HOLD applies as a
-whole from the first sof that is ``T_SET`` or more after HOLD is cleared. ``T_SET`` and
+cycles before an sof applies to that frame, unless HOLD is set before the change has been
+loaded into the transfer copy, as it can be while an earlier transfer is still in flight.
+Such a change waits and applies with the held group. One that completes within ``T_SET``
+applies to that frame or to the next one; the order is free. A group written under HOLD
+applies as a whole from the first sof that is ``T_SET`` or more after HOLD is cleared. ``T_SET`` and
 ``T_REFRESH`` (section Resets) depend on the speed grade (section Speed grades), because
 part of each is counted in ``clk_fab`` cycles, and both are given in ``clk_pix`` cycles of
 the grade.

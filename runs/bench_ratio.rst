@@ -82,6 +82,16 @@ specification keeps the margins that the 1.0 grade's figures hold above the deri
      - 22.7
      - 27
 
+The BUSY bound of the specification (section Control and status registers) follows from
+the same crossing bounds. The worst case is a transfer loaded with the old set at the edge
+that ends the last write, then the write's own transfer: four crossings into each clock,
+12 ``clk_pix`` and 12 ``clk_fab`` cycles with the read's data phase, or 36 ns at the 1.0
+grade and 34.9 ns at the 1100 grade. The specification gives 14 ``clk_fab`` cycles, two
+above that path. A scratch bench of ``cfa_settings_tx`` and ``cfa_settings_rx`` alone, with
+two back-to-back writes of a shadowed register after the transfer logic was idle, 16
+fabric phases and 3,000 writes each, read BUSY 0 at most 34.0 ns (17 ``clk_fab`` cycles)
+after the second write at both ``clk_pix`` periods.
+
 Cases at the bounds
 -------------------
 
@@ -189,3 +199,6 @@ What is not checked
 - ``T_SET`` keeps 44 cycles and ``T_REFRESH`` 4 above their paths, so a slower handshake in
   the RTL would pass the bench until it used up those margins.
 - The bench runs at no ratio other than 2.0 and 2.2; it fails at any other.
+- The bench allows either value of BUSY until ``T_SET`` + 1 ``clk_pix`` cycles and the STATUS
+  bound after a write, so a BUSY that fell later than the specification's bound would
+  still pass it.

@@ -240,6 +240,14 @@ side and the figures that are estimates.
   paths derived from the handshake, so a slower handshake in the RTL would pass the
   testbench until it used up that margin. An sof one cycle inside `T_REFRESH` is
   accepted by the RTL, and the testbench allows either outcome there.
+- The case generator ends each pixel reset span that it gives the model at the cycle of
+  the fourth `clk_pix` edge after `rst_pix_n` rises, one cycle later than the interface
+  note, and every case keeps that cycle idle. The case "sof in the first cycle after the
+  release" drives its sof in the cycle of the fifth edge, so no case drives a beat in the
+  first cycle that the logic takes after a pixel reset.
+- The testbench allows either value of BUSY until `T_SET` + 1 `clk_pix` cycles and the
+  STATUS bound after a write, so it does not hold BUSY to the specification's bound of 12
+  `clk_pix` and 14 `clk_fab` cycles (run record Testbench at both clock ratios).
 - From power-up the pixel outputs are defined from the third `clk_pix` edge in reset and
   the AHB outputs from the second `clk_fab` edge, because the reset reaches the pixel
   logic through two plain flops and the flop of an ERROR's second cycle is not reset.
